@@ -1,0 +1,504 @@
+.. ==========================================================================
+.. specification.rst  Coppermine-MPT design specification
+.. ==========================================================================
+
+==========================================
+Coppermine-MPT message-passing engine
+==========================================
+
+1 Design
+========
+
+Coppermine-MPT is the Cartesian-tensor message-passing engine of a
+molecular-dynamics accelerator. One block serves one spatial domain of up to
+64 atoms and 1,024 edges. For eight channels at a time it computes the
+messages that each atom receives from its neighbours, updates each atom's
+rank-2 tensor, and exchanges tensors with the chip's matrix engine, which
+mixes channels between layers.
+
+The block is built in ASAP7 at 1.0 GHz. It consists of eight hardened tiles
+(``mpt_tile``, instances ``u_tile_0`` to ``u_tile_7``), one channel each, and a
+top level (``mpt_top``) that holds the edge intake, the feeder, the
+accumulator banks, the tensor store, both AXI4-Streams, the register port and
+the sequencer, together with 17 SRAM macros. Ports and registers are
+specified in the interface document (*Coppermine-MPT interface*).
+
+1.1 Levels
+----------
+
+The levels are listed below.
+
+================  ==========  =========================  ===============  ====================
+Level             Module      Instances                  Planned cells    Routing layers
+================  ==========  =========================  ===============  ====================
+Tile              mpt_tile    u_tile_0 to u_tile_7       26,000 each      M1 to M5
+Top               mpt_top     1                          18,000 own       M1 to M7, M8 and M9
+                                                                          for supply only
+================  ==========  =========================  ===============  ====================
+
+1.2 Clocks and modes
+--------------------
+
+The block has two clocks and two sign-off modes. In ``shift`` both clocks
+run at 10 ns and ``scan_en`` is held at 1. Each reset is synchronous to its
+own clock and active low.
+
+=========  =============  ==============  ===============  ==============  ==========
+Clock      Port           ``func``        ``shift``        Uncertainty     Reset
+                                                           (setup, hold)
+=========  =============  ==============  ===============  ==============  ==========
+clk        ``clk``        1.0 ns          10 ns            30 ps, 10 ps    rst_n
+cfg_clk    ``cfg_clk``    10 ns, async    10 ns            300 ps, 10 ps   cfg_rst_n
+=========  =============  ==============  ===============  ==============  ==========
+
+Only the register port front end runs on ``cfg_clk``. Everything else,
+including all eight tiles, runs on ``clk``.
+
+2 Data formats and arithmetic
+=============================
+
+2.1 Number formats
+------------------
+
+All values are two's complement integers with 12 fraction bits. The formats
+are listed below.
+
+==================  ======  ===========  =========================================
+Quantity            Bits    Format       Range
+==================  ======  ===========  =========================================
+Displacement        16      Q3.12        -8.0 to 7.99976
+Tensor value        16      Q3.12        -8.0 to 7.99976
+Basis value, slope  16      Q3.12        -8.0 to 7.99976
+Filter weight       16      Q3.12        -8.0 to 7.99976
+Filter value        20      Q7.12        -128.0 to 127.99976, saturating
+Message, sum        20      Q7.12        -128.0 to 127.99976, saturating
+Distance            16      unsigned     0 to 15.99976 (Q4.12)
+Tensor element X    18      Q5.12        node update only
+Sum element M       22      Q9.12        node update only
+Product Y           32      Q19.12       node update only, never saturates
+==================  ======  ===========  =========================================
+
+2.2 Rounding and saturation
+---------------------------
+
+``rne(x, s)`` divides the integer ``x`` by ``2**s`` and rounds to the nearest
+integer, ties to even. Every product is rounded with ``rne`` to 12 fraction
+bits before it is added to anything. ``sat20(x)`` clamps ``x`` to
+``[-2**19, 2**19 - 1]`` and ``sat16(x)`` to ``[-2**15, 2**15 - 1]``.
+``negsat20(x)`` is ``sat20(-x)``. ``floor`` and ``>>`` on signed values round
+towards minus infinity.
+
+2.3 Tensor order
+----------------
+
+A rank-2 tensor is held as its nine independent values in the order below.
+The zz element of the symmetric-traceless part is implied by its zero trace.
+Index ``g(n)`` names the part that value ``n`` belongs to, and so the radial
+filter that scales it.
+
+=====  ========================  ======
+n      Value                     g(n)
+=====  ========================  ======
+0      scalar part s             0
+1      antisymmetric a_xy        1
+2      antisymmetric a_xz        1
+3      antisymmetric a_yz        1
+4      symmetric-traceless xx    2
+5      symmetric-traceless xy    2
+6      symmetric-traceless xz    2
+7      symmetric-traceless yy    2
+8      symmetric-traceless yz    2
+=====  ========================  ======
+
+The full 3 x 3 matrix ``T`` of a tensor ``v`` is formed exactly, without
+rounding, as follows.
+
+===========================  ===========================  ===========================
+``T_xx = v0 + v4``           ``T_xy = v5 + v1``           ``T_xz = v6 + v2``
+``T_yx = v5 - v1``           ``T_yy = v0 + v7``           ``T_yz = v8 + v3``
+``T_zx = v6 - v2``           ``T_zy = v8 - v3``           ``T_zz = v0 - v4 - v7``
+===========================  ===========================  ===========================
+
+A bus that carries a tensor holds value ``n`` in bits ``16n+15:16n`` (144 bits)
+or, for sums, bits ``20n+19:20n`` (180 bits).
+
+3 Operation
+===========
+
+3.1 Passes
+----------
+
+A domain is processed layer by layer. Each layer is a sequence of passes for
+each group of eight channels, started one at a time by the host through the
+CONTROL register. The block idles between passes and between layers while
+the matrix engine mixes channels. The passes are listed below.
+
+=====  ===================  =====================  =====================================================
+Code   Pass                 Source                 Work
+=====  ===================  =====================  =====================================================
+1      Load                 tensor input           576 beats into the tensor store
+2      Embedding, stream    edge stream            messages from the edge tensors; edges also written
+                                                   to the edge buffer
+3      Embedding, replay    edge buffer            messages from the edge tensors
+4      Interaction          edge buffer            messages from the neighbour tensors
+5      Update, embedding    banks                  normalize and split each atom's sums
+6      Update, interaction  banks, tensor store    XM + MX, normalize, split, write back
+7      Store                tensor store           576 beats to the tensor output
+=====  ===================  =====================  =====================================================
+
+A typical time step runs pass 2 for the first channel group, then 5 and 7.
+Later groups of the first layer run 3, 5 and 7. Each later layer runs 1, 4, 6
+and 7 for every group. A message pass (2, 3 or 4) adds to the sums in the
+banks. The node update (5 or 6) reads every sum and clears it, so the banks
+are zero again for the next message pass.
+
+3.2 Edge records and framing
+----------------------------
+
+An edge record is a 64-bit word with the fields below.
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+5:0        first atom i
+11:6       second atom j
+27:12      displacement x (Q3.12)
+43:28      displacement y (Q3.12)
+59:44      displacement z (Q3.12)
+60         last record of the domain
+61         record carries no edge
+63:62      reserved, written as zero and ignored
+=========  ==============================================================
+
+During pass 2 the edge intake applies these rules to each accepted record,
+in order:
+
+1. A record with bit 61 clear carries an edge. While fewer than 1,024 edges
+   are stored, the edge is written to the edge buffer at the next index and
+   sent on to the feeder. Otherwise its edge is dropped and the sticky
+   OVERFLOW status bit is set.
+2. Whatever happened to its edge, a record with bit 60 set ends the domain.
+   ``edge_ready`` stays low from then until the next pass 2.
+
+Only records that carry an edge count towards the 1,024. A full domain of
+1,024 edges closed by a record with bits 61 and 60 set therefore ends without
+overflow, and an empty domain is a single such record. A domain whose end
+record is itself dropped for overflow still ends. EDGE_COUNT holds the number
+of stored edges, and passes 3 and 4 replay exactly that many. The edge list
+is expected as a half list sorted by first atom, but any order gives a
+defined result (section 3.5).
+
+3.3 Edge geometry
+-----------------
+
+The feeder derives the geometry of each edge from its displacement
+``d = (dx, dy, dz)`` (raw Q3.12 integers) with the integer steps below. Pass
+3 and pass 4 repeat them on the stored record and get identical results.
+
+1. ``n2 = dx*dx + dy*dy + dz*dz`` (exact, below ``2**32``, 24 fraction bits).
+2. If ``n2`` is zero, the unit vector and the distance are zero and steps 3
+   to 6 are skipped.
+3. ``p = floor(log2(n2))``. The even shift is ``e2 = 2*ceil((30 - p)/2)``,
+   so that ``a = n2 << e2`` lies in ``[2**30, 2**32)``.
+4. Seed: ``i = a >> 26`` (16 to 63) and ``y = isqrt(floor(2**39 / (2i + 1)))``,
+   where ``isqrt`` is the integer square root rounded down. ``y`` is the
+   inverse square root of ``a / 2**32`` with 16 fraction bits.
+5. Two Newton-Raphson steps, each in this order: ``x = a >> 16``,
+   ``q = (y*y) >> 16``, ``t = (x*q) >> 16``, ``c = 3*2**16 - t``,
+   ``y = (y*c) >> 17``.
+6. Unit vector ``u_k = sat16(rne(d_k * y, 20 - e2/2))`` for each axis, and
+   distance ``r = min(rne(n2 * y, 32 - e2/2), 65535)``.
+7. Distance interval ``idx = r >> 9`` (intervals of 0.125) and
+   ``frac = r & 511``. For ``idx`` of 64 or more, all eight basis values are
+   zero. Otherwise, with the radial table entry ``idx`` holding ``value_b`` and
+   ``slope_b``, basis value ``b`` is ``sat16(value_b + rne(slope_b * frac, 12))``.
+8. Edge tensor ``E``, from ``sq_k = rne(u_k * u_k, 12)``,
+   ``tr = sq_x + sq_y + sq_z`` and ``t3 = floor((2*tr + 3) / 6)`` (the nearest
+   integer to ``tr/3``, which has no ties):
+   ``E0 = 4096`` (1.0), ``E1 = -u_z``, ``E2 = u_y``, ``E3 = -u_x``,
+   ``E4 = sq_x - t3``, ``E5 = rne(u_x*u_y, 12)``, ``E6 = rne(u_x*u_z, 12)``,
+   ``E7 = sq_y - t3``, ``E8 = rne(u_y*u_z, 12)``.
+
+A zero-length edge therefore has a zero unit vector, the basis values of the
+first interval and ``E = (1.0, 0, ..., 0)``. An edge beyond the last interval
+(8.0 or longer) has zero basis values, so all its messages are zero.
+
+3.4 Filters and messages
+------------------------
+
+Tile ``t`` computes channel ``t``. It holds 24 filter weights ``W[8g + b]``
+(filter ``g`` of 0 to 2, basis ``b`` of 0 to 7) in its active weight set. For
+each edge it forms the three radial filters
+
+``f_g = sat20(sum over b of rne(W[8g + b] * basis_b, 12))``
+
+where the eight rounded products are added exactly before the one
+saturation, so their order does not matter.
+
+In the embedding passes (2 and 3) both atoms' messages come from the edge
+tensor ``E``:
+
+* first atom: ``m1[n] = sat20(rne(f_g(n) * E[n], 12))``
+* second atom: ``m2[n] = negsat20(m1[n])`` for n of 1 to 3, else ``m1[n]``
+
+In the interaction pass (4) each atom's message comes from the other atom's
+tensor in this channel, ``X_i`` for the first atom and ``X_j`` for the
+second:
+
+* first atom: ``m1[n] = sat20(rne(f_g(n) * X_j[n], 12))``
+* second atom: ``m2[n] = sat20(rne(f_g(n) * X_i[n], 12))``
+
+3.5 Accumulation order
+----------------------
+
+Saturation makes addition order-dependent, so the order is fixed. Each tile
+keeps a running sum ``R`` (nine 20-bit values) for the current first atom and
+issues updates ``S[a] = sat20(S[a] + x)`` to its own words in the banks, one
+per value ``n``. For the edges ``e = 0, 1, ...`` of a pass, in order:
+
+1. If ``e > 0`` and ``i_e`` differs from ``i_(e-1)``, the tile issues the
+   update of atom ``i_(e-1)`` by ``R``, then clears ``R``.
+2. ``R[n] = sat20(R[n] + m1[n])``.
+3. The tile issues the update of atom ``j_e`` by ``m2``.
+
+After the last edge the tile issues the update of the last first atom by
+``R`` and clears ``R``. Updates to one bank word are applied in the order in
+which its one tile issued them. A pass with no edges issues no update.
+Flushing on every change of first atom keeps the result defined for an
+unsorted list, which only costs bank traffic.
+
+3.6 Node update
+---------------
+
+For each atom ``a`` of 0 to 63 and each channel, the node update reads the
+nine sums ``S[a]`` (and clears them) and, in pass 6, the atom's tensor ``v``
+from the tensor store. It writes nine new values to the tensor store at the
+same place. Pass 5 uses the sums alone. The steps are, in integers:
+
+1. ``M`` is the matrix of ``S[a]`` (section 2.3, elements of 22 bits). In pass
+   6 ``X`` is the matrix of ``v`` (18 bits) and, for every element,
+   ``Y_pq = sum over k of (rne(X_pk * M_kq, 12) + rne(M_pk * X_kq, 12))``.
+   In pass 5, ``Y = M``. ``Y`` is exact in 32 bits.
+2. Split ``Y`` into nine values ``w``:
+   ``w0 = floor((2*(Y_xx + Y_yy + Y_zz) + 3) / 6)``,
+   ``w1 = rne(Y_xy - Y_yx, 1)``, ``w2 = rne(Y_xz - Y_zx, 1)``,
+   ``w3 = rne(Y_yz - Y_zy, 1)``, ``w4 = Y_xx - w0``,
+   ``w5 = rne(Y_xy + Y_yx, 1)``, ``w6 = rne(Y_xz + Y_zx, 1)``,
+   ``w7 = Y_yy - w0``, ``w8 = rne(Y_yz + Y_zy, 1)``.
+3. Block scale: ``k`` is the least integer of 0 or more for which every
+   element ``Y_pq >> k`` lies in ``[-2**16, 2**16)``. ``Z_pq = Y_pq >> k`` and
+   ``P`` is the exact sum of the nine ``Z_pq * Z_pq``.
+4. ``D = 2**24 + (P << 2k)``, which is one plus the squared Frobenius norm of
+   ``Y`` with 24 fraction bits. ``e = floor(log2(D))`` and
+   ``m = D >> (e - 15)``, so ``m`` lies in ``[2**15, 2**16)``.
+5. Seed ``y = floor((2**24 + 129 + 2i) / (2*(129 + 2i)))`` with
+   ``i = (m >> 9) & 63``, the reciprocal of ``m / 2**15`` with 16 fraction
+   bits. Two Newton-Raphson steps follow, each ``t = (m*y) >> 15``,
+   ``c = 2**17 - t``, ``y = (y*c) >> 16``.
+6. Result ``out_n = sat16(rne((w_n >> k) * y, e - 8 - k))`` for n of 0 to 8.
+
+The operands of steps 3 to 6 fit an 18 by 22 bit signed multiplier: ``Z`` and
+``w >> k`` need 17 and 18 bits, ``m`` 16 bits and ``y`` 17 bits. ``Y`` never
+saturates, and ``D`` is never saturated, so large sums are normalized by the
+true norm. For example, ``X = 0.5 I`` and ``M = 8.0 I`` give ``Y = 8.0 I``,
+``D = 193`` and results of ``8/193`` on the diagonal.
+
+4 Tile
+======
+
+4.1 Lanes and schedule
+----------------------
+
+A tile has ``LANES`` MAC lanes and two filter multipliers. ``LANES`` is set
+in ``rtl/mpt_config.vh`` and is 8. A filter multiplier forms a 16 by 16 bit
+product. A lane forms an 18 by 22 bit signed product, which covers the 16 by
+20 bit message products and every node-update product. Both are pipelined
+over two stages, with rounding and a saturating add. One static schedule
+shares each edge's products among all ``LANES + 2`` multipliers, and the
+filters are formed one edge ahead of the messages that use them. The edge
+interval follows from the product counts.
+
+========================================  =====  =====  =====  =====
+``LANES``                                 6      7      8      9
+========================================  =====  =====  =====  =====
+Embedding, 33 products (cycles an edge)   5      4      4      3
+Interaction, 42 products (cycles an edge) 6      5      5      4
+========================================  =====  =====  =====  =====
+
+The top presents edge operands to all tiles in the same cycle and never more
+often than the interval of the pass. The tiles run in lockstep. Each tile
+queues its bank updates in a small FIFO, whose depth covers the two updates
+that an edge can issue while its column path grants the other tile of the
+pair.
+
+4.2 Filter weights
+------------------
+
+Each tile holds two weight sets of 24 values. The host writes the next
+group's weights into the inactive set through the register port while the
+current group runs, then sets the WEIGHTS_READY flag. A message pass starts
+only when WEIGHTS_READY is set. It swaps the sets in its first cycle and
+clears the flag. A pass started while the flag is clear waits, with BUSY set,
+until the host sets it. Weights written after the flag is set still go to the
+inactive set, which becomes active at the next swap.
+
+4.3 Node update in the tile
+---------------------------
+
+The top presents an atom's nine sums and, in pass 6, its tensor value for
+this channel. The tile computes section 3.6 on its lanes and returns the nine
+results with the atom index. It accepts the next atom when ``nu_ready`` is
+high.
+
+5 Top
+=====
+
+5.1 Memories
+------------
+
+The band between the two tile rows holds every SRAM and the top's logic. The
+macros are listed below.
+
+=================  =====  ======================  ============  =======================================================
+Function           Count  ASAP7 macro             Size (um)     Organization
+=================  =====  ======================  ============  =======================================================
+Edge buffer        1      fakeram7_256x256        33.25 x 84.0  edge ``e`` in word ``e >> 2``, bits ``64(e & 3) + 63 : 64(e & 3)``
+Radial table       1      fakeram7_64x256         33.25 x 46.8  entry ``idx``: ``value_b`` in bits ``32b+15:32b``, ``slope_b`` in ``32b+31:32b+16``
+Tensor store       3      fakeram_256x128         16.72 x 84.0  SRAM ``k`` holds values ``3k`` to ``3k+2`` of atom ``a`` at address ``4a + n - 3k``; channel ``c`` in bits ``16c+15:16c``
+Accumulator banks  12     fakeregfile_128x64      8.36 x 33.6   bank ``b`` of column ``c`` holds sums ``3b`` to ``3b+2`` at address ``{tile in pair, atom}``, sum ``3b+s`` in bits ``20s+19:20s``
+=================  =====  ======================  ============  =======================================================
+
+Column ``c`` (0 to 3) is the pair of tiles ``u_tile_c`` (north, tile in pair
+0) and ``u_tile_(c+4)`` (south, tile in pair 1) and banks ``3c`` to ``3c+2``.
+Address 3 of each atom in the tensor store is not used.
+
+5.2 Feeder
+----------
+
+The feeder reads each edge, computes section 3.3 and, in pass 4, reads the
+neighbour's tensor (nine words over three cycles from the three tensor
+SRAMs). At five cycles an edge the three tensor SRAMs offer 15 reads, of
+which the neighbour takes nine. The first atom's tensor for the next run of
+edges is prefetched into a two-entry buffer in the spare slots, so only a
+run of one edge can cost an extra cycle. The operands are registered at the
+feeder and once more in each column before the tile pins.
+
+5.3 Accumulator banks and scatter path
+--------------------------------------
+
+Each column's scatter path takes the updates of its two tiles and grants
+them alternately, so a request waits at most two cycles. An update applies
+``sat20`` to all nine sums of one atom, three in each of the column's banks,
+as a read-modify-write in one cycle. When consecutive updates hit the same
+word, the second takes the first's result by forwarding. After reset the
+banks are cleared by a sweep of their write ports before the first pass.
+The node update reads the sums through the same path and clears each word
+after reading it.
+
+5.4 Tensor streams
+------------------
+
+Pass 1 takes 576 beats on the tensor input and pass 7 sends 576 beats on the
+tensor output. Beat ``q`` carries value ``n = q mod 9`` of atom ``a = q / 9``
+for all eight channels, channel ``c`` in bits ``16c+15:16c``. ``tlast`` is on
+beat 575. An input beat with ``tlast`` on any other beat, or beat 575 without
+it, sets the sticky TLAST_ERROR bit and the pass still takes exactly 576
+beats.
+
+5.5 Register port
+-----------------
+
+The register port's front end is the only logic on ``cfg_clk``. It follows a
+two-phase protocol (*Coppermine-MPT interface*, section 3). A transfer is
+taken on ``cfg_clk`` when ``cfg_req`` differs from ``cfg_ack``, no earlier
+transfer is outstanding and the core is seen out of reset. Address, write
+flag and data are captured into held registers, and the request level is
+registered and crosses to ``clk`` through a two-stage synchronizer. The
+``clk`` side performs the access once, in the cycle after it first sees the
+new level, captures read data into a held register without reset, and then
+takes the new level as its acknowledge level. That level returns through a
+two-stage synchronizer on ``cfg_clk``, whose output is ``cfg_ack``. The
+acknowledge therefore toggles three ``cfg_clk`` cycles after the cycle that
+takes the request, and a master can start a transfer every four cycles.
+``cfg_rdata`` is driven by the held read-data register, which is stable from
+two ``cfg_clk`` cycles before ``cfg_ack`` toggles until the next access.
+
+6 Resets
+========
+
+Each reset is synchronous to its own clock and active low. Each must be held
+for at least four ``cfg_clk`` cycles, and at power-up both must be asserted
+together for at least four ``cfg_clk`` cycles. The outcome of each reset
+alone is listed below.
+
+==============================  ======================================================================
+Case                            Outcome
+==============================  ======================================================================
+``rst_n`` asserted              The sequencer, intake, feeder, tiles, banks' control and streams stop.
+                                ``edge_ready``, ``s_axis_tready`` and ``m_axis_tvalid`` are low from
+                                the first cycle of the reset. Status, EDGE_COUNT, PASS_CYCLES,
+                                WEIGHTS_READY and the radial table's staging registers are cleared,
+                                and both weight sets are cleared. SRAM contents are kept, except the
+                                banks, which are cleared by the sweep after the reset. The ``clk``
+                                side of the register port takes the current request level as its
+                                acknowledge level, so a transfer in flight is acknowledged without
+                                its access and a read returns the held read data unchanged. The
+                                ``cfg_clk`` side takes no new transfer until it sees the core out of
+                                reset, about three ``cfg_clk`` cycles after the release.
+``rst_n`` released              The bank sweep runs for 128 cycles. A command written during the
+                                sweep is held until it ends. ``edge_ready``, ``s_axis_tready`` and
+                                ``m_axis_tvalid`` stay low until a pass asks for them, so no stream
+                                transfer is taken in the first cycle after the reset.
+``cfg_rst_n`` asserted          No transfer is taken. The request level keeps its value, so the
+                                ``clk`` side sees no false request. A transfer already handed to the
+                                ``clk`` side is still performed, and ``cfg_ack`` still toggles for
+                                it. The ``clk`` side and every pass run on.
+``cfg_rst_n`` released          A transfer whose request toggled during the reset, or toggles in the
+                                first cycle after it, is taken in that first cycle.
+==============================  ======================================================================
+
+While both resets are asserted, the request level is cleared and the
+``clk`` side takes it as its acknowledge level, so both sides start in step.
+
+7 Floorplan
+===========
+
+The tile's outline follows from its first synthesis, at about 0.11 um2 a cell
+after scan, clock tree and repair and 60% utilization, as a 3:2 rectangle
+with its long edge facing the band. All tile pins lie on that edge, on M3 and
+M5. North tiles are placed R0 and south tiles MX. The die is four tiles wide
+with channels of at most 10 um between them, and the band between the rows
+clears the 84 um SRAMs with rows and halos. Macros are placed R0 or MY so
+that their pins, all on one side on M4, face the logic that they serve. The
+columns are arranged as follows.
+
+==========  ======================  ==============================================================
+Column      Tiles                   Band contents
+==========  ======================  ==============================================================
+0 (west)    u_tile_0, u_tile_4      register port front end, edge intake, edge buffer, banks 0-2
+1           u_tile_1, u_tile_5      radial table, feeder, banks 3-5
+2           u_tile_2, u_tile_6      tensor store, node-update path, banks 6-8
+3 (east)    u_tile_3, u_tile_7      AXI4-Stream input and output, banks 9-11
+==========  ======================  ==============================================================
+
+8 Clocking and power
+====================
+
+``clk`` enters at the southwest corner. The top's tree runs a trunk to the
+middle of the band and a balanced distribution to the eight tile clock pins
+and the band's sinks, allowing for the tiles' own insertion delay. Insertion
+delay from the corner pin is at most 595 ps and skew at most 100 ps,
+measured flat over both levels at every corner. The tile's budget is 200 ps
+from its clock pin to its flops at SS, which leaves the top about 395 ps.
+
+Clock gates are the kit's integrated gate behind a wrapper, with ``scan_en``
+on the test enable. Each lane, register group, column port and bank adder
+has its own gate, and a tile's idle state is folded into the enables of its
+gates, so that no flop sits behind two gates in series and at least 90% of
+flops are gated. Lane, column-path and bank-adder operands are held while
+idle.
+
+The block has one supply pair. A tile has M1 rails and straps on M4 and M5,
+with its supply pins on M5. The top has M8 and M9 meshes over the whole die,
+a lower mesh in the band, and stacked vias down to the tiles' M5 straps. The
+3% static IR budget is shared as 2.5% at the top and 0.5% in a tile.

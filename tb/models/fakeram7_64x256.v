@@ -1,0 +1,27 @@
+// ---------------------------------------------------------------------------
+// fakeram7_64x256.v  Behavioural model of the 64x256 SRAM macro
+// ---------------------------------------------------------------------------
+
+// A write replaces the word. Read data is undefined after a cycle without an
+// enabled read, so the design must not rely on it being held.
+module fakeram7_64x256 (
+    input  wire                 clk,
+    input  wire                 ce_in,
+    input  wire                 we_in,
+    input  wire [5:0] addr_in,
+    input  wire [255:0] wd_in,
+    output reg  [255:0]        rd_out
+);
+
+    reg [255:0] memory [0:63];
+
+    always @(posedge clk) begin
+        if (ce_in && we_in)
+            memory[addr_in] <= wd_in;
+        if (ce_in)
+            rd_out <= memory[addr_in];
+        else
+            rd_out <= {256{1'bx}};
+    end
+
+endmodule
