@@ -1,0 +1,752 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_cases.py  Testbench cases from the reference model
+# ---------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mpt_model as mpt  # noqa: E402
+
+ONE = mpt.ONE
+
+# Host operations
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_WAIT_IDLE = 0x03
+OP_EDGES = 0x04
+OP_LOAD = 0x05
+OP_STORE = 0x06
+OP_IDLE = 0x07
+OP_FIGURE = 0x08
+OP_END = 0xFF
+
+# Cycle estimates
+TRANSFER_CYCLES = 40
+EMBED_INTERVAL = 4
+INTER_INTERVAL = 5
+NODE_UPDATE_CYCLES = 1000
+PASS_DRAIN_CYCLES = 40
+POLL_CYCLES = 80
+
+
+# ===========================================================================
+# Case writer
+# ===========================================================================
+
+class Case:
+
+    def __init__(self, name):
+        self.name = name
+        self.block = mpt.Block()
+        self.lines = []
+        self.records = []
+        self.beats_in = []
+        self.beats_out = []
+        self.operations = 0
+        self.cycles = 0
+        self.pass_work = 0
+        self.pass_start = 0
+
+    def note(self, text):
+        self.lines.append("// " + text)
+
+    def operation(self, opcode, arguments=0):
+        self.lines.append("%032x" % (opcode << 120 | arguments))
+        self.operations += 1
+
+    def spend(self, cycles):
+        self.cycles += cycles
+        self.block.elapse(cycles)
+
+    # Register port
+    # -----------------------------------------------------------------------
+
+    def write(self, address, data):
+        before = (self.block.running, self.block.phase)
+        self.block.write(address, data)
+        self.operation(OP_WRITE, address << 96 | data & 0xFFFFFFFF)
+        self.spend(TRANSFER_CYCLES)
+        if before != (self.block.running, self.block.phase):
+            self.pass_started()
+
+    def read(self, address, mask=0xFFFFFFFF):
+        value, known = self.block.read(address)
+        mask &= known
+        self.operation(OP_READ, address << 96 | mask << 32 | value & mask)
+        self.spend(TRANSFER_CYCLES)
+
+    def start(self, code):
+        self.write(mpt.CONTROL, code)
+
+    def ready(self):
+        self.write(mpt.CONTROL, 0x100)
+
+    def clear_status(self, bits=mpt.STICKY):
+        self.write(mpt.STATUS, bits)
+
+    def write_weights(self, weights, words=None):
+        for channel in range(mpt.CHANNELS):
+            for word in range(12):
+                if words is not None and word not in words[channel]:
+                    continue
+                low = weights[channel][2 * word] & 0xFFFF
+                high = weights[channel][2 * word + 1] & 0xFFFF
+                self.write(mpt.WEIGHT_WORDS + 12 * channel + word, high << 16 | low)
+
+    def write_entry(self, idx, entry, order=range(8)):
+        for word in order:
+            value, slope = entry[word]
+            self.write(mpt.RADIAL_TABLE + 8 * idx + word, (slope & 0xFFFF) << 16 | value & 0xFFFF)
+
+    def write_table(self, table, indices):
+        for idx in sorted(indices):
+            self.write_entry(idx, table[idx])
+
+    # Passes
+    # -----------------------------------------------------------------------
+
+    def pass_started(self):
+        block = self.block
+        self.pass_start = self.cycles
+        if block.phase == "waiting_weights":
+            self.pass_work = 0
+        elif block.running == mpt.EMBED_REPLAY:
+            self.pass_work = block.edge_count * EMBED_INTERVAL + PASS_DRAIN_CYCLES
+        elif block.running == mpt.INTERACTION:
+            self.pass_work = block.edge_count * INTER_INTERVAL + PASS_DRAIN_CYCLES
+        elif block.running in (mpt.UPDATE_EMBED, mpt.UPDATE_INTERACTION):
+            self.pass_work = NODE_UPDATE_CYCLES
+        else:
+            self.pass_work = PASS_DRAIN_CYCLES
+
+    def wait_idle(self):
+        remaining = max(0, self.pass_work - (self.cycles - self.pass_start))
+        timeout = 4 * max(self.pass_work, 1000) + 10000
+        self.block.wait_idle()
+        self.operation(OP_WAIT_IDLE, timeout)
+        self.spend(remaining + POLL_CYCLES)
+        self.pass_work = 0
+
+    def edges(self, records, gap=0):
+        first = len(self.records)
+        self.records.extend(records)
+        self.block.edges(records)
+        self.operation(OP_EDGES, gap << 64 | len(records) << 32 | first)
+        self.spend(len(records) * max(gap + 1, EMBED_INTERVAL))
+        self.pass_start = self.cycles
+        self.pass_work = PASS_DRAIN_CYCLES
+
+    def load(self, beats, stall=0):
+        first = len(self.beats_in)
+        self.beats_in.extend(beats)
+        self.block.load(beats)
+        self.operation(OP_LOAD, stall << 64 | len(beats) << 32 | first)
+        self.spend(len(beats) * (2 if stall else 1))
+
+    def store(self, count=mpt.TENSOR_BEATS, stall=0):
+        first = len(self.beats_out)
+        self.beats_out.extend(self.block.store(count))
+        self.operation(OP_STORE, stall << 64 | count << 32 | first)
+        self.spend(count * (2 if stall else 1))
+
+    def idle(self, cycles):
+        self.operation(OP_IDLE, cycles)
+        self.spend(cycles)
+
+    def figure(self):
+        self.operation(OP_FIGURE)
+        self.spend(2 * TRANSFER_CYCLES)
+
+    def run(self, code):
+        self.start(code)
+        self.wait_idle()
+
+    def run_store(self, stall=0):
+        self.start(mpt.STORE)
+        self.store(stall=stall)
+        self.wait_idle()
+
+    def run_load(self, beats, stall=0):
+        self.start(mpt.LOAD)
+        self.load(beats, stall)
+        self.wait_idle()
+
+    # Files
+    # -----------------------------------------------------------------------
+
+    def save(self, directory):
+        self.operation(OP_END)
+        folder = os.path.join(directory, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = "// Generated by model/gen_cases.py (case %s), do not edit" % self.name
+        edges = ["%016x" % word for word in self.records]
+        beats_in = ["%033x" % (int(last) << 128 | data) for data, last in self.beats_in]
+        beats_out = ["%033x" % (int(last) << 128 | data) for data, last in self.beats_out]
+        files = (("program.hex", self.lines), ("edges.hex", edges),
+                 ("tensors_in.hex", beats_in), ("expected_out.hex", beats_out))
+        for file_name, lines in files:
+            # An unused file still holds one word so that every $readmemh finds data
+            body = lines if any(not line.startswith("//") for line in lines) else lines + ["0"]
+            with open(os.path.join(folder, file_name), "w", newline="\n") as handle:
+                handle.write(header + "\n")
+                handle.write("\n".join(body) + "\n")
+
+
+# ===========================================================================
+# Test data
+# ===========================================================================
+
+def q12(value):
+    return int(round(value * ONE))
+
+
+def smooth_table(rng):
+    """Gaussian basis of random sign and height, as values and slopes."""
+    centres = [0.5 + 0.9 * b for b in range(mpt.BASES)]
+    heights = [rng.choice((-1, 1)) * rng.uniform(0.5, 1.5) for _ in range(mpt.BASES)]
+
+    def basis(b, r):
+        cutoff = 0.5 * (1 + math.cos(math.pi * r / 8.0))
+        return heights[b] * math.exp(-((r - centres[b]) / 0.8) ** 2) * cutoff
+
+    table = []
+    for idx in range(mpt.TABLE_ENTRIES):
+        start = idx / 8.0
+        entry = []
+        for b in range(mpt.BASES):
+            value = q12(basis(b, start))
+            slope = q12((basis(b, start + 0.125) - basis(b, start)) * 8.0)
+            entry.append((value, slope))
+        table.append(entry)
+    return table
+
+
+def random_table(rng, scale=1.0):
+    return [[(q12(rng.uniform(-scale, scale)), q12(rng.uniform(-scale, scale)))
+             for _ in range(mpt.BASES)] for _ in range(mpt.TABLE_ENTRIES)]
+
+
+def random_weights(rng, scale=0.5):
+    return [[q12(rng.uniform(-scale, scale)) for _ in range(mpt.WEIGHTS)]
+            for _ in range(mpt.CHANNELS)]
+
+
+def sparse_words(rotation=0):
+    """One word of each filter per channel, a different basis pair in each."""
+    return [{(channel + rotation) % 4, 4 + (channel + rotation + 1) % 4,
+             8 + (channel + rotation + 2) % 4} for channel in range(mpt.CHANNELS)]
+
+
+def random_tensors(rng, spread=0.5):
+    return [[[mpt.sat16(q12(rng.gauss(0.0, spread))) for _ in range(mpt.CHANNELS)]
+             for _ in range(mpt.VALUES)] for _ in range(mpt.ATOMS)]
+
+
+def tensor_beats(tensors, last_beats=(mpt.TENSOR_BEATS - 1,)):
+    beats = []
+    for q in range(mpt.TENSOR_BEATS):
+        atom, n = divmod(q, mpt.VALUES)
+        beats.append((mpt.pack(tensors[atom][n], 16), q in last_beats))
+    return beats
+
+
+def used_entries(records):
+    indices = set()
+    for word in records:
+        if word & mpt.NO_EDGE_BIT:
+            continue
+        r = mpt.unit_and_distance(*mpt.decode_record(word)[2:])[1]
+        if r >> 9 < mpt.TABLE_ENTRIES:
+            indices.add(r >> 9)
+    return indices
+
+
+def displacement(rng, shortest, longest):
+    """Random direction, length uniform in [shortest, longest)."""
+    while True:
+        d = [rng.gauss(0.0, 1.0) for _ in range(3)]
+        norm = math.sqrt(sum(x * x for x in d))
+        if norm > 1e-3:
+            break
+    length = rng.uniform(shortest, longest)
+    return [q12(x / norm * length) for x in d]
+
+
+def half_list(rng, count, shortest=1.0, longest=2.0):
+    """Sorted half list of random pairs i < j with short displacements."""
+    pairs = sorted((first, rng.randint(first + 1, mpt.ATOMS - 1))
+                   for first in (rng.randint(0, mpt.ATOMS - 2) for _ in range(count)))
+    return [mpt.edge_record(first, second, *displacement(rng, shortest, longest))
+            for first, second in pairs]
+
+
+def close_list(records):
+    records = list(records)
+    records[-1] |= mpt.END_BIT
+    return records
+
+
+def domain(rng, edges, box=5.0, spacing=0.9):
+    """Atoms at random in a box, and the half list of the shortest pairs."""
+    positions = []
+    while len(positions) < mpt.ATOMS:
+        point = [q12(rng.uniform(0.0, box)) for _ in range(3)]
+        if all(sum((a - b) ** 2 for a, b in zip(point, other)) >= (spacing * ONE) ** 2
+               for other in positions):
+            positions.append(point)
+
+    pairs = []
+    for first in range(mpt.ATOMS):
+        for second in range(first + 1, mpt.ATOMS):
+            d = [b - a for a, b in zip(positions[first], positions[second])]
+            pairs.append((sum(x * x for x in d), first, second, d))
+    pairs.sort()
+    chosen = sorted(pairs[:edges], key=lambda pair: (pair[1], pair[2]))
+    return [mpt.edge_record(first, second, *d) for _, first, second, d in chosen]
+
+
+# ===========================================================================
+# Cases
+# ===========================================================================
+
+def case_workload():
+    rng = random.Random(1001)
+    case = Case("workload")
+    records = close_list(domain(rng, mpt.MAX_EDGES))
+    table = smooth_table(rng)
+    weights = [random_weights(rng, 0.25) for _ in range(3)]
+
+    case.note("radial table entries of the domain")
+    case.write_table(table, used_entries(records))
+
+    case.note("group 0 weights")
+    case.write_weights(weights[0])
+    case.ready()
+    case.read(mpt.STATUS)
+
+    case.note("embedding from the stream at full rate")
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+
+    case.note("node update, group 1 weights meanwhile")
+    case.start(mpt.UPDATE_EMBED)
+    case.write_weights(weights[1])
+    case.ready()
+    case.wait_idle()
+    case.run_store()
+
+    case.note("next layer")
+    case.run_load(tensor_beats(random_tensors(rng)))
+
+    case.note("interaction, group 2 weights meanwhile")
+    case.start(mpt.INTERACTION)
+    case.write_weights(weights[2])
+    case.ready()
+    case.wait_idle()
+    case.figure()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_INTERACTION)
+    case.run_store()
+    return case
+
+
+def case_quarter():
+    rng = random.Random(1002)
+    case = Case("quarter")
+    records = close_list(domain(rng, 256))
+    table = smooth_table(rng)
+
+    case.write_table(table, used_entries(records))
+    case.write_weights(random_weights(rng, 0.25))
+    case.ready()
+
+    case.note("one edge every 20 cycles")
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records, gap=19)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+    return case
+
+
+def case_idle():
+    rng = random.Random(1003)
+    case = Case("idle")
+    records = close_list(half_list(rng, 32, 1.0, 1.5))
+    table = smooth_table(rng)
+
+    case.write_table(table, used_entries(records))
+    case.write_weights(random_weights(rng), sparse_words())
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.run(mpt.UPDATE_EMBED)
+
+    case.note("idle between layers")
+    case.idle(3000)
+    case.read(mpt.STATUS)
+    case.run_store()
+    return case
+
+
+def case_framing():
+    rng = random.Random(1004)
+    case = Case("framing")
+    table = random_table(rng)
+
+    # Unsorted list with the geometric limits
+    small = half_list(rng, 16, 1.0, 2.0)
+    rng.shuffle(small)
+    small[3:3] = [
+        mpt.edge_record(5, 9, 0, 0, 0),
+        mpt.edge_record(7, 7, 0, 0, 0),
+        mpt.edge_record(40, 2, 30720, 30720, 0),
+        mpt.edge_record(2, 40, 19661, 26214, 0),
+        mpt.edge_record(63, 0, -32768, -32768, -32768),
+        mpt.edge_record(12, 13, -32768, 0, 0),
+        mpt.edge_record(12, 13, 32767, 0, 0),
+    ]
+    small[10:10] = [mpt.NO_EDGE_BIT]
+    small = close_list(small)
+
+    full = half_list(rng, mpt.MAX_EDGES, 1.0, 2.0)
+    over = close_list(half_list(rng, mpt.MAX_EDGES + 6, 1.0, 2.0))
+
+    case.write_table(table, used_entries(small + full + over))
+
+    case.note("unsorted list, zero length, beyond the table, then replayed")
+    case.write_weights(random_weights(rng), sparse_words(0))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(small)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.write_weights(random_weights(rng), sparse_words(1))
+    case.ready()
+    case.run(mpt.EMBED_REPLAY)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    case.note("empty domain")
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges([mpt.end_record()])
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    case.note("1,024 edges closed by an end record")
+    case.write_weights(random_weights(rng), sparse_words(2))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(full + [mpt.end_record()])
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    case.note("1,030 edges, the last one ends the domain, then replay on top")
+    case.write_weights(random_weights(rng), sparse_words(3))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(over)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.clear_status(mpt.OVERFLOW)
+    case.read(mpt.STATUS)
+    case.write_weights(random_weights(rng), sparse_words(0))
+    case.ready()
+    case.run(mpt.EMBED_REPLAY)
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+    return case
+
+
+def case_node_large():
+    rng = random.Random(1005)
+    case = Case("node_large")
+
+    # Two entries with flat basis values, 1.0 at distance 1.0 and 7.99976 at 2.0
+    case.write_entry(8, [(ONE, 0)] * 8)
+    case.write_entry(16, [(32767, 0)] * 8)
+
+    # Atom 0 takes 32 messages of 0.5 along x, atom 33 thirty messages along -z
+    records = [mpt.edge_record(0, second, ONE, 0, 0) for second in range(1, 33)]
+    records += [mpt.edge_record(33, second, 0, 0, -2 * ONE) for second in range(34, 64)]
+    records = close_list(records)
+
+    # Channels 0 and 1 form filters of 0.5 and less, channels 2 and 3 reach 64
+    # and saturate at -128, and channels 4 to 7 take random weights of full range
+    embed = [[0] * mpt.WEIGHTS for _ in range(mpt.CHANNELS)]
+    embed[0][0] = ONE // 2
+    embed[1][0], embed[1][8], embed[1][16] = ONE // 2, ONE // 4, -ONE // 4
+    embed[2][0:8] = [32767] * 8
+    embed[3] = [-32768] * mpt.WEIGHTS
+    for channel in range(4, 8):
+        embed[channel] = [rng.randint(-32768, 32767) for _ in range(mpt.WEIGHTS)]
+
+    case.note("embedding sums of 32 x 0.5 and sums saturated at 128")
+    case.write_weights(embed)
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    # X = 0.5 I on atoms 0 to 16, zero on 17 to 32, full range above
+    tensors = [[[0] * mpt.CHANNELS for _ in range(mpt.VALUES)] for _ in range(mpt.ATOMS)]
+    for atom in range(17):
+        tensors[atom][0] = [ONE // 2] * mpt.CHANNELS
+    for atom in range(33, mpt.ATOMS):
+        tensors[atom] = [[rng.choice((-32768, 32767, rng.randint(-32768, 32767)))
+                          for _ in range(mpt.CHANNELS)] for _ in range(mpt.VALUES)]
+
+    interaction = [list(row) for row in embed]
+    interaction[0][0] = ONE
+    interaction[1][0] = ONE
+
+    case.note("X = 0.5 I and M = 8.0 I on atom 0")
+    case.run_load(tensor_beats(tensors))
+    case.write_weights(interaction)
+    case.ready()
+    case.run(mpt.INTERACTION)
+    case.run(mpt.UPDATE_INTERACTION)
+    case.run_store()
+    return case
+
+
+def case_groups():
+    rng = random.Random(1006)
+    case = Case("groups")
+    records = close_list(half_list(rng, 100, 1.0, 1.5))
+    table = smooth_table(rng)
+    first = random_weights(rng)
+    second = random_weights(rng)
+
+    case.write_table(table, used_entries(records))
+    case.write_weights(first)
+    case.ready()
+
+    case.note("group 0, group 1 weights written during the pass")
+    case.start(mpt.EMBED_STREAM)
+    case.write_weights(second)
+    case.edges(records)
+    case.wait_idle()
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    case.note("group 1 waits for WEIGHTS_READY")
+    case.start(mpt.EMBED_REPLAY)
+    case.read(mpt.STATUS)
+    case.idle(200)
+    case.read(mpt.STATUS)
+    case.write(mpt.WEIGHT_WORDS + 12 * 5 + 7, 0x1234_0F00)
+    case.ready()
+    case.wait_idle()
+    case.figure()
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+    return case
+
+
+def case_runs():
+    rng = random.Random(1007)
+    case = Case("runs")
+    records = []
+    for _ in range(4):
+        for first in range(mpt.ATOMS):
+            second = rng.choice([atom for atom in range(mpt.ATOMS) if atom != first])
+            records.append(mpt.edge_record(first, second, *displacement(rng, 1.5, 2.0)))
+    records = close_list(records)
+    table = smooth_table(rng)
+
+    case.write_table(table, used_entries(records))
+    case.write_weights(random_weights(rng))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+
+    case.note("interaction on top of the embedding sums")
+    case.run_load(tensor_beats(random_tensors(rng)))
+    case.write_weights(random_weights(rng))
+    case.ready()
+    case.run(mpt.INTERACTION)
+    case.figure()
+    case.read(mpt.EDGE_COUNT)
+    case.run(mpt.UPDATE_INTERACTION)
+    case.run_store()
+    return case
+
+
+def case_streams():
+    rng = random.Random(1008)
+    case = Case("streams")
+
+    case.note("starved load, back-pressured store")
+    case.run_load(tensor_beats(random_tensors(rng, 2.0)), stall=7)
+    case.read(mpt.STATUS)
+    case.start(mpt.STORE)
+    case.idle(20)
+    case.store(stall=11)
+    case.wait_idle()
+
+    case.note("tlast also on beat 100, load in two parts")
+    beats = tensor_beats(random_tensors(rng, 2.0), (100, mpt.TENSOR_BEATS - 1))
+    case.start(mpt.LOAD)
+    case.load(beats[:300])
+    case.idle(50)
+    case.load(beats[300:], stall=3)
+    case.wait_idle()
+    case.read(mpt.STATUS)
+    case.clear_status(mpt.TLAST_ERROR)
+    case.read(mpt.STATUS)
+    case.start(mpt.STORE)
+    case.store(count=200)
+    case.idle(50)
+    case.store(count=mpt.TENSOR_BEATS - 200)
+    case.wait_idle()
+
+    case.note("no tlast at all")
+    case.run_load(tensor_beats(random_tensors(rng, 2.0), ()))
+    case.read(mpt.STATUS)
+    case.clear_status(mpt.TLAST_ERROR)
+    case.run_store(stall=5)
+    case.read(mpt.STATUS)
+    return case
+
+
+def case_smoke():
+    rng = random.Random(1009)
+    case = Case("smoke")
+    records = close_list(half_list(rng, 32, 1.0, 1.5))
+    table = smooth_table(rng)
+
+    # The case follows the reset tests, so it rewrites every state it uses
+    case.clear_status()
+    case.write_table(table, used_entries(records))
+    case.write_weights(random_weights(rng))
+    case.ready()
+    case.read(mpt.STATUS, ~mpt.SWEEP)
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+    return case
+
+
+def case_regport():
+    rng = random.Random(1010)
+    case = Case("regport")
+    table = random_table(rng)
+    weights = random_weights(rng)
+    replay_weights = random_weights(rng)
+
+    case.note("unlisted and write-only addresses")
+    for address in (0x004, 0x0FF, 0x1FF, 0x460, 0x7FF, 0xFFF):
+        case.write(address, 0xFFFF_FFFF)
+    for address in (0x000, 0x004, 0x1FF, 0x200, 0x3FF, 0x400, 0x45F, 0x460, 0xFFF):
+        case.read(address)
+
+    case.note("weights interleaved with reads")
+    for channel in range(mpt.CHANNELS):
+        for word in range(12):
+            low = weights[channel][2 * word] & 0xFFFF
+            high = weights[channel][2 * word + 1] & 0xFFFF
+            case.write(mpt.WEIGHT_WORDS + 12 * channel + word, high << 16 | low)
+            case.read(mpt.STATUS if word % 2 else mpt.EDGE_COUNT)
+
+    case.note("table staging: full entry, partial entries, word 7 first")
+    case.write_entry(8, table[8])
+    case.read(mpt.STATUS)
+    case.write_entry(9, table[9], order=(5, 2, 7))
+    case.write_entry(10, table[10], order=(7, 0, 1, 2, 3, 4, 5, 6))
+    case.write_entry(11, table[11], order=(7,))
+    case.write_entry(12, table[12], order=(6, 5, 4, 3, 2, 1, 0, 7))
+    records = []
+    for first in range(0, 40, 2):
+        second = rng.randint(first + 1, 63)
+        records.append(mpt.edge_record(first, second, *displacement(rng, 1.0, 1.625)))
+    records = close_list(records)
+    if used_entries(records) != {8, 9, 10, 11, 12}:
+        raise RuntimeError("regport domain must use entries 8 to 12")
+
+    case.note("writes during a message pass")
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.write_weights(replay_weights)
+    case.start(mpt.UPDATE_EMBED)
+    case.ready()
+    case.write_entry(8, table[40], order=(3, 7))
+    case.write_entry(13, table[41], order=(0, 1, 2, 4, 5, 6, 7))
+    case.read(mpt.STATUS)
+    case.edges(records)
+    case.wait_idle()
+    case.read(mpt.STATUS)
+    case.read(mpt.EDGE_COUNT)
+
+    case.note("status clears by writing one")
+    case.clear_status(mpt.CMD_ERROR)
+    case.read(mpt.STATUS)
+    case.write(mpt.STATUS, mpt.BUSY | mpt.WEIGHTS_READY | mpt.SWEEP)
+    case.read(mpt.STATUS)
+    case.clear_status(mpt.TABLE_ERROR)
+    case.read(mpt.STATUS)
+
+    case.note("entry 11 takes the staging registers as they stand")
+    case.write_entry(11, table[42], order=(7,))
+    case.run(mpt.EMBED_REPLAY)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+    case.read(mpt.STATUS)
+    return case
+
+
+CASES = (case_workload, case_quarter, case_idle, case_framing, case_node_large, case_groups,
+         case_runs, case_streams, case_smoke, case_regport)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases.")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+
+    for make in CASES:
+        name = make.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
+            continue
+        case = make()
+        case.save(arguments.out)
+        print("%-12s %5d operations  %6d edges  about %7d cycles"
+              % (name, case.operations, len(case.records), case.cycles))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------------
+# mpt_tile.toml  Sign-off configuration of the hardened tile
+# ---------------------------------------------------------------------------
+
+include = "signoff/mpt_tile.limits.toml"
+design  = "designs/mpt_tile.json"
+
+[files]
+synth = "build/flow/tile/1_synth.v"
+odb   = "build/flow/tile/6_final.odb"
+gds   = "build/flow/tile/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mpt_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mpt_tile.shift.sdc"]
+
+# Macros of the surrounding top, for the bench
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[power]
+workload = "test=workload"
