@@ -1,0 +1,50 @@
+# ==========================================================================
+# Makefile  Coppermine-MPT build, test and sign-off targets
+# ==========================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+THREADS ?= 8
+
+.PHONY: all cases model-test unit-test bench mutants early ci signoff clean-signoff
+
+all: bench
+
+include flow/flow.mk
+
+# --------------------------------------------------------------------------
+# Model and cases
+# --------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	$(PYTHON) model/selftest.py
+	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
+	diff -r --exclude='unit_*' --exclude=README.rst build/cases tests/cases
+
+unit-test:
+	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+
+# --------------------------------------------------------------------------
+# Sign-off checks on the sources
+# --------------------------------------------------------------------------
+
+bench:
+	signoff run signoff/mpt_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/mpt_tile.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench_tile
+
+mutants:
+	signoff run signoff/mpt_top.toml -j $(THREADS) --only mutants --out build/signoff/mutants_top
+
+early: tile-gplace top-synth
+	signoff run signoff/mpt_tile.toml -j $(THREADS) --early build/flow/tile/3_gplace.odb
+	signoff run signoff/mpt_top.toml -j $(THREADS) --early build/flow/top/1_synth.v
+
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	signoff run signoff/mpt_tile.toml -j $(THREADS)
+	signoff run signoff/mpt_top.toml -j $(THREADS)

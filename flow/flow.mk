@@ -1,0 +1,163 @@
+# ==========================================================================
+# flow.mk  Implementation targets for both levels
+# ==========================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MPT_ROOT     ?= $(abspath $(FLOW_ROOT)/..)
+FLOW_BUILD   ?= $(MPT_ROOT)/build/flow
+FLOW_THREADS ?= 8
+RTL_DIR      ?= $(MPT_ROOT)/rtl
+
+SHELL := /bin/bash
+
+FLOW_SCRIPTS := $(FLOW_ROOT)/scripts
+TILE_BUILD   := $(FLOW_BUILD)/tile
+TOP_BUILD    := $(FLOW_BUILD)/top
+RTL_FILES     = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.vh))
+
+# The platform resets DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# --------------------------------------------------------------------------
+# Stage runner
+# --------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs has changed. Its
+# stamp holds the hash of those inputs, and the next stage hashes the stamp.
+# $(1) level, $(2) stage, $(3) inputs, $(4) output, $(5) command
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	@hash=$$(cat $(3) | sha256sum | cut -c1-64); \
+	stamp=$(FLOW_BUILD)/$(1)/$(2).stamp; \
+	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
+	  echo "$(1)-$(2): up to date"; \
+	else \
+	  rm -f $$stamp; \
+	  start=$$(date +%s); \
+	  $(5) && echo $$hash > $$stamp && \
+	  echo "$(1)-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/$(1)/logs/runtimes.txt; \
+	fi; \
+	test -f $$stamp
+endef
+
+# $(1) level, $(2) script
+openroad_stage = $(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/stage.mk run \
+  MPT_ROOT=$(MPT_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+  RTL_DIR=$(RTL_DIR) LEVEL=$(1) SCRIPT=$(FLOW_SCRIPTS)/$(2).tcl \
+  LOG=$(FLOW_BUILD)/$(1)/logs/$(2).log > /dev/null
+
+# $(1) level
+orfs_synth = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
+  NUM_CORES=$(FLOW_THREADS) MPT_ROOT=$(MPT_ROOT) RTL_DIR=$(RTL_DIR) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+orfs_netlist = $(FLOW_BUILD)/$(1)/orfs/results/asap7/mpt_$(1)/base/1_2_yosys.v
+
+COMMON_INPUTS = $(FLOW_SCRIPTS)/common.tcl $(FLOW_ROOT)/stage.mk
+TILE_INPUTS   = $(FLOW_ROOT)/tile/config.mk $(FLOW_ROOT)/tile/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_tile*.sdc) $(COMMON_INPUTS)
+TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_top*.sdc) $(COMMON_INPUTS)
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-abstract tile-image
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-image
+.PHONY: flow-tile flow-top flow-ci flow-check
+
+# --------------------------------------------------------------------------
+# Tile
+# --------------------------------------------------------------------------
+
+tile-synth:
+	$(call run_stage,tile,synth,$(FLOW_ROOT)/tile/config.mk $(MPT_ROOT)/constraints/mpt_tile.func.sdc $(RTL_FILES),$(TILE_BUILD)/1_synth.v,\
+	  $(call orfs_synth,tile) clean_synth > /dev/null && \
+	  $(call orfs_synth,tile) $(call orfs_netlist,tile) > $(TILE_BUILD)/logs/synth.log 2>&1 && \
+	  cp $(call orfs_netlist,tile) $(TILE_BUILD)/1_synth.v)
+
+tile-floorplan: tile-synth
+	$(call run_stage,tile,floorplan,$(TILE_INPUTS) $(TILE_BUILD)/synth.stamp $(FLOW_SCRIPTS)/floorplan_tile.tcl,\
+	  $(TILE_BUILD)/2_floorplan.odb,$(call openroad_stage,tile,floorplan_tile))
+
+tile-scan: tile-floorplan
+	$(call run_stage,tile,scan,$(TILE_INPUTS) $(TILE_BUILD)/floorplan.stamp $(FLOW_SCRIPTS)/scan_replace.tcl,\
+	  $(TILE_BUILD)/3_scan.odb,$(call openroad_stage,tile,scan_replace))
+
+tile-pdn: tile-scan
+	$(call run_stage,tile,pdn,$(TILE_INPUTS) $(TILE_BUILD)/scan.stamp $(FLOW_SCRIPTS)/pdn_tile.tcl,\
+	  $(TILE_BUILD)/3_pdn.odb,$(call openroad_stage,tile,pdn_tile))
+
+tile-gplace: tile-pdn
+	$(call run_stage,tile,gplace,$(TILE_INPUTS) $(TILE_BUILD)/pdn.stamp $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl,\
+	  $(TILE_BUILD)/3_gplace.odb,$(call openroad_stage,tile,global_place))
+
+tile-place: tile-gplace
+	$(call run_stage,tile,place,$(TILE_INPUTS) $(TILE_BUILD)/gplace.stamp $(FLOW_SCRIPTS)/detail_place.tcl,\
+	  $(TILE_BUILD)/3_place.odb,$(call openroad_stage,tile,detail_place))
+
+tile-abstract: tile-place
+	$(call run_stage,tile,abstract,$(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/abstract.tcl,\
+	  $(TILE_BUILD)/mpt_tile_fast.lib,\
+	  $(call openroad_stage,tile,abstract) && \
+	  $(call openroad_stage,tile,abstract) VIEW_CORNER=slow && \
+	  $(call openroad_stage,tile,abstract) VIEW_CORNER=fast)
+
+tile-image: tile-place
+	$(call run_stage,tile,image,$(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/image.tcl,\
+	  $(TILE_BUILD)/mpt_tile_place.png,$(call openroad_stage,tile,image) OPENROAD_FLAGS=-gui)
+
+flow-tile: tile-abstract tile-image
+
+# --------------------------------------------------------------------------
+# Top
+# --------------------------------------------------------------------------
+
+TOP_VIEWS = $(TILE_BUILD)/abstract.stamp
+
+top-synth:
+	$(call run_stage,top,synth,$(FLOW_ROOT)/top/config.mk $(MPT_ROOT)/constraints/mpt_top.func.sdc $(RTL_FILES),$(TOP_BUILD)/1_synth.v,\
+	  $(call orfs_synth,top) clean_synth > /dev/null && \
+	  $(call orfs_synth,top) $(call orfs_netlist,top) > $(TOP_BUILD)/logs/synth.log 2>&1 && \
+	  cp $(call orfs_netlist,top) $(TOP_BUILD)/1_synth.v)
+
+top-floorplan: top-synth tile-abstract
+	$(call run_stage,top,floorplan,$(TOP_INPUTS) $(TOP_BUILD)/synth.stamp $(TOP_VIEWS) $(FLOW_SCRIPTS)/floorplan_top.tcl,\
+	  $(TOP_BUILD)/2_floorplan.odb,$(call openroad_stage,top,floorplan_top))
+
+top-scan: top-floorplan
+	$(call run_stage,top,scan,$(TOP_INPUTS) $(TOP_BUILD)/floorplan.stamp $(FLOW_SCRIPTS)/scan_replace.tcl,\
+	  $(TOP_BUILD)/3_scan.odb,$(call openroad_stage,top,scan_replace))
+
+top-pdn: top-scan
+	$(call run_stage,top,pdn,$(TOP_INPUTS) $(TOP_BUILD)/scan.stamp $(FLOW_SCRIPTS)/pdn_top.tcl,\
+	  $(TOP_BUILD)/3_pdn.odb,$(call openroad_stage,top,pdn_top))
+
+top-gplace: top-pdn
+	$(call run_stage,top,gplace,$(TOP_INPUTS) $(TOP_BUILD)/pdn.stamp $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl,\
+	  $(TOP_BUILD)/3_gplace.odb,$(call openroad_stage,top,global_place))
+
+top-place: top-gplace
+	$(call run_stage,top,place,$(TOP_INPUTS) $(TOP_BUILD)/gplace.stamp $(FLOW_SCRIPTS)/detail_place.tcl,\
+	  $(TOP_BUILD)/3_place.odb,$(call openroad_stage,top,detail_place))
+
+top-image: top-place
+	$(call run_stage,top,image,$(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/image.tcl,\
+	  $(TOP_BUILD)/mpt_top_place.png,$(call openroad_stage,top,image) OPENROAD_FLAGS=-gui)
+
+flow-top: top-place top-image
+
+# --------------------------------------------------------------------------
+# Checks
+# --------------------------------------------------------------------------
+
+CHECK_FLOORPLAN = openroad -exit -no_init -no_splash -python $(MPT_ROOT)/scripts/check_floorplan.py
+
+# The tile through global placement, as CI runs it. The stage itself fails
+# on an unconstrained endpoint, an unmatched constraint, an illegal macro
+# or an unconnected supply pin. The floorplan check must then pass on the
+# flow's settings and fail on the broken ones.
+flow-ci: tile-gplace
+	$(CHECK_FLOORPLAN) --level tile --database $(TILE_BUILD)/3_gplace.odb
+	! $(CHECK_FLOORPLAN) --level tile --database $(TILE_BUILD)/3_gplace.odb \
+	  --settings $(MPT_ROOT)/tests/cases/floorplan_bad/stages.mk
+
+flow-check: tile-place top-place
+	$(CHECK_FLOORPLAN) --level tile --database $(TILE_BUILD)/3_place.odb
+	$(CHECK_FLOORPLAN) --level top --database $(TOP_BUILD)/3_place.odb

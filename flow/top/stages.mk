@@ -1,0 +1,60 @@
+# ==========================================================================
+# stages.mk  Top settings for the OpenROAD stages
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+export TILE_DESIGN     = mpt_tile
+TILE_VIEWS             = $(FLOW_BUILD)/tile/$(TILE_DESIGN)
+
+export ADDITIONAL_LEFS += $(TILE_VIEWS).lef
+
+# --------------------------------------------------------------------------
+# Corners
+# --------------------------------------------------------------------------
+
+# The SRAMs ship one typical view, used at both corners under the SDC's
+# 10% derate.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_fast.lib
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# Sizes in um. Tiles sit TOP_CHANNEL apart, and the band between the rows
+# clears the tallest SRAM by TOP_BAND_GAP on each side.
+export TOP_MARGIN            = 4.32
+export TOP_CHANNEL           = 8.64
+export TOP_BAND_GAP          = 8.64
+export TOP_PIN_CHANNEL       = 8.64
+export TOP_BACK_GAP          = 2.16
+export MACRO_HALO            = 2.16
+export MACRO_ORIENTATIONS    = R0 MY MX
+
+export PIN_LAYERS_VERTICAL   = M5 M7
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_GROUPS            = left  {edge_* cfg_* scan_* rst_n} \
+                               right {s_axis_* m_axis_*}
+export CLOCK_PIN_LAYER       = M6
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# Chains as {clock first_port_bit last_port_bit}. Bits 0 to 63 belong to
+# the tiles and are wired in the RTL.
+export SCAN_CHAINS           = clk 64 71 cfg_clk 72 72
+export SCAN_CHAIN_MAX        = 1000
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PLACE_DENSITY         = 0.62
+export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L

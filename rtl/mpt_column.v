@@ -1,0 +1,290 @@
+// ---------------------------------------------------------------------------
+// mpt_column.v  Scatter path and accumulator banks of one column
+// ---------------------------------------------------------------------------
+
+module mpt_column (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         north_upd_valid,
+    output wire         north_upd_ready,
+    input  wire [5:0]   north_upd_atom,
+    input  wire [179:0] north_upd_sum,
+
+    input  wire         south_upd_valid,
+    output wire         south_upd_ready,
+    input  wire [5:0]   south_upd_atom,
+    input  wire [179:0] south_upd_sum,
+
+    input  wire         read_valid,
+    output wire         read_ready,
+    input  wire         read_tile,
+    input  wire [5:0]   read_atom,
+
+    output reg          sum_valid,
+    output wire         sum_tile,
+    output wire [5:0]   sum_atom,
+    output wire [179:0] sum_data,
+
+    output wire         sweep,
+    output wire         idle
+);
+
+    // =======================================================================
+    // Control state
+    // =======================================================================
+
+    reg       sweep_active;
+    reg [6:0] sweep_address;
+    reg       north_full;
+    reg       south_full;
+    reg       read_pending;
+    reg       last_south;
+    reg       operation_valid;
+    reg       operation_read;
+    reg       take_memory;
+    reg       take_forward;
+
+    // Reads go first, and the two tiles take turns when both wait.
+    wire select_read   = read_pending;
+    wire select_north  = ~read_pending & north_full & (~south_full | last_south);
+    wire select_south  = ~read_pending & south_full & (~north_full | ~last_south);
+    wire select_update = select_north | select_south;
+    wire select_any    = select_read | select_update;
+
+    wire north_take = north_upd_valid & north_upd_ready;
+    wire south_take = south_upd_valid & south_upd_ready;
+    wire read_take  = read_valid & read_ready;
+
+    wire update_in_flight = north_full | south_full | (operation_valid & (take_memory | take_forward));
+
+    assign north_upd_ready = ~sweep_active & (~north_full | select_north);
+    assign south_upd_ready = ~sweep_active & (~south_full | select_south);
+    assign read_ready      = ~sweep_active & ~update_in_flight;
+    assign sweep           = sweep_active;
+    assign idle            = ~(sweep_active | north_full | south_full | read_pending | operation_valid);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sweep_active    <= 1'b1;
+            sweep_address   <= 7'd0;
+            north_full      <= 1'b0;
+            south_full      <= 1'b0;
+            read_pending    <= 1'b0;
+            last_south      <= 1'b0;
+            operation_valid <= 1'b0;
+            sum_valid       <= 1'b0;
+        end else begin
+            if (sweep_active) begin
+                sweep_address <= sweep_address + 7'd1;
+                if (sweep_address == 7'd127)
+                    sweep_active <= 1'b0;
+            end
+            north_full      <= north_take | (north_full & ~select_north);
+            south_full      <= south_take | (south_full & ~select_south);
+            read_pending    <= read_take;
+            if (select_update)
+                last_south <= select_south;
+            operation_valid <= select_any | sweep_active;
+            sum_valid       <= operation_valid & operation_read;
+        end
+    end
+
+    // =======================================================================
+    // Input registers
+    // =======================================================================
+
+    wire north_clock;
+    wire south_clock;
+    wire read_clock;
+
+    mpt_clock_gate u_north_gate (
+        .clk       (clk),
+        .enable    (north_take),
+        .scan_en   (scan_en),
+        .gated_clk (north_clock)
+    );
+
+    mpt_clock_gate u_south_gate (
+        .clk       (clk),
+        .enable    (south_take),
+        .scan_en   (scan_en),
+        .gated_clk (south_clock)
+    );
+
+    mpt_clock_gate u_read_gate (
+        .clk       (clk),
+        .enable    (read_take),
+        .scan_en   (scan_en),
+        .gated_clk (read_clock)
+    );
+
+    reg [5:0]   north_atom;
+    reg [179:0] north_sum;
+    reg [5:0]   south_atom;
+    reg [179:0] south_sum;
+    reg [6:0]   read_address;
+
+    always @(posedge north_clock) begin
+        north_atom <= north_upd_atom;
+        north_sum  <= north_upd_sum;
+    end
+
+    always @(posedge south_clock) begin
+        south_atom <= south_upd_atom;
+        south_sum  <= south_upd_sum;
+    end
+
+    always @(posedge read_clock) begin
+        read_address <= {read_tile, read_atom};
+    end
+
+    // =======================================================================
+    // Bank read
+    // =======================================================================
+
+    reg [6:0] select_address;
+
+    always @(*) begin
+        if (select_read)
+            select_address = read_address;
+        else if (select_north)
+            select_address = {1'b0, north_atom};
+        else
+            select_address = {1'b1, south_atom};
+    end
+
+    // =======================================================================
+    // Read-modify-write stage
+    // =======================================================================
+
+    wire operation_clock;
+    wire addend_clock;
+    wire forward_clock;
+
+    mpt_clock_gate u_operation_gate (
+        .clk       (clk),
+        .enable    (select_any | sweep_active),
+        .scan_en   (scan_en),
+        .gated_clk (operation_clock)
+    );
+
+    mpt_clock_gate u_addend_gate (
+        .clk       (clk),
+        .enable    (select_update),
+        .scan_en   (scan_en),
+        .gated_clk (addend_clock)
+    );
+
+    mpt_clock_gate u_forward_gate (
+        .clk       (clk),
+        .enable    (operation_valid),
+        .scan_en   (scan_en),
+        .gated_clk (forward_clock)
+    );
+
+    reg [6:0]   operation_address;
+    reg         operation_forward;
+    reg [179:0] addend;
+    reg [6:0]   forward_address;
+    reg [179:0] forward_value;
+    reg         forward_zero;
+
+    // A bank read returns the old word when it meets the write of the
+    // operation ahead, so that operation's result is taken instead.
+    wire hit = operation_valid & (operation_address == select_address);
+    always @(posedge operation_clock) begin
+        if (sweep_active) begin
+            operation_address <= sweep_address;
+            operation_forward <= 1'b0;
+            operation_read    <= 1'b0;
+            take_memory       <= 1'b0;
+            take_forward      <= 1'b0;
+        end else begin
+            operation_address <= select_address;
+            operation_forward <= hit;
+            operation_read    <= select_read;
+            take_memory       <= select_update & ~hit;
+            take_forward      <= select_update & hit;
+        end
+    end
+
+    always @(posedge addend_clock) begin
+        addend <= select_north ? north_sum : south_sum;
+    end
+
+    // Bits 63:60 of every bank word are written as zero and never read.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [191:0] bank_data;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [179:0] stored = {bank_data[187:128], bank_data[123:64], bank_data[59:0]};
+    wire [179:0] forwarded = forward_zero ? 180'd0 : forward_value;
+    wire [179:0] current = operation_forward ? forwarded : stored;
+    wire [179:0] written;
+
+    // Both sums are formed and the select comes last, so the bank read
+    // data passes only the adder, the clamp and one AND-OR gate. Reads and
+    // the sweep select neither sum and write zero.
+    genvar value;
+    generate
+        for (value = 0; value < 9; value = value + 1) begin : g_adder
+            wire [19:0] increment = addend[20*value+19:20*value];
+            wire [19:0] memory_old = stored[20*value+19:20*value];
+            wire [19:0] forward_old = forwarded[20*value+19:20*value];
+            wire [20:0] memory_total = {memory_old[19], memory_old} + {increment[19], increment};
+            wire [20:0] forward_total = {forward_old[19], forward_old} + {increment[19], increment};
+            wire [19:0] memory_sum = (memory_total[20] ^ memory_total[19]) ? {memory_total[20], {19{~memory_total[20]}}} : memory_total[19:0];
+            wire [19:0] forward_sum = (forward_total[20] ^ forward_total[19]) ? {forward_total[20], {19{~forward_total[20]}}} : forward_total[19:0];
+
+            assign written[20*value+19:20*value] = ({20{take_memory}} & memory_sum) | ({20{take_forward}} & forward_sum);
+        end
+    endgenerate
+
+    always @(posedge forward_clock) begin
+        forward_address <= operation_address;
+        forward_value   <= operation_read ? current : written;
+        forward_zero    <= operation_read;
+    end
+
+    assign sum_tile = forward_address[6];
+    assign sum_atom = forward_address[5:0];
+    assign sum_data = forward_value;
+
+    // =======================================================================
+    // Banks
+    // =======================================================================
+
+    wire [191:0] bank_write = {4'd0, written[179:120], 4'd0, written[119:60], 4'd0, written[59:0]};
+
+    mpt_regfile u_bank_0 (
+        .clk           (clk),
+        .read_enable   (select_any),
+        .read_address  (select_address),
+        .read_data     (bank_data[63:0]),
+        .write_enable  (operation_valid),
+        .write_address (operation_address),
+        .write_data    (bank_write[63:0])
+    );
+
+    mpt_regfile u_bank_1 (
+        .clk           (clk),
+        .read_enable   (select_any),
+        .read_address  (select_address),
+        .read_data     (bank_data[127:64]),
+        .write_enable  (operation_valid),
+        .write_address (operation_address),
+        .write_data    (bank_write[127:64])
+    );
+
+    mpt_regfile u_bank_2 (
+        .clk           (clk),
+        .read_enable   (select_any),
+        .read_address  (select_address),
+        .read_data     (bank_data[191:128]),
+        .write_enable  (operation_valid),
+        .write_address (operation_address),
+        .write_data    (bank_write[191:128])
+    );
+
+endmodule

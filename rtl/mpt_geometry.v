@@ -1,0 +1,776 @@
+// ---------------------------------------------------------------------------
+// mpt_geometry.v  Edge unit vector, distance, basis and tensor
+// ---------------------------------------------------------------------------
+
+// Edges must enter at least three cycles apart. Each multiplier serves up
+// to three steps of an edge in consecutive cycles, and every register is
+// read within three cycles of its load, before the next edge replaces it.
+// The outputs are valid only while out_valid is high.
+module mpt_geometry (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    input  wire         in_valid,
+    input  wire [15:0]  in_dx,
+    input  wire [15:0]  in_dy,
+    input  wire [15:0]  in_dz,
+    input  wire [15:0]  in_tag,
+
+    output reg          table_enable,
+    output reg  [5:0]   table_address,
+    input  wire [255:0] table_data,
+
+    output reg          out_valid,
+    output reg  [15:0]  out_tag,
+    output wire [127:0] out_basis,
+    output wire [143:0] out_edge_tensor
+);
+
+    localparam integer GEOMETRY_LATENCY = 29;
+
+    // =======================================================================
+    // Edge age and clock gates
+    // =======================================================================
+
+    // age[k] is high k cycles after an edge entered.
+    reg  [GEOMETRY_LATENCY-1:1] step;
+    wire [GEOMETRY_LATENCY-1:0] age = {step, in_valid};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            step      <= {(GEOMETRY_LATENCY-1){1'b0}};
+            out_valid <= 1'b0;
+        end else begin
+            step      <= age[GEOMETRY_LATENCY-2:0];
+            out_valid <= age[GEOMETRY_LATENCY-1];
+        end
+    end
+
+    // Gates of the registers that load in a single cycle of the schedule
+    localparam [28:0] LOAD_CYCLES = 29'b1_1111_1111_1111_1111_1010_1110_1001;
+
+    // verilator lint_off UNUSEDSIGNAL
+    wire [28:0] cycle_clock;
+    // verilator lint_on UNUSEDSIGNAL
+
+    genvar cycle;
+    generate
+        for (cycle = 0; cycle <= 28; cycle = cycle + 1) begin : g_cycle
+            if (LOAD_CYCLES[cycle]) begin : g_gate
+                mpt_clock_gate u_clock_gate (
+                    .clk       (clk),
+                    .enable    (age[cycle]),
+                    .scan_en   (scan_en),
+                    .gated_clk (cycle_clock[cycle])
+                );
+            end else begin : g_none
+                assign cycle_clock[cycle] = 1'b0;
+            end
+        end
+    endgenerate
+
+    // Gates of the shared multipliers and accumulators
+    wire square_clock;
+    wire length_clock;
+    wire first_clock;
+    wire second_clock;
+    wire unit_clock;
+    wire distance_clock;
+    wire diagonal_clock;
+    wire cross_clock;
+    wire table_clock;
+    wire basis_clock;
+    wire basis_last_clock;
+    wire step_clock;
+    wire step_last_clock;
+    reg  [15:0] distance_20;
+
+    mpt_clock_gate u_square_gate (
+        .clk       (clk),
+        .enable    (age[1] | age[2] | age[3]),
+        .scan_en   (scan_en),
+        .gated_clk (square_clock)
+    );
+
+    mpt_clock_gate u_length_gate (
+        .clk       (clk),
+        .enable    (age[2] | age[3] | age[4]),
+        .scan_en   (scan_en),
+        .gated_clk (length_clock)
+    );
+
+    mpt_clock_gate u_first_gate (
+        .clk       (clk),
+        .enable    (age[8] | age[10]),
+        .scan_en   (scan_en),
+        .gated_clk (first_clock)
+    );
+
+    mpt_clock_gate u_second_gate (
+        .clk       (clk),
+        .enable    (age[12] | age[14]),
+        .scan_en   (scan_en),
+        .gated_clk (second_clock)
+    );
+
+    mpt_clock_gate u_unit_gate (
+        .clk       (clk),
+        .enable    (age[18] | age[19] | age[20]),
+        .scan_en   (scan_en),
+        .gated_clk (unit_clock)
+    );
+
+    mpt_clock_gate u_distance_gate (
+        .clk       (clk),
+        .enable    (age[18] | age[19]),
+        .scan_en   (scan_en),
+        .gated_clk (distance_clock)
+    );
+
+    mpt_clock_gate u_diagonal_gate (
+        .clk       (clk),
+        .enable    (age[20] | age[21] | age[22]),
+        .scan_en   (scan_en),
+        .gated_clk (diagonal_clock)
+    );
+
+    mpt_clock_gate u_cross_gate (
+        .clk       (clk),
+        .enable    (age[21] | age[22] | age[23]),
+        .scan_en   (scan_en),
+        .gated_clk (cross_clock)
+    );
+
+    // The table word is captured only for edges that read it.
+    mpt_clock_gate u_table_gate (
+        .clk       (clk),
+        .enable    (age[23] & ~distance_20[15]),
+        .scan_en   (scan_en),
+        .gated_clk (table_clock)
+    );
+
+    mpt_clock_gate u_basis_gate (
+        .clk       (clk),
+        .enable    (age[24] | age[25] | age[26]),
+        .scan_en   (scan_en),
+        .gated_clk (basis_clock)
+    );
+
+    mpt_clock_gate u_basis_last_gate (
+        .clk       (clk),
+        .enable    (age[24] | age[25]),
+        .scan_en   (scan_en),
+        .gated_clk (basis_last_clock)
+    );
+
+    mpt_clock_gate u_step_gate (
+        .clk       (clk),
+        .enable    (age[25] | age[26] | age[27]),
+        .scan_en   (scan_en),
+        .gated_clk (step_clock)
+    );
+
+    mpt_clock_gate u_step_last_gate (
+        .clk       (clk),
+        .enable    (age[25] | age[26]),
+        .scan_en   (scan_en),
+        .gated_clk (step_last_clock)
+    );
+
+    // =======================================================================
+    // Input and tag
+    // =======================================================================
+
+    reg [47:0] displacement_0;
+    reg [15:0] tag_0;
+
+    always @(posedge cycle_clock[0]) begin
+        displacement_0 <= {in_dz, in_dy, in_dx};
+        tag_0          <= in_tag;
+    end
+
+    wire [16*8+15:0] tag_chain;
+
+    assign tag_chain[15:0] = tag_0;
+
+    genvar link;
+    generate
+        for (link = 1; link <= 8; link = link + 1) begin : g_tag
+            reg [15:0] tag;
+
+            always @(posedge cycle_clock[3*link]) begin
+                tag <= tag_chain[16*link-1:16*link-16];
+            end
+
+            assign tag_chain[16*link+15:16*link] = tag;
+        end
+    endgenerate
+
+    always @(posedge cycle_clock[27]) begin
+        out_tag <= tag_chain[16*8+15:16*8];
+    end
+
+    // =======================================================================
+    // Squared length
+    // =======================================================================
+
+    // One squarer takes x, y and z in turn, and the length accumulates.
+    wire signed [15:0] square_operand = age[1] ? displacement_0[15:0] : age[2] ? displacement_0[31:16] : displacement_0[47:32];
+    wire signed [7:0]  square_high_factor = square_operand[15:8];
+    wire signed [8:0]  square_low_factor = {1'b0, square_operand[7:0]};
+    wire signed [23:0] square_high_product = square_operand * square_high_factor;
+    wire signed [23:0] square_low_product = square_operand * square_low_factor;
+    reg  signed [23:0] square_high;
+    reg  signed [23:0] square_low;
+
+    always @(posedge square_clock) begin
+        square_high <= square_high_product;
+        square_low  <= square_low_product;
+    end
+
+    wire signed [33:0] square_high_extended = {{10{square_high[23]}}, square_high};
+    wire signed [33:0] square_low_extended = {{10{square_low[23]}}, square_low};
+    reg         [32:0] length_4;
+    wire        [32:0] length_base = age[2] ? 33'd0 : length_4;
+    // verilator lint_off UNUSEDSIGNAL
+    wire signed [33:0] length_sum = {1'b0, length_base} + (square_high_extended <<< 8) + square_low_extended;
+    // verilator lint_on UNUSEDSIGNAL
+
+    always @(posedge length_clock) begin
+        length_4 <= length_sum[32:0];
+    end
+
+    reg [47:0] displacement_3;
+
+    always @(posedge cycle_clock[3]) begin
+        displacement_3 <= displacement_0;
+    end
+
+    // =======================================================================
+    // Even normalization
+    // =======================================================================
+
+    // Zero length gives 15 pairs, which is harmless because every product
+    // that uses the shift then has a zero factor.
+    function [3:0] leading_zero_pairs;
+        input [31:0] value;
+        integer pair;
+        begin
+            leading_zero_pairs = 4'd15;
+            for (pair = 0; pair < 16; pair = pair + 1) begin
+                if (value[2*pair+1] | value[2*pair])
+                    leading_zero_pairs = 4'd15 - pair[3:0];
+            end
+        end
+    endfunction
+
+    reg [3:0]  shift_5;
+    reg [31:0] length_5;
+
+    always @(posedge cycle_clock[5]) begin
+        shift_5  <= leading_zero_pairs(length_4[31:0]);
+        length_5 <= length_4[31:0];
+    end
+
+    // The displacement and squared length are shifted left by e2/2 here, so
+    // every later rounding point is fixed. Because each component is below
+    // 2**(16 - e2/2) in magnitude, a shifted component fits 17 bits.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [31:0] normalized = length_5 << {shift_5, 1'b0};
+    // verilator lint_on UNUSEDSIGNAL
+    wire [31:0] scaled_length = length_5 << shift_5;
+    wire [50:0] scaled_displacement;
+
+    genvar axis;
+    generate
+        for (axis = 0; axis < 3; axis = axis + 1) begin : g_scale
+            wire signed [16:0] component = {displacement_3[16*axis+15], displacement_3[16*axis+15:16*axis]};
+
+            assign scaled_displacement[17*axis+16:17*axis] = component <<< shift_5;
+        end
+    endgenerate
+
+    reg [15:0] mantissa_6;
+    reg [82:0] scaled_6;
+
+    always @(posedge cycle_clock[6]) begin
+        mantissa_6 <= normalized[31:16];
+        scaled_6   <= {scaled_length, scaled_displacement};
+    end
+
+    // =======================================================================
+    // Seed
+    // =======================================================================
+
+    // Entry i holds isqrt(floor(2**39 / (2i + 1))) and its square >> 16, so
+    // the first Newton-Raphson step starts at its second product.
+    function [34:0] seed_entry;
+        input [5:0] index;
+        begin
+            case (index)
+            6'd16    : seed_entry = {17'd129070, 18'd254197};
+            6'd17    : seed_entry = {17'd125328, 18'd239671};
+            6'd18    : seed_entry = {17'd121894, 18'd226717};
+            6'd19    : seed_entry = {17'd118727, 18'd215089};
+            6'd20    : seed_entry = {17'd115795, 18'd204597};
+            6'd21    : seed_entry = {17'd113070, 18'd195080};
+            6'd22    : seed_entry = {17'd110529, 18'd186411};
+            6'd23    : seed_entry = {17'd108152, 18'd178479};
+            6'd24    : seed_entry = {17'd105922, 18'd171195};
+            6'd25    : seed_entry = {17'd103824, 18'd164480};
+            6'd26    : seed_entry = {17'd101846, 18'd158273};
+            6'd27    : seed_entry = {17'd99977 , 18'd152517};
+            6'd28    : seed_entry = {17'd98208 , 18'd147168};
+            6'd29    : seed_entry = {17'd96529 , 18'd142179};
+            6'd30    : seed_entry = {17'd94933 , 18'd137516};
+            6'd31    : seed_entry = {17'd93414 , 18'd133150};
+            6'd32    : seed_entry = {17'd91966 , 18'd129054};
+            6'd33    : seed_entry = {17'd90583 , 18'd125202};
+            6'd34    : seed_entry = {17'd89260 , 18'd121572};
+            6'd35    : seed_entry = {17'd87994 , 18'd118147};
+            6'd36    : seed_entry = {17'd86780 , 18'd114910};
+            6'd37    : seed_entry = {17'd85615 , 18'd111845};
+            6'd38    : seed_entry = {17'd84496 , 18'd108941};
+            6'd39    : seed_entry = {17'd83420 , 18'd106184};
+            6'd40    : seed_entry = {17'd82383 , 18'd103560};
+            6'd41    : seed_entry = {17'd81385 , 18'd101066};
+            6'd42    : seed_entry = {17'd80422 , 18'd98689 };
+            6'd43    : seed_entry = {17'd79492 , 18'd96419 };
+            6'd44    : seed_entry = {17'd78594 , 18'd94253 };
+            6'd45    : seed_entry = {17'd77725 , 18'd92181 };
+            6'd46    : seed_entry = {17'd76885 , 18'd90199 };
+            6'd47    : seed_entry = {17'd76071 , 18'd88299 };
+            6'd48    : seed_entry = {17'd75283 , 18'd86479 };
+            6'd49    : seed_entry = {17'd74519 , 18'd84733 };
+            6'd50    : seed_entry = {17'd73777 , 18'd83054 };
+            6'd51    : seed_entry = {17'd73057 , 18'd81441 };
+            6'd52    : seed_entry = {17'd72358 , 18'd79890 };
+            6'd53    : seed_entry = {17'd71679 , 18'd78397 };
+            6'd54    : seed_entry = {17'd71018 , 18'd76958 };
+            6'd55    : seed_entry = {17'd70375 , 18'd75571 };
+            6'd56    : seed_entry = {17'd69750 , 18'd74234 };
+            6'd57    : seed_entry = {17'd69141 , 18'd72944 };
+            6'd58    : seed_entry = {17'd68547 , 18'd71696 };
+            6'd59    : seed_entry = {17'd67969 , 18'd70492 };
+            6'd60    : seed_entry = {17'd67405 , 18'd69327 };
+            6'd61    : seed_entry = {17'd66854 , 18'd68198 };
+            6'd62    : seed_entry = {17'd66317 , 18'd67107 };
+            6'd63    : seed_entry = {17'd65793 , 18'd66051 };
+            default  : seed_entry = 35'd0;
+            endcase
+        end
+    endfunction
+
+    reg [16:0] seed_7;
+    reg [17:0] seed_square_7;
+
+    always @(posedge cycle_clock[7]) begin
+        {seed_7, seed_square_7} <= seed_entry(mantissa_6[15:10]);
+    end
+
+    // =======================================================================
+    // First Newton-Raphson step
+    // =======================================================================
+
+    // With e = t - 2**16, the step is y - ceil(y * e / 2**17). The error
+    // e stays within [-1987, 1981] in step one and [-47, 1] in step two.
+    reg  signed [12:0] error_9;
+    wire        [16:0] first_left = age[8] ? {1'b0, mantissa_6} : seed_7;
+    wire signed [18:0] first_right = age[8] ? {1'b0, seed_square_7} : {{6{error_9[12]}}, error_9};
+    wire signed [17:0] first_left_signed = {1'b0, first_left};
+    wire signed [9:0]  first_right_low = {1'b0, first_right[8:0]};
+    wire signed [9:0]  first_right_high = first_right[18:9];
+    wire signed [26:0] first_low_product = first_left_signed * first_right_low;
+    wire signed [27:0] first_high_product = first_left_signed * first_right_high;
+    reg  signed [26:0] first_low;
+    reg  signed [27:0] first_high;
+    reg         [16:0] first_base;
+
+    always @(posedge first_clock) begin
+        first_low  <= first_low_product;
+        first_high <= first_high_product;
+        first_base <= seed_7;
+    end
+
+    wire signed [36:0] first_low_extended = {{10{first_low[26]}}, first_low};
+    wire signed [36:0] first_high_extended = {{9{first_high[27]}}, first_high};
+    wire signed [36:0] first_product = (first_high_extended <<< 9) + first_low_extended;
+    // verilator lint_off UNUSEDSIGNAL
+    wire signed [36:0] first_update = {3'd0, first_base, 17'd0} - first_product;
+    // verilator lint_on UNUSEDSIGNAL
+    reg  [98:0] carry_9;
+    reg  [16:0] root_11;
+
+    always @(posedge cycle_clock[9]) begin
+        error_9 <= first_product[28:16];
+        carry_9 <= {mantissa_6, scaled_6};
+    end
+
+    always @(posedge cycle_clock[11]) begin
+        root_11 <= first_update[33:17];
+    end
+
+    // =======================================================================
+    // Second Newton-Raphson step
+    // =======================================================================
+
+    reg  [98:0] carry_12;
+    reg  [17:0] square_13;
+    wire [16:0] second_left = age[12] ? root_11 : {1'b0, carry_12[98:83]};
+    wire [17:0] second_right = age[12] ? {1'b0, root_11} : square_13;
+    reg  [25:0] second_low;
+    reg  [25:0] second_high;
+
+    always @(posedge second_clock) begin
+        second_low  <= second_left * second_right[8:0];
+        second_high <= second_left * second_right[17:9];
+    end
+
+    // verilator lint_off UNUSEDSIGNAL
+    wire [34:0] second_product = {second_high, 9'd0} + {9'd0, second_low};
+    // verilator lint_on UNUSEDSIGNAL
+    reg  [16:0] root_14;
+    reg  [6:0]  error_15;
+    reg  [82:0] carry_15;
+
+    always @(posedge cycle_clock[12]) begin
+        carry_12 <= carry_9;
+    end
+
+    always @(posedge cycle_clock[13]) begin
+        square_13 <= second_product[33:16];
+    end
+
+    always @(posedge cycle_clock[14]) begin
+        root_14 <= root_11;
+    end
+
+    always @(posedge cycle_clock[15]) begin
+        error_15 <= second_product[22:16];
+        carry_15 <= carry_12[82:0];
+    end
+
+    wire signed [17:0] third_left = {1'b0, root_14};
+    wire signed [4:0]  third_right_low = {1'b0, error_15[3:0]};
+    wire signed [2:0]  third_right_high = error_15[6:4];
+    reg  signed [21:0] third_low;
+    reg  signed [20:0] third_high;
+    reg         [16:0] third_base;
+
+    always @(posedge cycle_clock[16]) begin
+        third_low  <= third_left * third_right_low;
+        third_high <= third_left * third_right_high;
+        third_base <= root_14;
+    end
+
+    wire signed [36:0] third_low_extended = {{15{third_low[21]}}, third_low};
+    wire signed [36:0] third_high_extended = {{16{third_high[20]}}, third_high};
+    // verilator lint_off UNUSEDSIGNAL
+    wire signed [36:0] third_update = {3'd0, third_base, 17'd0} - ((third_high_extended <<< 4) + third_low_extended);
+    // verilator lint_on UNUSEDSIGNAL
+    reg  [16:0] root_17;
+    reg  [82:0] carry_17;
+
+    always @(posedge cycle_clock[17]) begin
+        root_17  <= third_update[33:17];
+        carry_17 <= carry_15;
+    end
+
+    // =======================================================================
+    // Unit vector and distance
+    // =======================================================================
+
+    // The unit vector never exceeds 4096 in magnitude (sqrt(a) * y stays
+    // below 4096.16 * 2**20), so sat16 cannot clip and 14 bits are kept.
+    wire signed [16:0] unit_operand = age[18] ? carry_17[16:0] : age[19] ? carry_17[33:17] : carry_17[50:34];
+    wire signed [9:0]  root_low = {1'b0, root_17[8:0]};
+    wire signed [8:0]  root_high = {1'b0, root_17[16:9]};
+    reg  signed [26:0] unit_low;
+    reg  signed [25:0] unit_high;
+
+    always @(posedge unit_clock) begin
+        unit_low  <= unit_operand * root_low;
+        unit_high <= unit_operand * root_high;
+    end
+
+    wire signed [35:0] unit_low_extended = {{9{unit_low[26]}}, unit_low};
+    wire signed [35:0] unit_high_extended = {{10{unit_high[25]}}, unit_high};
+    // verilator lint_off UNUSEDSIGNAL
+    wire signed [35:0] unit_rounded = (unit_high_extended <<< 9) + unit_low_extended + 36'sd524288;
+    // verilator lint_on UNUSEDSIGNAL
+    wire        [13:0] unit_next = {unit_rounded[33:21], unit_rounded[20] & (unit_rounded[19:0] != 20'd0)};
+    reg         [13:0] unit_x_19;
+    reg         [13:0] unit_y_20;
+    reg         [13:0] unit_z_21;
+
+    always @(posedge cycle_clock[19]) begin
+        unit_x_19 <= unit_next;
+    end
+
+    always @(posedge cycle_clock[20]) begin
+        unit_y_20 <= unit_next;
+    end
+
+    always @(posedge cycle_clock[21]) begin
+        unit_z_21 <= unit_next;
+    end
+
+    // The distance takes the low and then the high half of the length.
+    wire [15:0] distance_operand = age[18] ? carry_17[66:51] : carry_17[82:67];
+    reg  [24:0] distance_low;
+    reg  [23:0] distance_high;
+    reg  [32:0] distance_part_19;
+
+    always @(posedge distance_clock) begin
+        distance_low  <= distance_operand * root_17[8:0];
+        distance_high <= distance_operand * root_17[16:9];
+    end
+
+    wire [32:0] distance_part = {distance_high, 9'd0} + {8'd0, distance_low};
+
+    always @(posedge cycle_clock[19]) begin
+        distance_part_19 <= distance_part;
+    end
+
+    // The distance stays below 56,760, so the clamp at 65,535 never acts.
+    // verilator lint_off UNUSEDSIGNAL
+    wire [49:0] distance_sum = {1'b0, distance_part, 16'd0} + {17'd0, distance_part_19} + 50'h0_0000_8000_0000;
+    // verilator lint_on UNUSEDSIGNAL
+
+    always @(posedge cycle_clock[20]) begin
+        distance_20 <= {distance_sum[47:33], distance_sum[32] & (distance_sum[31:0] != 32'd0)};
+    end
+
+    // =======================================================================
+    // Radial basis
+    // =======================================================================
+
+    // Edges at 8.0 or beyond skip the table read.
+    always @(posedge clk) begin
+        if (!rst_n)
+            table_enable <= 1'b0;
+        else
+            table_enable <= age[21] & ~distance_20[15];
+    end
+
+    always @(posedge cycle_clock[21]) begin
+        table_address <= distance_20[14:9];
+    end
+
+    reg [255:0] table_word_23;
+    reg [8:0]   fraction_23;
+    reg         beyond_23;
+
+    always @(posedge table_clock) begin
+        table_word_23 <= table_data;
+    end
+
+    always @(posedge cycle_clock[23]) begin
+        fraction_23 <= distance_20[8:0];
+        beyond_23   <= distance_20[15];
+    end
+
+    // Three multipliers take entries 0-2, 3-5 and 6-7 in turn. An edge
+    // beyond the table multiplies zeros, so its results are zero.
+    wire signed [5:0] fraction_low = beyond_23 ? 6'sd0 : {1'b0, fraction_23[4:0]};
+    wire signed [4:0] fraction_high = beyond_23 ? 5'sd0 : {1'b0, fraction_23[8:5]};
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 3; lane = lane + 1) begin : g_basis
+            localparam integer FIRST = 3 * lane;
+            localparam integer LAST = (lane == 2) ? 7 : FIRST + 2;
+            wire        entry_clock = (lane == 2) ? basis_last_clock : basis_clock;
+            wire        step_gated = (lane == 2) ? step_last_clock : step_clock;
+            wire [31:0] entry = age[24] ? table_word_23[32*FIRST+31:32*FIRST] : (age[25] || lane == 2) ? table_word_23[32*FIRST+63:32*FIRST+32] : table_word_23[32*LAST+31:32*LAST];
+            wire signed [15:0] slope = beyond_23 ? 16'sd0 : entry[31:16];
+            wire signed [15:0] value = beyond_23 ? 16'sd0 : entry[15:0];
+            reg  signed [20:0] partial_low;
+            reg  signed [19:0] partial_high;
+            reg  signed [15:0] value_product;
+
+            always @(posedge entry_clock) begin
+                partial_low   <= slope * fraction_low;
+                partial_high  <= slope * fraction_high;
+                value_product <= value;
+            end
+
+            wire signed [26:0] low_extended = {{6{partial_low[20]}}, partial_low};
+            wire signed [26:0] high_extended = {{7{partial_high[19]}}, partial_high};
+            // verilator lint_off UNUSEDSIGNAL
+            wire signed [26:0] rounded = (high_extended <<< 5) + low_extended + 27'sd2048;
+            // verilator lint_on UNUSEDSIGNAL
+            reg  signed [13:0] step_value;
+            reg  signed [15:0] value_step;
+
+            always @(posedge step_gated) begin
+                step_value <= {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
+                value_step <= value_product;
+            end
+
+            wire signed [16:0] sum = {value_step[15], value_step} + {{3{step_value[13]}}, step_value};
+            wire        [15:0] result = (sum > 17'sd32767) ? 16'h7fff : (sum < -17'sd32768) ? 16'h8000 : sum[15:0];
+            reg         [15:0] basis_first;
+            reg         [15:0] basis_second;
+
+            always @(posedge cycle_clock[26]) begin
+                basis_first <= result;
+            end
+
+            always @(posedge cycle_clock[27]) begin
+                basis_second <= result;
+            end
+
+            assign out_basis[16*FIRST+15:16*FIRST] = basis_first;
+            assign out_basis[16*FIRST+31:16*FIRST+16] = basis_second;
+
+            if (lane < 2) begin : g_third
+                reg [15:0] basis_third;
+
+                always @(posedge cycle_clock[28]) begin
+                    basis_third <= result;
+                end
+
+                assign out_basis[16*FIRST+47:16*FIRST+32] = basis_third;
+            end
+        end
+    endgenerate
+
+    // =======================================================================
+    // Edge tensor
+    // =======================================================================
+
+    // The diagonal multiplier forms xx, yy and zz, the cross multiplier
+    // xy, xz and yz, each in turn.
+    wire signed [13:0] diagonal_operand = age[20] ? unit_x_19 : age[21] ? unit_y_20 : unit_z_21;
+    wire signed [13:0] cross_first = age[23] ? unit_y_20 : unit_x_19;
+    wire signed [13:0] cross_second = age[21] ? unit_y_20 : unit_z_21;
+    wire        [13:0] diagonal_result;
+    wire        [13:0] cross_result;
+
+    genvar product;
+    generate
+        for (product = 0; product < 2; product = product + 1) begin : g_product
+            wire               product_clock = (product == 0) ? diagonal_clock : cross_clock;
+            wire signed [13:0] first = (product == 0) ? diagonal_operand : cross_first;
+            wire signed [13:0] second = (product == 0) ? diagonal_operand : cross_second;
+            wire signed [7:0]  factor_low = {1'b0, second[6:0]};
+            wire signed [6:0]  factor_high = second[13:7];
+            reg  signed [20:0] partial_low;
+            reg  signed [19:0] partial_high;
+
+            always @(posedge product_clock) begin
+                partial_low  <= first * factor_low;
+                partial_high <= first * factor_high;
+            end
+
+            wire signed [26:0] low_extended = {{6{partial_low[20]}}, partial_low};
+            wire signed [26:0] high_extended = {{7{partial_high[19]}}, partial_high};
+            // verilator lint_off UNUSEDSIGNAL
+            wire signed [26:0] rounded = (high_extended <<< 7) + low_extended + 27'sd2048;
+            // verilator lint_on UNUSEDSIGNAL
+
+            if (product == 0) begin : g_diagonal
+                assign diagonal_result = {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
+            end else begin : g_cross
+                assign cross_result = {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
+            end
+        end
+    endgenerate
+
+    reg [13:0] square_x_21;
+    reg [13:0] square_y_22;
+    reg [13:0] square_z_23;
+    reg [13:0] product_xy_22;
+    reg [13:0] product_xz_23;
+    reg [13:0] product_yz_24;
+    reg [41:0] unit_22;
+    reg [13:0] trace_23;
+    reg [13:0] trace_24;
+    reg [27:0] square_24;
+
+    always @(posedge cycle_clock[21]) begin
+        square_x_21 <= diagonal_result;
+    end
+
+    always @(posedge cycle_clock[22]) begin
+        square_y_22   <= diagonal_result;
+        product_xy_22 <= cross_result;
+        unit_22       <= {unit_z_21, unit_y_20, unit_x_19};
+    end
+
+    always @(posedge cycle_clock[23]) begin
+        square_z_23   <= diagonal_result;
+        product_xz_23 <= cross_result;
+        trace_23      <= square_x_21 + square_y_22 + 14'd1;
+    end
+
+    always @(posedge cycle_clock[24]) begin
+        product_yz_24 <= cross_result;
+        trace_24      <= trace_23 + square_z_23;
+        square_24     <= {square_y_22, square_x_21};
+    end
+
+    // floor((2 * tr + 3) / 6) equals floor((tr + 1) / 3), formed as
+    // (tr + 1) * 10923 >> 15, which is exact below 2**14.
+    reg [18:0] third_high_25;
+    reg [21:0] third_low_25;
+    reg [41:0] unit_25;
+    reg [13:0] product_xy_25;
+
+    always @(posedge cycle_clock[25]) begin
+        third_high_25 <= trace_24 * 5'd21;
+        third_low_25  <= trace_24 * 8'd171;
+        unit_25       <= unit_22;
+        product_xy_25 <= product_xy_22;
+    end
+
+    // verilator lint_off UNUSEDSIGNAL
+    wire [27:0] third_product = {third_high_25, 9'd0} + {6'd0, third_low_25};
+    // verilator lint_on UNUSEDSIGNAL
+    reg  [12:0] third_26;
+    reg  [13:0] product_xz_26;
+
+    always @(posedge cycle_clock[26]) begin
+        third_26      <= third_product[27:15];
+        product_xz_26 <= product_xz_23;
+    end
+
+    reg [13:0] traceless_x_27;
+    reg [13:0] traceless_y_27;
+    reg [13:0] product_yz_27;
+
+    always @(posedge cycle_clock[27]) begin
+        traceless_x_27 <= square_24[13:0] - {1'b0, third_26};
+        traceless_y_27 <= square_24[27:14] - {1'b0, third_26};
+        product_yz_27  <= product_yz_24;
+    end
+
+    // =======================================================================
+    // Output tensor
+    // =======================================================================
+
+    wire signed [13:0] unit_x = unit_25[13:0];
+    wire signed [13:0] unit_y = unit_25[27:14];
+    wire signed [13:0] unit_z = unit_25[41:28];
+    wire signed [13:0] negative_x = -unit_x;
+    wire signed [13:0] negative_z = -unit_z;
+    reg         [127:0] edge_tensor;
+
+    always @(posedge cycle_clock[28]) begin
+        edge_tensor <= {
+            {{2{product_yz_27[13]}}, product_yz_27},
+            {{2{traceless_y_27[13]}}, traceless_y_27},
+            {{2{product_xz_26[13]}}, product_xz_26},
+            {{2{product_xy_25[13]}}, product_xy_25},
+            {{2{traceless_x_27[13]}}, traceless_x_27},
+            {{2{negative_x[13]}}, negative_x},
+            {{2{unit_y[13]}}, unit_y},
+            {{2{negative_z[13]}}, negative_z}
+        };
+    end
+
+    assign out_edge_tensor = {edge_tensor, 16'd4096};
+
+endmodule

@@ -1,0 +1,140 @@
+// ---------------------------------------------------------------------------
+// mpt_geometry_multiplier.v  Carry-save multiplier with an added row
+// ---------------------------------------------------------------------------
+
+// sum + carry equals a * b + addend modulo 2**WIDTH. The caller registers
+// both vectors and adds them in the next cycle.
+module mpt_geometry_multiplier #(
+    parameter integer A_WIDTH  = 16,
+    parameter integer B_WIDTH  = 16,
+    parameter integer A_SIGNED = 0,
+    parameter integer B_SIGNED = 0,
+    parameter integer WIDTH    = 32
+) (
+    input  wire [A_WIDTH-1:0] a,
+    input  wire [B_WIDTH-1:0] b,
+    input  wire [WIDTH-1:0]   addend,
+    output wire [WIDTH-1:0]   sum,
+    output wire [WIDTH-1:0]   carry
+);
+
+    // =======================================================================
+    // Tree shape
+    // =======================================================================
+
+    function integer reduced;
+        input integer count;
+        begin
+            reduced = (count > 2) ? 2 * (count / 3) + count % 3 : count;
+        end
+    endfunction
+
+    function integer rows_at;
+        input integer count;
+        input integer level;
+        integer step;
+        begin
+            rows_at = count;
+            for (step = 0; step < level; step = step + 1)
+                rows_at = reduced(rows_at);
+        end
+    endfunction
+
+    function integer depth;
+        input integer count;
+        integer step;
+        begin
+            depth = 0;
+            for (step = 0; step < 32; step = step + 1)
+                if (rows_at(count, step) > 2)
+                    depth = step + 1;
+        end
+    endfunction
+
+    localparam integer BOTH_SIGNED = (A_SIGNED != 0 && B_SIGNED != 0) ? 1 : 0;
+    localparam integer A_ROW       = B_WIDTH;
+    localparam integer B_ROW       = A_ROW + A_SIGNED;
+    localparam integer BOTH_ROW    = B_ROW + B_SIGNED;
+    localparam integer ONE_ROW     = BOTH_ROW + BOTH_SIGNED;
+    localparam integer ADDEND_ROW  = ONE_ROW + 1;
+    localparam integer ROWS        = ADDEND_ROW + 1;
+    localparam integer LEVELS      = depth(ROWS);
+
+    // Row r of level l is tree[(l * ROWS + r) * WIDTH +: WIDTH].
+    // verilator lint_off UNUSEDSIGNAL
+    wire [WIDTH*ROWS*(LEVELS+1)-1:0] tree;
+    // verilator lint_on UNUSEDSIGNAL
+
+    wire [WIDTH-1:0] a_wide = {{(WIDTH-A_WIDTH){1'b0}}, a};
+    wire [WIDTH-1:0] b_wide = {{(WIDTH-B_WIDTH){1'b0}}, b};
+
+    // =======================================================================
+    // Partial products
+    // =======================================================================
+
+    // Signed operands are taken as unsigned, and each sign bit subtracts
+    // the other operand at its weight (invert and add one).
+    genvar row;
+    generate
+        for (row = 0; row < B_WIDTH; row = row + 1) begin : g_row
+            assign tree[row*WIDTH+WIDTH-1:row*WIDTH] = ({WIDTH{b[row]}} & a_wide) << row;
+        end
+
+        if (A_SIGNED != 0) begin : g_a_sign
+            assign tree[A_ROW*WIDTH+WIDTH-1:A_ROW*WIDTH] = ~(({WIDTH{a[A_WIDTH-1]}} & b_wide) << A_WIDTH);
+        end
+
+        if (B_SIGNED != 0) begin : g_b_sign
+            assign tree[B_ROW*WIDTH+WIDTH-1:B_ROW*WIDTH] = ~(({WIDTH{b[B_WIDTH-1]}} & a_wide) << B_WIDTH);
+        end
+
+        if (BOTH_SIGNED != 0) begin : g_both_sign
+            assign tree[BOTH_ROW*WIDTH+WIDTH-1:BOTH_ROW*WIDTH] = {{(WIDTH-1){1'b0}}, a[A_WIDTH-1] & b[B_WIDTH-1]} << (A_WIDTH + B_WIDTH);
+        end
+    endgenerate
+
+    assign tree[ONE_ROW*WIDTH+WIDTH-1:ONE_ROW*WIDTH]       = A_SIGNED + B_SIGNED;
+    assign tree[ADDEND_ROW*WIDTH+WIDTH-1:ADDEND_ROW*WIDTH] = addend;
+
+    // =======================================================================
+    // Carry-save reduction
+    // =======================================================================
+
+    genvar level;
+    genvar slot;
+    generate
+        for (level = 0; level < LEVELS; level = level + 1) begin : g_level
+            localparam integer COUNT  = rows_at(ROWS, level);
+            localparam integer GROUPS = COUNT / 3;
+            localparam integer NEXT   = reduced(COUNT);
+            localparam integer BASE   = level * ROWS;
+
+            for (slot = 0; slot < ROWS; slot = slot + 1) begin : g_slot
+                localparam integer TARGET = (BASE + ROWS + slot) * WIDTH;
+
+                if (slot < 2 * GROUPS) begin : g_compress
+                    localparam integer FIRST = (BASE + 3 * (slot / 2)) * WIDTH;
+                    wire [WIDTH-1:0] x = tree[FIRST+WIDTH-1:FIRST];
+                    wire [WIDTH-1:0] y = tree[FIRST+2*WIDTH-1:FIRST+WIDTH];
+                    wire [WIDTH-1:0] z = tree[FIRST+3*WIDTH-1:FIRST+2*WIDTH];
+
+                    if (slot % 2 == 0) begin : g_sum
+                        assign tree[TARGET+WIDTH-1:TARGET] = x ^ y ^ z;
+                    end else begin : g_carry
+                        assign tree[TARGET+WIDTH-1:TARGET] = ((x & y) | (x & z) | (y & z)) << 1;
+                    end
+                end else if (slot < NEXT) begin : g_pass
+                    localparam integer SOURCE = (BASE + 3 * GROUPS + slot - 2 * GROUPS) * WIDTH;
+
+                    assign tree[TARGET+WIDTH-1:TARGET] = tree[SOURCE+WIDTH-1:SOURCE];
+                end else begin : g_empty
+                    assign tree[TARGET+WIDTH-1:TARGET] = {WIDTH{1'b0}};
+                end
+            end
+        end
+    endgenerate
+
+    assign sum   = tree[LEVELS*ROWS*WIDTH+WIDTH-1:LEVELS*ROWS*WIDTH];
+    assign carry = tree[(LEVELS*ROWS+1)*WIDTH+WIDTH-1:(LEVELS*ROWS+1)*WIDTH];
+
+endmodule
