@@ -160,7 +160,6 @@ module mpt_column (
     // =======================================================================
 
     wire operation_clock;
-    wire addend_clock;
     wire forward_clock;
 
     mpt_clock_gate u_operation_gate (
@@ -168,13 +167,6 @@ module mpt_column (
         .enable    (select_any | sweep_active),
         .scan_en   (scan_en),
         .gated_clk (operation_clock)
-    );
-
-    mpt_clock_gate u_addend_gate (
-        .clk       (clk),
-        .enable    (select_update),
-        .scan_en   (scan_en),
-        .gated_clk (addend_clock)
     );
 
     mpt_clock_gate u_forward_gate (
@@ -194,6 +186,7 @@ module mpt_column (
     // A bank read returns the old word when it meets the write of the
     // operation ahead, so that operation's result is taken instead.
     wire hit = operation_valid & (operation_address == select_address);
+
     always @(posedge operation_clock) begin
         if (sweep_active) begin
             operation_address <= sweep_address;
@@ -210,8 +203,8 @@ module mpt_column (
         end
     end
 
-    always @(posedge addend_clock) begin
-        addend <= select_north ? north_sum : south_sum;
+    always @(posedge operation_clock) begin
+        addend <= ({180{select_north}} & north_sum) | ({180{select_south}} & south_sum);
     end
 
     // Bits 63:60 of every bank word are written as zero and never read.
@@ -220,30 +213,31 @@ module mpt_column (
     // verilator lint_on UNUSEDSIGNAL
     wire [179:0] stored = {bank_data[187:128], bank_data[123:64], bank_data[59:0]};
     wire [179:0] forwarded = forward_zero ? 180'd0 : forward_value;
-    wire [179:0] current = operation_forward ? forwarded : stored;
     wire [179:0] written;
 
-    // Both sums are formed and the select comes last, so the bank read
-    // data passes only the adder, the clamp and one AND-OR gate. Reads and
-    // the sweep select neither sum and write zero.
+    // The bank read data passes one AND-OR gate, the adder and the clamp.
+    // Reads and the sweep select neither input and add zero, so they write
+    // zero without a gate after the clamp.
+    wire [179:0] current = ({180{take_memory}} & stored) | ({180{take_forward}} & forwarded);
+
+    // A read is accepted only when no update is in flight, so the only
+    // word it can take from the operation ahead is a cleared one.
+    wire [179:0] previous = {180{~operation_forward}} & stored;
+
     genvar value;
     generate
         for (value = 0; value < 9; value = value + 1) begin : g_adder
-            wire [19:0] increment = addend[20*value+19:20*value];
-            wire [19:0] memory_old = stored[20*value+19:20*value];
-            wire [19:0] forward_old = forwarded[20*value+19:20*value];
-            wire [20:0] memory_total = {memory_old[19], memory_old} + {increment[19], increment};
-            wire [20:0] forward_total = {forward_old[19], forward_old} + {increment[19], increment};
-            wire [19:0] memory_sum = (memory_total[20] ^ memory_total[19]) ? {memory_total[20], {19{~memory_total[20]}}} : memory_total[19:0];
-            wire [19:0] forward_sum = (forward_total[20] ^ forward_total[19]) ? {forward_total[20], {19{~forward_total[20]}}} : forward_total[19:0];
+            wire [19:0] old = current[20*value+19:20*value];
+            wire [19:0] change = addend[20*value+19:20*value];
+            wire [20:0] total = {old[19], old} + {change[19], change};
 
-            assign written[20*value+19:20*value] = ({20{take_memory}} & memory_sum) | ({20{take_forward}} & forward_sum);
+            assign written[20*value+19:20*value] = (total[20] ^ total[19]) ? {total[20], {19{~total[20]}}} : total[19:0];
         end
     endgenerate
 
     always @(posedge forward_clock) begin
         forward_address <= operation_address;
-        forward_value   <= operation_read ? current : written;
+        forward_value   <= operation_read ? previous : written;
         forward_zero    <= operation_read;
     end
 

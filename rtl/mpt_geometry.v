@@ -216,29 +216,36 @@ module mpt_geometry (
     // =======================================================================
 
     // One squarer takes x, y and z in turn, and the length accumulates.
-    wire signed [15:0] square_operand = age[1] ? displacement_0[15:0] : age[2] ? displacement_0[31:16] : displacement_0[47:32];
-    wire signed [7:0]  square_high_factor = square_operand[15:8];
-    wire signed [8:0]  square_low_factor = {1'b0, square_operand[7:0]};
-    wire signed [23:0] square_high_product = square_operand * square_high_factor;
-    wire signed [23:0] square_low_product = square_operand * square_low_factor;
-    reg  signed [23:0] square_high;
-    reg  signed [23:0] square_low;
+    wire [15:0] square_operand = age[1] ? displacement_0[15:0] : age[2] ? displacement_0[31:16] : displacement_0[47:32];
+    wire [31:0] square_sum_next;
+    wire [31:0] square_carry_next;
+    reg  [31:0] square_sum;
+    reg  [31:0] square_carry;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (16),
+        .B_WIDTH  (16),
+        .A_SIGNED (1),
+        .B_SIGNED (1),
+        .WIDTH    (32)
+    ) u_square (
+        .a      (square_operand),
+        .b      (square_operand),
+        .addend (32'd0),
+        .sum    (square_sum_next),
+        .carry  (square_carry_next)
+    );
 
     always @(posedge square_clock) begin
-        square_high <= square_high_product;
-        square_low  <= square_low_product;
+        square_sum   <= square_sum_next;
+        square_carry <= square_carry_next;
     end
 
-    wire signed [33:0] square_high_extended = {{10{square_high[23]}}, square_high};
-    wire signed [33:0] square_low_extended = {{10{square_low[23]}}, square_low};
-    reg         [32:0] length_4;
-    wire        [32:0] length_base = age[2] ? 33'd0 : length_4;
-    // verilator lint_off UNUSEDSIGNAL
-    wire signed [33:0] length_sum = {1'b0, length_base} + (square_high_extended <<< 8) + square_low_extended;
-    // verilator lint_on UNUSEDSIGNAL
+    reg  [31:0] length_4;
+    wire [31:0] length_base = age[2] ? 32'd0 : length_4;
 
     always @(posedge length_clock) begin
-        length_4 <= length_sum[32:0];
+        length_4 <= length_base + square_sum + square_carry;
     end
 
     reg [47:0] displacement_3;
@@ -269,8 +276,8 @@ module mpt_geometry (
     reg [31:0] length_5;
 
     always @(posedge cycle_clock[5]) begin
-        shift_5  <= leading_zero_pairs(length_4[31:0]);
-        length_5 <= length_4[31:0];
+        shift_5  <= leading_zero_pairs(length_4);
+        length_5 <= length_4;
     end
 
     // The displacement and squared length are shifted left by e2/2 here, so
@@ -373,73 +380,97 @@ module mpt_geometry (
     // First Newton-Raphson step
     // =======================================================================
 
-    // With e = t - 2**16, the step is y - ceil(y * e / 2**17). The error
-    // e stays within [-1987, 1981] in step one and [-47, 1] in step two.
-    reg  signed [12:0] error_9;
-    wire        [16:0] first_left = age[8] ? {1'b0, mantissa_6} : seed_7;
-    wire signed [18:0] first_right = age[8] ? {1'b0, seed_square_7} : {{6{error_9[12]}}, error_9};
-    wire signed [17:0] first_left_signed = {1'b0, first_left};
-    wire signed [9:0]  first_right_low = {1'b0, first_right[8:0]};
-    wire signed [9:0]  first_right_high = first_right[18:9];
-    wire signed [26:0] first_low_product = first_left_signed * first_right_low;
-    wire signed [27:0] first_high_product = first_left_signed * first_right_high;
-    reg  signed [26:0] first_low;
-    reg  signed [27:0] first_high;
-    reg         [16:0] first_base;
+    // With e = t - 2**16, a step gives y * (2**17 - e), which is formed as
+    // y * 2**17 + y + y * ~e. The error e stays within [-1987, 1981] in
+    // step one and [-47, 1] in step two.
+    reg  [12:0] error_9;
+    wire [16:0] newton_first_left = age[8] ? {1'b0, mantissa_6} : seed_7;
+    wire [18:0] newton_first_right = age[8] ? {1'b0, seed_square_7} : {{6{~error_9[12]}}, ~error_9};
+    wire [35:0] newton_first_addend = age[8] ? 36'd0 : {2'd0, seed_7, seed_7};
+    wire [35:0] newton_first_sum_next;
+    wire [35:0] newton_first_carry_next;
+    reg  [35:0] newton_first_sum;
+    reg  [35:0] newton_first_carry;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (17),
+        .B_WIDTH  (19),
+        .A_SIGNED (0),
+        .B_SIGNED (1),
+        .WIDTH    (36)
+    ) u_newton_first (
+        .a      (newton_first_left),
+        .b      (newton_first_right),
+        .addend (newton_first_addend),
+        .sum    (newton_first_sum_next),
+        .carry  (newton_first_carry_next)
+    );
 
     always @(posedge first_clock) begin
-        first_low  <= first_low_product;
-        first_high <= first_high_product;
-        first_base <= seed_7;
+        newton_first_sum   <= newton_first_sum_next;
+        newton_first_carry <= newton_first_carry_next;
     end
 
-    wire signed [36:0] first_low_extended = {{10{first_low[26]}}, first_low};
-    wire signed [36:0] first_high_extended = {{9{first_high[27]}}, first_high};
-    wire signed [36:0] first_product = (first_high_extended <<< 9) + first_low_extended;
     // verilator lint_off UNUSEDSIGNAL
-    wire signed [36:0] first_update = {3'd0, first_base, 17'd0} - first_product;
+    wire [35:0] newton_first_product = newton_first_sum + newton_first_carry;
     // verilator lint_on UNUSEDSIGNAL
-    reg  [98:0] carry_9;
+    reg  [98:0] scaled_9;
     reg  [16:0] root_11;
 
     always @(posedge cycle_clock[9]) begin
-        error_9 <= first_product[28:16];
-        carry_9 <= {mantissa_6, scaled_6};
+        error_9  <= newton_first_product[28:16];
+        scaled_9 <= {mantissa_6, scaled_6};
     end
 
     always @(posedge cycle_clock[11]) begin
-        root_11 <= first_update[33:17];
+        root_11 <= newton_first_product[33:17];
     end
 
     // =======================================================================
     // Second Newton-Raphson step
     // =======================================================================
 
-    reg  [98:0] carry_12;
+    reg  [98:0] scaled_12;
     reg  [17:0] square_13;
-    wire [16:0] second_left = age[12] ? root_11 : {1'b0, carry_12[98:83]};
-    wire [17:0] second_right = age[12] ? {1'b0, root_11} : square_13;
-    reg  [25:0] second_low;
-    reg  [25:0] second_high;
+    wire [16:0] newton_second_left = age[12] ? root_11 : {1'b0, scaled_12[98:83]};
+    wire [17:0] newton_second_right = age[12] ? {1'b0, root_11} : square_13;
+    wire [34:0] newton_second_sum_next;
+    wire [34:0] newton_second_carry_next;
+    reg  [34:0] newton_second_sum;
+    reg  [34:0] newton_second_carry;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (17),
+        .B_WIDTH  (18),
+        .A_SIGNED (0),
+        .B_SIGNED (0),
+        .WIDTH    (35)
+    ) u_newton_second (
+        .a      (newton_second_left),
+        .b      (newton_second_right),
+        .addend (35'd0),
+        .sum    (newton_second_sum_next),
+        .carry  (newton_second_carry_next)
+    );
 
     always @(posedge second_clock) begin
-        second_low  <= second_left * second_right[8:0];
-        second_high <= second_left * second_right[17:9];
+        newton_second_sum   <= newton_second_sum_next;
+        newton_second_carry <= newton_second_carry_next;
     end
 
     // verilator lint_off UNUSEDSIGNAL
-    wire [34:0] second_product = {second_high, 9'd0} + {9'd0, second_low};
+    wire [34:0] newton_second_product = newton_second_sum + newton_second_carry;
     // verilator lint_on UNUSEDSIGNAL
     reg  [16:0] root_14;
     reg  [6:0]  error_15;
-    reg  [82:0] carry_15;
+    reg  [82:0] scaled_15;
 
     always @(posedge cycle_clock[12]) begin
-        carry_12 <= carry_9;
+        scaled_12 <= scaled_9;
     end
 
     always @(posedge cycle_clock[13]) begin
-        square_13 <= second_product[33:16];
+        square_13 <= newton_second_product[33:16];
     end
 
     always @(posedge cycle_clock[14]) begin
@@ -447,34 +478,43 @@ module mpt_geometry (
     end
 
     always @(posedge cycle_clock[15]) begin
-        error_15 <= second_product[22:16];
-        carry_15 <= carry_12[82:0];
+        error_15  <= newton_second_product[22:16];
+        scaled_15 <= scaled_12[82:0];
     end
 
-    wire signed [17:0] third_left = {1'b0, root_14};
-    wire signed [4:0]  third_right_low = {1'b0, error_15[3:0]};
-    wire signed [2:0]  third_right_high = error_15[6:4];
-    reg  signed [21:0] third_low;
-    reg  signed [20:0] third_high;
-    reg         [16:0] third_base;
+    wire [34:0] newton_final_sum_next;
+    wire [34:0] newton_final_carry_next;
+    reg  [34:0] newton_final_sum;
+    reg  [34:0] newton_final_carry;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (17),
+        .B_WIDTH  (7),
+        .A_SIGNED (0),
+        .B_SIGNED (1),
+        .WIDTH    (35)
+    ) u_newton_final (
+        .a      (root_14),
+        .b      (~error_15),
+        .addend ({1'b0, root_14, root_14}),
+        .sum    (newton_final_sum_next),
+        .carry  (newton_final_carry_next)
+    );
 
     always @(posedge cycle_clock[16]) begin
-        third_low  <= third_left * third_right_low;
-        third_high <= third_left * third_right_high;
-        third_base <= root_14;
+        newton_final_sum   <= newton_final_sum_next;
+        newton_final_carry <= newton_final_carry_next;
     end
 
-    wire signed [36:0] third_low_extended = {{15{third_low[21]}}, third_low};
-    wire signed [36:0] third_high_extended = {{16{third_high[20]}}, third_high};
     // verilator lint_off UNUSEDSIGNAL
-    wire signed [36:0] third_update = {3'd0, third_base, 17'd0} - ((third_high_extended <<< 4) + third_low_extended);
+    wire [34:0] newton_final_product = newton_final_sum + newton_final_carry;
     // verilator lint_on UNUSEDSIGNAL
     reg  [16:0] root_17;
-    reg  [82:0] carry_17;
+    reg  [82:0] scaled_17;
 
     always @(posedge cycle_clock[17]) begin
-        root_17  <= third_update[33:17];
-        carry_17 <= carry_15;
+        root_17   <= newton_final_product[33:17];
+        scaled_17 <= scaled_15;
     end
 
     // =======================================================================
@@ -483,26 +523,38 @@ module mpt_geometry (
 
     // The unit vector never exceeds 4096 in magnitude (sqrt(a) * y stays
     // below 4096.16 * 2**20), so sat16 cannot clip and 14 bits are kept.
-    wire signed [16:0] unit_operand = age[18] ? carry_17[16:0] : age[19] ? carry_17[33:17] : carry_17[50:34];
-    wire signed [9:0]  root_low = {1'b0, root_17[8:0]};
-    wire signed [8:0]  root_high = {1'b0, root_17[16:9]};
-    reg  signed [26:0] unit_low;
-    reg  signed [25:0] unit_high;
+    wire [16:0] unit_operand = age[18] ? scaled_17[16:0] : age[19] ? scaled_17[33:17] : scaled_17[50:34];
+    wire [34:0] unit_sum_next;
+    wire [34:0] unit_carry_next;
+    reg  [34:0] unit_sum;
+    reg  [34:0] unit_carry;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (17),
+        .B_WIDTH  (17),
+        .A_SIGNED (1),
+        .B_SIGNED (0),
+        .WIDTH    (35)
+    ) u_unit (
+        .a      (unit_operand),
+        .b      (root_17),
+        .addend (35'd524288),
+        .sum    (unit_sum_next),
+        .carry  (unit_carry_next)
+    );
 
     always @(posedge unit_clock) begin
-        unit_low  <= unit_operand * root_low;
-        unit_high <= unit_operand * root_high;
+        unit_sum   <= unit_sum_next;
+        unit_carry <= unit_carry_next;
     end
 
-    wire signed [35:0] unit_low_extended = {{9{unit_low[26]}}, unit_low};
-    wire signed [35:0] unit_high_extended = {{10{unit_high[25]}}, unit_high};
     // verilator lint_off UNUSEDSIGNAL
-    wire signed [35:0] unit_rounded = (unit_high_extended <<< 9) + unit_low_extended + 36'sd524288;
+    wire [34:0] unit_rounded = unit_sum + unit_carry;
     // verilator lint_on UNUSEDSIGNAL
-    wire        [13:0] unit_next = {unit_rounded[33:21], unit_rounded[20] & (unit_rounded[19:0] != 20'd0)};
-    reg         [13:0] unit_x_19;
-    reg         [13:0] unit_y_20;
-    reg         [13:0] unit_z_21;
+    wire [13:0] unit_next = {unit_rounded[33:21], unit_rounded[20] & (unit_rounded[19:0] != 20'd0)};
+    reg  [13:0] unit_x_19;
+    reg  [13:0] unit_y_20;
+    reg  [13:0] unit_z_21;
 
     always @(posedge cycle_clock[19]) begin
         unit_x_19 <= unit_next;
@@ -517,29 +569,43 @@ module mpt_geometry (
     end
 
     // The distance takes the low and then the high half of the length.
-    wire [15:0] distance_operand = age[18] ? carry_17[66:51] : carry_17[82:67];
-    reg  [24:0] distance_low;
-    reg  [23:0] distance_high;
-    reg  [32:0] distance_part_19;
+    wire [15:0] distance_operand = age[18] ? scaled_17[66:51] : scaled_17[82:67];
+    wire [32:0] distance_sum_next;
+    wire [32:0] distance_carry_next;
+    reg  [32:0] distance_sum;
+    reg  [32:0] distance_carry;
+    reg  [32:0] distance_low_19;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (16),
+        .B_WIDTH  (17),
+        .A_SIGNED (0),
+        .B_SIGNED (0),
+        .WIDTH    (33)
+    ) u_distance (
+        .a      (distance_operand),
+        .b      (root_17),
+        .addend (33'd0),
+        .sum    (distance_sum_next),
+        .carry  (distance_carry_next)
+    );
 
     always @(posedge distance_clock) begin
-        distance_low  <= distance_operand * root_17[8:0];
-        distance_high <= distance_operand * root_17[16:9];
+        distance_sum   <= distance_sum_next;
+        distance_carry <= distance_carry_next;
     end
 
-    wire [32:0] distance_part = {distance_high, 9'd0} + {8'd0, distance_low};
-
     always @(posedge cycle_clock[19]) begin
-        distance_part_19 <= distance_part;
+        distance_low_19 <= distance_sum + distance_carry;
     end
 
     // The distance stays below 56,760, so the clamp at 65,535 never acts.
     // verilator lint_off UNUSEDSIGNAL
-    wire [49:0] distance_sum = {1'b0, distance_part, 16'd0} + {17'd0, distance_part_19} + 50'h0_0000_8000_0000;
+    wire [49:0] distance_total = {1'b0, distance_sum, 16'd0} + {1'b0, distance_carry, 16'd0} + {17'd0, distance_low_19} + 50'h0_0000_8000_0000;
     // verilator lint_on UNUSEDSIGNAL
 
     always @(posedge cycle_clock[20]) begin
-        distance_20 <= {distance_sum[47:33], distance_sum[32] & (distance_sum[31:0] != 32'd0)};
+        distance_20 <= {distance_total[47:33], distance_total[32] & (distance_total[31:0] != 32'd0)};
     end
 
     // =======================================================================
@@ -573,8 +639,7 @@ module mpt_geometry (
 
     // Three multipliers take entries 0-2, 3-5 and 6-7 in turn. An edge
     // beyond the table multiplies zeros, so its results are zero.
-    wire signed [5:0] fraction_low = beyond_23 ? 6'sd0 : {1'b0, fraction_23[4:0]};
-    wire signed [4:0] fraction_high = beyond_23 ? 5'sd0 : {1'b0, fraction_23[8:5]};
+    wire [8:0] fraction = beyond_23 ? 9'd0 : fraction_23;
 
     genvar lane;
     generate
@@ -584,22 +649,36 @@ module mpt_geometry (
             wire        entry_clock = (lane == 2) ? basis_last_clock : basis_clock;
             wire        step_gated = (lane == 2) ? step_last_clock : step_clock;
             wire [31:0] entry = age[24] ? table_word_23[32*FIRST+31:32*FIRST] : (age[25] || lane == 2) ? table_word_23[32*FIRST+63:32*FIRST+32] : table_word_23[32*LAST+31:32*LAST];
-            wire signed [15:0] slope = beyond_23 ? 16'sd0 : entry[31:16];
-            wire signed [15:0] value = beyond_23 ? 16'sd0 : entry[15:0];
-            reg  signed [20:0] partial_low;
-            reg  signed [19:0] partial_high;
-            reg  signed [15:0] value_product;
+            wire [15:0] slope = beyond_23 ? 16'd0 : entry[31:16];
+            wire [15:0] value = beyond_23 ? 16'd0 : entry[15:0];
+            wire [25:0] product_sum_next;
+            wire [25:0] product_carry_next;
+            reg  [25:0] product_sum;
+            reg  [25:0] product_carry;
+            reg  [15:0] value_product;
+
+            mpt_geometry_multiplier #(
+                .A_WIDTH  (16),
+                .B_WIDTH  (9),
+                .A_SIGNED (1),
+                .B_SIGNED (0),
+                .WIDTH    (26)
+            ) u_product (
+                .a      (slope),
+                .b      (fraction),
+                .addend (26'd2048),
+                .sum    (product_sum_next),
+                .carry  (product_carry_next)
+            );
 
             always @(posedge entry_clock) begin
-                partial_low   <= slope * fraction_low;
-                partial_high  <= slope * fraction_high;
+                product_sum   <= product_sum_next;
+                product_carry <= product_carry_next;
                 value_product <= value;
             end
 
-            wire signed [26:0] low_extended = {{6{partial_low[20]}}, partial_low};
-            wire signed [26:0] high_extended = {{7{partial_high[19]}}, partial_high};
             // verilator lint_off UNUSEDSIGNAL
-            wire signed [26:0] rounded = (high_extended <<< 5) + low_extended + 27'sd2048;
+            wire [25:0] rounded = product_sum + product_carry;
             // verilator lint_on UNUSEDSIGNAL
             reg  signed [13:0] step_value;
             reg  signed [15:0] value_step;
@@ -643,9 +722,9 @@ module mpt_geometry (
 
     // The diagonal multiplier forms xx, yy and zz, the cross multiplier
     // xy, xz and yz, each in turn.
-    wire signed [13:0] diagonal_operand = age[20] ? unit_x_19 : age[21] ? unit_y_20 : unit_z_21;
-    wire signed [13:0] cross_first = age[23] ? unit_y_20 : unit_x_19;
-    wire signed [13:0] cross_second = age[21] ? unit_y_20 : unit_z_21;
+    wire [13:0] diagonal_operand = age[20] ? unit_x_19 : age[21] ? unit_y_20 : unit_z_21;
+    wire [13:0] cross_first = age[23] ? unit_y_20 : unit_x_19;
+    wire [13:0] cross_second = age[21] ? unit_y_20 : unit_z_21;
     wire        [13:0] diagonal_result;
     wire        [13:0] cross_result;
 
@@ -653,22 +732,34 @@ module mpt_geometry (
     generate
         for (product = 0; product < 2; product = product + 1) begin : g_product
             wire               product_clock = (product == 0) ? diagonal_clock : cross_clock;
-            wire signed [13:0] first = (product == 0) ? diagonal_operand : cross_first;
-            wire signed [13:0] second = (product == 0) ? diagonal_operand : cross_second;
-            wire signed [7:0]  factor_low = {1'b0, second[6:0]};
-            wire signed [6:0]  factor_high = second[13:7];
-            reg  signed [20:0] partial_low;
-            reg  signed [19:0] partial_high;
+            wire [13:0] first = (product == 0) ? diagonal_operand : cross_first;
+            wire [13:0] second = (product == 0) ? diagonal_operand : cross_second;
+            wire [26:0] product_sum_next;
+            wire [26:0] product_carry_next;
+            reg  [26:0] product_sum;
+            reg  [26:0] product_carry;
+
+            mpt_geometry_multiplier #(
+                .A_WIDTH  (14),
+                .B_WIDTH  (14),
+                .A_SIGNED (1),
+                .B_SIGNED (1),
+                .WIDTH    (27)
+            ) u_product (
+                .a      (first),
+                .b      (second),
+                .addend (27'd2048),
+                .sum    (product_sum_next),
+                .carry  (product_carry_next)
+            );
 
             always @(posedge product_clock) begin
-                partial_low  <= first * factor_low;
-                partial_high <= first * factor_high;
+                product_sum   <= product_sum_next;
+                product_carry <= product_carry_next;
             end
 
-            wire signed [26:0] low_extended = {{6{partial_low[20]}}, partial_low};
-            wire signed [26:0] high_extended = {{7{partial_high[19]}}, partial_high};
             // verilator lint_off UNUSEDSIGNAL
-            wire signed [26:0] rounded = (high_extended <<< 7) + low_extended + 27'sd2048;
+            wire [26:0] rounded = product_sum + product_carry;
             // verilator lint_on UNUSEDSIGNAL
 
             if (product == 0) begin : g_diagonal
@@ -714,20 +805,36 @@ module mpt_geometry (
 
     // floor((2 * tr + 3) / 6) equals floor((tr + 1) / 3), formed as
     // (tr + 1) * 10923 >> 15, which is exact below 2**14.
-    reg [18:0] third_high_25;
-    reg [21:0] third_low_25;
-    reg [41:0] unit_25;
-    reg [13:0] product_xy_25;
+    wire [27:0] third_sum_next;
+    wire [27:0] third_carry_next;
+    reg  [27:0] third_sum_25;
+    reg  [27:0] third_carry_25;
+    reg  [41:0] unit_25;
+    reg  [13:0] product_xy_25;
+
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (14),
+        .B_WIDTH  (14),
+        .A_SIGNED (0),
+        .B_SIGNED (0),
+        .WIDTH    (28)
+    ) u_third (
+        .a      (trace_24),
+        .b      (14'd10923),
+        .addend (28'd0),
+        .sum    (third_sum_next),
+        .carry  (third_carry_next)
+    );
 
     always @(posedge cycle_clock[25]) begin
-        third_high_25 <= trace_24 * 5'd21;
-        third_low_25  <= trace_24 * 8'd171;
-        unit_25       <= unit_22;
-        product_xy_25 <= product_xy_22;
+        third_sum_25   <= third_sum_next;
+        third_carry_25 <= third_carry_next;
+        unit_25        <= unit_22;
+        product_xy_25  <= product_xy_22;
     end
 
     // verilator lint_off UNUSEDSIGNAL
-    wire [27:0] third_product = {third_high_25, 9'd0} + {6'd0, third_low_25};
+    wire [27:0] third_product = third_sum_25 + third_carry_25;
     // verilator lint_on UNUSEDSIGNAL
     reg  [12:0] third_26;
     reg  [13:0] product_xz_26;

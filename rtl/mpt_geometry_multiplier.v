@@ -59,14 +59,14 @@ module mpt_geometry_multiplier #(
     localparam integer ADDEND_ROW  = ONE_ROW + 1;
     localparam integer ROWS        = ADDEND_ROW + 1;
     localparam integer LEVELS      = depth(ROWS);
+    localparam integer ONES        = A_SIGNED + B_SIGNED;
 
-    // Row r of level l is tree[(l * ROWS + r) * WIDTH +: WIDTH].
+    // Row r of level l is tree[l * ROWS + r].
     // verilator lint_off UNUSEDSIGNAL
-    wire [WIDTH*ROWS*(LEVELS+1)-1:0] tree;
+    wire [WIDTH-1:0] tree [0:(LEVELS+1)*ROWS-1];
     // verilator lint_on UNUSEDSIGNAL
 
     wire [WIDTH-1:0] a_wide = {{(WIDTH-A_WIDTH){1'b0}}, a};
-    wire [WIDTH-1:0] b_wide = {{(WIDTH-B_WIDTH){1'b0}}, b};
 
     // =======================================================================
     // Partial products
@@ -77,24 +77,26 @@ module mpt_geometry_multiplier #(
     genvar row;
     generate
         for (row = 0; row < B_WIDTH; row = row + 1) begin : g_row
-            assign tree[row*WIDTH+WIDTH-1:row*WIDTH] = ({WIDTH{b[row]}} & a_wide) << row;
+            assign tree[row] = ({WIDTH{b[row]}} & a_wide) << row;
         end
 
         if (A_SIGNED != 0) begin : g_a_sign
-            assign tree[A_ROW*WIDTH+WIDTH-1:A_ROW*WIDTH] = ~(({WIDTH{a[A_WIDTH-1]}} & b_wide) << A_WIDTH);
+            wire [WIDTH-1:0] b_wide = {{(WIDTH-B_WIDTH){1'b0}}, b};
+
+            assign tree[A_ROW] = ~(({WIDTH{a[A_WIDTH-1]}} & b_wide) << A_WIDTH);
         end
 
         if (B_SIGNED != 0) begin : g_b_sign
-            assign tree[B_ROW*WIDTH+WIDTH-1:B_ROW*WIDTH] = ~(({WIDTH{b[B_WIDTH-1]}} & a_wide) << B_WIDTH);
+            assign tree[B_ROW] = ~(({WIDTH{b[B_WIDTH-1]}} & a_wide) << B_WIDTH);
         end
 
         if (BOTH_SIGNED != 0) begin : g_both_sign
-            assign tree[BOTH_ROW*WIDTH+WIDTH-1:BOTH_ROW*WIDTH] = {{(WIDTH-1){1'b0}}, a[A_WIDTH-1] & b[B_WIDTH-1]} << (A_WIDTH + B_WIDTH);
+            assign tree[BOTH_ROW] = {{(WIDTH-1){1'b0}}, a[A_WIDTH-1] & b[B_WIDTH-1]} << (A_WIDTH + B_WIDTH);
         end
     endgenerate
 
-    assign tree[ONE_ROW*WIDTH+WIDTH-1:ONE_ROW*WIDTH]       = A_SIGNED + B_SIGNED;
-    assign tree[ADDEND_ROW*WIDTH+WIDTH-1:ADDEND_ROW*WIDTH] = addend;
+    assign tree[ONE_ROW]    = {{(WIDTH-2){1'b0}}, ONES[1:0]};
+    assign tree[ADDEND_ROW] = addend;
 
     // =======================================================================
     // Carry-save reduction
@@ -110,31 +112,29 @@ module mpt_geometry_multiplier #(
             localparam integer BASE   = level * ROWS;
 
             for (slot = 0; slot < ROWS; slot = slot + 1) begin : g_slot
-                localparam integer TARGET = (BASE + ROWS + slot) * WIDTH;
+                localparam integer TARGET = BASE + ROWS + slot;
 
                 if (slot < 2 * GROUPS) begin : g_compress
-                    localparam integer FIRST = (BASE + 3 * (slot / 2)) * WIDTH;
-                    wire [WIDTH-1:0] x = tree[FIRST+WIDTH-1:FIRST];
-                    wire [WIDTH-1:0] y = tree[FIRST+2*WIDTH-1:FIRST+WIDTH];
-                    wire [WIDTH-1:0] z = tree[FIRST+3*WIDTH-1:FIRST+2*WIDTH];
+                    localparam integer FIRST = BASE + 3 * (slot / 2);
+                    wire [WIDTH-1:0] x = tree[FIRST];
+                    wire [WIDTH-1:0] y = tree[FIRST+1];
+                    wire [WIDTH-1:0] z = tree[FIRST+2];
 
                     if (slot % 2 == 0) begin : g_sum
-                        assign tree[TARGET+WIDTH-1:TARGET] = x ^ y ^ z;
+                        assign tree[TARGET] = x ^ y ^ z;
                     end else begin : g_carry
-                        assign tree[TARGET+WIDTH-1:TARGET] = ((x & y) | (x & z) | (y & z)) << 1;
+                        assign tree[TARGET] = ((x & y) | (x & z) | (y & z)) << 1;
                     end
                 end else if (slot < NEXT) begin : g_pass
-                    localparam integer SOURCE = (BASE + 3 * GROUPS + slot - 2 * GROUPS) * WIDTH;
-
-                    assign tree[TARGET+WIDTH-1:TARGET] = tree[SOURCE+WIDTH-1:SOURCE];
+                    assign tree[TARGET] = tree[BASE+GROUPS+slot];
                 end else begin : g_empty
-                    assign tree[TARGET+WIDTH-1:TARGET] = {WIDTH{1'b0}};
+                    assign tree[TARGET] = {WIDTH{1'b0}};
                 end
             end
         end
     endgenerate
 
-    assign sum   = tree[LEVELS*ROWS*WIDTH+WIDTH-1:LEVELS*ROWS*WIDTH];
-    assign carry = tree[(LEVELS*ROWS+1)*WIDTH+WIDTH-1:(LEVELS*ROWS+1)*WIDTH];
+    assign sum   = tree[LEVELS*ROWS];
+    assign carry = tree[LEVELS*ROWS+1];
 
 endmodule

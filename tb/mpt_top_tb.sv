@@ -19,7 +19,6 @@ module mpt_top_tb;
     // STATUS bits
     localparam logic [31:0] STATUS_BUSY          = 32'h0000_0001;
     localparam logic [31:0] STATUS_WEIGHTS_READY = 32'h0000_0002;
-    localparam logic [31:0] STATUS_CMD_ERROR     = 32'h0000_0008;
     localparam logic [31:0] STATUS_SWEEP         = 32'h0000_0040;
     localparam logic [31:0] STATUS_DEFINED       = 32'h0000_007F;
 
@@ -50,6 +49,10 @@ module mpt_top_tb;
     localparam int TENSOR_BEATS = 576;
     localparam int SWEEP_CYCLES = 128;
 
+    // Shortest edge intervals that any lane count allows
+    localparam int EMBED_INTERVAL_MIN = 3;
+    localparam int INTER_INTERVAL_MIN = 4;
+
     // Time limits, in cycles of the named clock
     localparam int WATCHDOG_CYCLES  = 500_000;
     localparam int STALL_CYCLES     = 5_000;
@@ -58,8 +61,9 @@ module mpt_top_tb;
     localparam int QUIET_CYCLES     = 200;
     localparam int MAX_ERRORS       = 20;
 
-    // The register port clock gets an odd offset so that its edges never meet
-    // those of clk, which would hide ordering faults in the crossing.
+    // cfg_clk starts at an odd offset so that its edges never coincide with
+    // those of clk. Coincident edges would make the crossing's behaviour
+    // depend on the simulator's event order.
     localparam real CFG_PERIOD_NS = 10.0;
     localparam real CFG_OFFSET_NS = 3.37;
 
@@ -452,6 +456,21 @@ module mpt_top_tb;
         end
     endtask
 
+    // Message pass seen by the program, for the PASS_CYCLES bounds
+    logic [2:0] pass_code;
+    int         pass_start_cycle;
+    int         pass_end_cycle;
+    logic       pass_timed;
+    logic       block_idle;
+
+    initial begin
+        pass_code        = 3'd0;
+        pass_start_cycle = 0;
+        pass_end_cycle   = 0;
+        pass_timed       = 1'b0;
+        block_idle       = 1'b0;
+    end
+
     task automatic wait_idle(input int limit);
         logic [31:0] value;
         int          start;
@@ -459,6 +478,8 @@ module mpt_top_tb;
         forever begin
             register_read(REG_STATUS, value);
             if (!value[0]) begin
+                block_idle     = 1'b1;
+                pass_end_cycle = cycle;
                 break;
             end
             if (cycle - start > limit) begin
@@ -480,6 +501,7 @@ module mpt_top_tb;
         forever begin
             register_read(REG_STATUS, value);
             if (!value[6]) begin
+                block_idle = !value[0];
                 break;
             end
             if (cycle - start > 10 * SWEEP_CYCLES) begin
@@ -639,17 +661,32 @@ module mpt_top_tb;
         logic [31:0] pass_cycles;
         logic [31:0] edge_count;
         real         edge_cycles;
+        int          interval;
+        int          shortest;
+        int          longest;
         register_read(REG_PASS_CYCLES, pass_cycles);
         register_read(REG_EDGE_COUNT, edge_count);
         edge_cycles = (edge_count == 0) ? 0.0 : real'(pass_cycles) / real'(edge_count);
         $display("pass cycles %0d, edge count %0d", pass_cycles, edge_count);
         $display("FIGURE edge_cycles %0.2f", edge_cycles);
+
+        // PASS_CYCLES lies within the pass that the bench started and saw end
+        if (pass_timed && block_idle && edge_count > 0) begin
+            interval = (pass_code == 3'd4) ? INTER_INTERVAL_MIN : EMBED_INTERVAL_MIN;
+            shortest = (int'(edge_count) - 1) * interval;
+            longest  = pass_end_cycle - pass_start_cycle;
+            if (int'(pass_cycles) < shortest || int'(pass_cycles) > longest) begin
+                fail($sformatf("PASS_CYCLES %0d of pass %0d on %0d edges outside %0d to %0d cycles",
+                               pass_cycles, pass_code, edge_count, shortest, longest));
+            end
+        end
     endtask
 
     task automatic run_case(input string name);
         logic [127:0] word;
         int           step;
         int           start;
+        int           write_start;
 
         case_directory = {case_root, "/", name};
         context_name   = name;
@@ -664,7 +701,14 @@ module mpt_top_tb;
             context_name = $sformatf("%s step %0d", name, step);
             case (word[127:120])
                 OP_WRITE: begin
+                    write_start = cycle;
                     register_write(word[107:96], word[31:0]);
+                    if (word[107:96] == REG_CONTROL && word[2:0] != 3'd0) begin
+                        pass_timed = block_idle && (word[2:0] >= 3'd2 && word[2:0] <= 3'd4);
+                        pass_code = word[2:0];
+                        pass_start_cycle = write_start;
+                        block_idle = 1'b0;
+                    end
                 end
                 OP_READ: begin
                     register_check(word[107:96], word[31:0], word[63:32]);

@@ -28,6 +28,14 @@ proc snap_y {value} {
   return [expr {round($value / 2.16) * 2.16}]
 }
 
+proc ceil_x {value} {
+  return [expr {ceil($value / 0.432 - 1e-6) * 0.432}]
+}
+
+proc ceil_y {value} {
+  return [expr {ceil($value / 2.16 - 1e-6) * 2.16}]
+}
+
 # --------------------------------------------------------------------------
 # Objects
 # --------------------------------------------------------------------------
@@ -84,15 +92,15 @@ dict for {master insts} $srams {
 
 set margin  $::env(TOP_MARGIN)
 set channel $::env(TOP_CHANNEL)
-set pitch   [snap_x [expr {$tile_width + $channel}]]
-set band    [snap_y [expr {$sram_height + 2 * $::env(TOP_BAND_GAP)}]]
+set pitch   [ceil_x [expr {$tile_width + $channel}]]
+set band    [ceil_y [expr {$sram_height + 2 * $::env(TOP_BAND_GAP)}]]
 
 set south_y    [snap_y $margin]
-set band_low   [snap_y [expr {$south_y + $tile_height + 1.08}]]
+set band_low   [ceil_y [expr {$south_y + $tile_height}]]
 set band_high  [expr {$band_low + $band}]
-set north_y    [snap_y [expr {$band_high + 1.08}]]
-set die_width  [snap_x [expr {$margin + 3 * $pitch + $tile_width + $margin}]]
-set die_height [snap_y [expr {$north_y + $tile_height + $margin}]]
+set north_y    $band_high
+set die_width  [ceil_x [expr {$margin + 3 * $pitch + $tile_width + $margin}]]
+set die_height [ceil_y [expr {$north_y + $tile_height + $margin}]]
 puts [format "Top: tile %.3f x %.3f um, band %.2f um, die %.3f x %.3f um" \
   $tile_width $tile_height $band $die_width $die_height]
 
