@@ -310,7 +310,8 @@ true norm. For example, ``X = 0.5 I`` and ``M = 8.0 I`` give ``Y = 8.0 I``,
 ----------------------
 
 A tile has ``LANES`` MAC lanes and two filter multipliers. ``LANES`` is set
-in ``rtl/mpt_config.vh`` and is 8. A filter multiplier forms a 16 by 16 bit
+in ``rtl/mpt_config.vh`` and is 6, the value whose first synthesis came
+nearest the planned 26,000 cells (section 4.4). A filter multiplier forms a 16 by 16 bit
 product. A lane forms an 18 by 22 bit signed product, which covers the 16 by
 20 bit message products and every node-update product. Both are pipelined
 over two stages, with rounding and a saturating add. One static schedule
@@ -349,6 +350,25 @@ The top presents an atom's nine sums and, in pass 6, its tensor value for
 this channel. The tile computes section 3.6 on its lanes and returns the nine
 results with the atom index. It accepts the next atom when ``nu_ready`` is
 high.
+
+4.4 Size
+--------
+
+The tile's cell count at its first synthesis (run record *Tile size and
+lanes*) is given below for each value of ``LANES``. Every value lies above the planned 26,000 cells, mainly because
+the lanes take 18 by 22 bit products and the node update holds its matrices
+in registers, so the smallest, six lanes, is used. The interaction pass then
+takes six cycles an edge and the embedding pass five, which the requirements
+accept for six lanes.
+
+==========  ============  ===================
+``LANES``   Cells         Interaction interval
+==========  ============  ===================
+6           40,578        6
+7           42,366        5
+8           44,379        5
+9           47,599        4
+==========  ============  ===================
 
 5 Top
 =====

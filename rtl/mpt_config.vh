@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 // Lanes per tile, set from the first synthesis
-localparam integer LANES            = 8;
+localparam integer LANES            = 6;
 
 // Edge interval of the static schedule, in cycles
 localparam integer EMBED_PRODUCTS   = 33;
