@@ -48,7 +48,7 @@ module mpt_geometry (
     end
 
     // Gates of the registers that load in a single cycle of the schedule
-    localparam [28:0] LOAD_CYCLES = 29'b1_1111_1111_1111_1111_1010_1110_1001;
+    localparam [28:0] LOAD_CYCLES = 29'b1_1111_1111_1111_1101_1010_1111_1001;
 
     // verilator lint_off UNUSEDSIGNAL
     wire [28:0] cycle_clock;
@@ -70,21 +70,35 @@ module mpt_geometry (
         end
     endgenerate
 
-    // Gates of the shared multipliers and accumulators
+    // Gates of the shared multipliers and their operands
+    wire square_operand_clock;
     wire square_clock;
-    wire length_clock;
+    wire first_operand_clock;
     wire first_clock;
+    wire second_operand_clock;
     wire second_clock;
+    wire unit_operand_clock;
     wire unit_clock;
+    wire distance_operand_clock;
     wire distance_clock;
+    wire latest_clock;
     wire diagonal_clock;
     wire cross_clock;
-    wire table_clock;
+    wire slope_clock;
+    wire slope_last_clock;
     wire basis_clock;
     wire basis_last_clock;
     wire step_clock;
     wire step_last_clock;
+    wire table_clock;
     reg  [15:0] distance_20;
+
+    mpt_clock_gate u_square_operand_gate (
+        .clk       (clk),
+        .enable    (age[0] | age[1] | age[2]),
+        .scan_en   (scan_en),
+        .gated_clk (square_operand_clock)
+    );
 
     mpt_clock_gate u_square_gate (
         .clk       (clk),
@@ -93,11 +107,11 @@ module mpt_geometry (
         .gated_clk (square_clock)
     );
 
-    mpt_clock_gate u_length_gate (
+    mpt_clock_gate u_first_operand_gate (
         .clk       (clk),
-        .enable    (age[2] | age[3] | age[4]),
+        .enable    (age[7] | age[9]),
         .scan_en   (scan_en),
-        .gated_clk (length_clock)
+        .gated_clk (first_operand_clock)
     );
 
     mpt_clock_gate u_first_gate (
@@ -107,11 +121,25 @@ module mpt_geometry (
         .gated_clk (first_clock)
     );
 
+    mpt_clock_gate u_second_operand_gate (
+        .clk       (clk),
+        .enable    (age[11] | age[13]),
+        .scan_en   (scan_en),
+        .gated_clk (second_operand_clock)
+    );
+
     mpt_clock_gate u_second_gate (
         .clk       (clk),
         .enable    (age[12] | age[14]),
         .scan_en   (scan_en),
         .gated_clk (second_clock)
+    );
+
+    mpt_clock_gate u_unit_operand_gate (
+        .clk       (clk),
+        .enable    (age[17] | age[18] | age[19]),
+        .scan_en   (scan_en),
+        .gated_clk (unit_operand_clock)
     );
 
     mpt_clock_gate u_unit_gate (
@@ -121,11 +149,25 @@ module mpt_geometry (
         .gated_clk (unit_clock)
     );
 
+    mpt_clock_gate u_distance_operand_gate (
+        .clk       (clk),
+        .enable    (age[17] | age[18]),
+        .scan_en   (scan_en),
+        .gated_clk (distance_operand_clock)
+    );
+
     mpt_clock_gate u_distance_gate (
         .clk       (clk),
         .enable    (age[18] | age[19]),
         .scan_en   (scan_en),
         .gated_clk (distance_clock)
+    );
+
+    mpt_clock_gate u_latest_gate (
+        .clk       (clk),
+        .enable    (age[19] | age[20] | age[21]),
+        .scan_en   (scan_en),
+        .gated_clk (latest_clock)
     );
 
     mpt_clock_gate u_diagonal_gate (
@@ -142,12 +184,18 @@ module mpt_geometry (
         .gated_clk (cross_clock)
     );
 
-    // The table word is captured only for edges that read it.
-    mpt_clock_gate u_table_gate (
+    mpt_clock_gate u_slope_gate (
         .clk       (clk),
-        .enable    (age[23] & ~distance_20[15]),
+        .enable    (age[23] | age[24] | age[25]),
         .scan_en   (scan_en),
-        .gated_clk (table_clock)
+        .gated_clk (slope_clock)
+    );
+
+    mpt_clock_gate u_slope_last_gate (
+        .clk       (clk),
+        .enable    (age[23] | age[24]),
+        .scan_en   (scan_en),
+        .gated_clk (slope_last_clock)
     );
 
     mpt_clock_gate u_basis_gate (
@@ -176,6 +224,14 @@ module mpt_geometry (
         .enable    (age[25] | age[26]),
         .scan_en   (scan_en),
         .gated_clk (step_last_clock)
+    );
+
+    // The table word is captured only for edges that read it.
+    mpt_clock_gate u_table_gate (
+        .clk       (clk),
+        .enable    (age[23] & ~distance_20[15]),
+        .scan_en   (scan_en),
+        .gated_clk (table_clock)
     );
 
     // =======================================================================
@@ -215,23 +271,35 @@ module mpt_geometry (
     // Squared length
     // =======================================================================
 
-    // One squarer takes x, y and z in turn, and the length accumulates.
-    wire [15:0] square_operand = age[1] ? displacement_0[15:0] : age[2] ? displacement_0[31:16] : displacement_0[47:32];
+    // One squarer takes x, y and z in turn and keeps the running sum in
+    // carry-save form, so the length needs one final add.
+    reg  [15:0] square_operand;
     wire [31:0] square_sum_next;
     wire [31:0] square_carry_next;
     reg  [31:0] square_sum;
     reg  [31:0] square_carry;
+    wire [63:0] square_previous = age[1] ? 64'd0 : {square_carry, square_sum};
+
+    always @(posedge square_operand_clock) begin
+        if (age[0])
+            square_operand <= in_dx;
+        else if (age[1])
+            square_operand <= displacement_0[31:16];
+        else
+            square_operand <= displacement_0[47:32];
+    end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (16),
         .B_WIDTH  (16),
         .A_SIGNED (1),
         .B_SIGNED (1),
-        .WIDTH    (32)
+        .WIDTH    (32),
+        .ADDENDS  (2)
     ) u_square (
         .a      (square_operand),
         .b      (square_operand),
-        .addend (32'd0),
+        .addend (square_previous),
         .sum    (square_sum_next),
         .carry  (square_carry_next)
     );
@@ -241,17 +309,15 @@ module mpt_geometry (
         square_carry <= square_carry_next;
     end
 
-    reg  [31:0] length_4;
-    wire [31:0] length_base = age[2] ? 32'd0 : length_4;
-
-    always @(posedge length_clock) begin
-        length_4 <= length_base + square_sum + square_carry;
-    end
-
+    reg [31:0] length_4;
     reg [47:0] displacement_3;
 
     always @(posedge cycle_clock[3]) begin
         displacement_3 <= displacement_0;
+    end
+
+    always @(posedge cycle_clock[4]) begin
+        length_4 <= square_sum + square_carry;
     end
 
     // =======================================================================
@@ -369,28 +435,47 @@ module mpt_geometry (
         end
     endfunction
 
-    reg [16:0] seed_7;
-    reg [17:0] seed_square_7;
+    wire [16:0] seed_next;
+    wire [17:0] seed_square_next;
+    reg  [16:0] seed_7;
+
+    assign {seed_next, seed_square_next} = seed_entry(mantissa_6[15:10]);
 
     always @(posedge cycle_clock[7]) begin
-        {seed_7, seed_square_7} <= seed_entry(mantissa_6[15:10]);
+        seed_7 <= seed_next;
     end
 
     // =======================================================================
-    // First Newton-Raphson step
+    // Newton-Raphson steps
     // =======================================================================
 
     // With e = t - 2**16, a step gives y * (2**17 - e), which is formed as
     // y * 2**17 + y + y * ~e. The error e stays within [-1987, 1981] in
-    // step one and [-47, 1] in step two.
-    reg  [12:0] error_9;
-    wire [16:0] newton_first_left = age[8] ? {1'b0, mantissa_6} : seed_7;
-    wire [18:0] newton_first_right = age[8] ? {1'b0, seed_square_7} : {{6{~error_9[12]}}, ~error_9};
-    wire [35:0] newton_first_addend = age[8] ? 36'd0 : {2'd0, seed_7, seed_7};
-    wire [35:0] newton_first_sum_next;
-    wire [35:0] newton_first_carry_next;
-    reg  [35:0] newton_first_sum;
-    reg  [35:0] newton_first_carry;
+    // step one and [-47, 1] in step two. Operands are loaded a cycle ahead
+    // of each product.
+    reg  [16:0] first_left;
+    reg  [18:0] first_right;
+    reg         first_update;
+    wire [35:0] first_sum_next;
+    wire [35:0] first_carry_next;
+    reg  [35:0] first_sum;
+    reg  [35:0] first_carry;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [35:0] first_product = first_sum + first_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [12:0] first_error = first_product[28:16];
+
+    always @(posedge first_operand_clock) begin
+        if (age[7]) begin
+            first_left   <= {1'b0, mantissa_6};
+            first_right  <= {1'b0, seed_square_next};
+            first_update <= 1'b0;
+        end else begin
+            first_left   <= seed_7;
+            first_right  <= {{6{~first_error[12]}}, ~first_error};
+            first_update <= 1'b1;
+        end
+    end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (17),
@@ -398,46 +483,55 @@ module mpt_geometry (
         .A_SIGNED (0),
         .B_SIGNED (1),
         .WIDTH    (36)
-    ) u_newton_first (
-        .a      (newton_first_left),
-        .b      (newton_first_right),
-        .addend (newton_first_addend),
-        .sum    (newton_first_sum_next),
-        .carry  (newton_first_carry_next)
+    ) u_first (
+        .a      (first_left),
+        .b      (first_right),
+        .addend ({2'd0, {34{first_update}} & {seed_7, seed_7}}),
+        .sum    (first_sum_next),
+        .carry  (first_carry_next)
     );
 
     always @(posedge first_clock) begin
-        newton_first_sum   <= newton_first_sum_next;
-        newton_first_carry <= newton_first_carry_next;
+        first_sum   <= first_sum_next;
+        first_carry <= first_carry_next;
     end
 
-    // verilator lint_off UNUSEDSIGNAL
-    wire [35:0] newton_first_product = newton_first_sum + newton_first_carry;
-    // verilator lint_on UNUSEDSIGNAL
     reg  [98:0] scaled_9;
     reg  [16:0] root_11;
+    wire [16:0] root_next = first_product[33:17];
 
     always @(posedge cycle_clock[9]) begin
-        error_9  <= newton_first_product[28:16];
         scaled_9 <= {mantissa_6, scaled_6};
     end
 
     always @(posedge cycle_clock[11]) begin
-        root_11 <= newton_first_product[33:17];
+        root_11 <= root_next;
     end
 
-    // =======================================================================
-    // Second Newton-Raphson step
-    // =======================================================================
-
     reg  [98:0] scaled_12;
-    reg  [17:0] square_13;
-    wire [16:0] newton_second_left = age[12] ? root_11 : {1'b0, scaled_12[98:83]};
-    wire [17:0] newton_second_right = age[12] ? {1'b0, root_11} : square_13;
-    wire [34:0] newton_second_sum_next;
-    wire [34:0] newton_second_carry_next;
-    reg  [34:0] newton_second_sum;
-    reg  [34:0] newton_second_carry;
+    reg  [16:0] second_left;
+    reg  [17:0] second_right;
+    wire [34:0] second_sum_next;
+    wire [34:0] second_carry_next;
+    reg  [34:0] second_sum;
+    reg  [34:0] second_carry;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [34:0] second_product = second_sum + second_carry;
+    // verilator lint_on UNUSEDSIGNAL
+
+    always @(posedge cycle_clock[12]) begin
+        scaled_12 <= scaled_9;
+    end
+
+    always @(posedge second_operand_clock) begin
+        if (age[11]) begin
+            second_left  <= root_next;
+            second_right <= {1'b0, root_next};
+        end else begin
+            second_left  <= {1'b0, scaled_12[98:83]};
+            second_right <= second_product[33:16];
+        end
+    end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (17),
@@ -445,47 +539,36 @@ module mpt_geometry (
         .A_SIGNED (0),
         .B_SIGNED (0),
         .WIDTH    (35)
-    ) u_newton_second (
-        .a      (newton_second_left),
-        .b      (newton_second_right),
+    ) u_second (
+        .a      (second_left),
+        .b      (second_right),
         .addend (35'd0),
-        .sum    (newton_second_sum_next),
-        .carry  (newton_second_carry_next)
+        .sum    (second_sum_next),
+        .carry  (second_carry_next)
     );
 
     always @(posedge second_clock) begin
-        newton_second_sum   <= newton_second_sum_next;
-        newton_second_carry <= newton_second_carry_next;
+        second_sum   <= second_sum_next;
+        second_carry <= second_carry_next;
     end
 
-    // verilator lint_off UNUSEDSIGNAL
-    wire [34:0] newton_second_product = newton_second_sum + newton_second_carry;
-    // verilator lint_on UNUSEDSIGNAL
-    reg  [16:0] root_14;
-    reg  [6:0]  error_15;
-    reg  [82:0] scaled_15;
-
-    always @(posedge cycle_clock[12]) begin
-        scaled_12 <= scaled_9;
-    end
-
-    always @(posedge cycle_clock[13]) begin
-        square_13 <= newton_second_product[33:16];
-    end
+    reg [16:0] root_14;
+    reg [6:0]  error_15;
+    reg [82:0] scaled_15;
 
     always @(posedge cycle_clock[14]) begin
         root_14 <= root_11;
     end
 
     always @(posedge cycle_clock[15]) begin
-        error_15  <= newton_second_product[22:16];
+        error_15  <= second_product[22:16];
         scaled_15 <= scaled_12[82:0];
     end
 
-    wire [34:0] newton_final_sum_next;
-    wire [34:0] newton_final_carry_next;
-    reg  [34:0] newton_final_sum;
-    reg  [34:0] newton_final_carry;
+    wire [34:0] final_sum_next;
+    wire [34:0] final_carry_next;
+    reg  [34:0] final_sum;
+    reg  [34:0] final_carry;
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (17),
@@ -493,41 +576,51 @@ module mpt_geometry (
         .A_SIGNED (0),
         .B_SIGNED (1),
         .WIDTH    (35)
-    ) u_newton_final (
+    ) u_final (
         .a      (root_14),
         .b      (~error_15),
         .addend ({1'b0, root_14, root_14}),
-        .sum    (newton_final_sum_next),
-        .carry  (newton_final_carry_next)
+        .sum    (final_sum_next),
+        .carry  (final_carry_next)
     );
 
     always @(posedge cycle_clock[16]) begin
-        newton_final_sum   <= newton_final_sum_next;
-        newton_final_carry <= newton_final_carry_next;
+        final_sum   <= final_sum_next;
+        final_carry <= final_carry_next;
     end
 
     // verilator lint_off UNUSEDSIGNAL
-    wire [34:0] newton_final_product = newton_final_sum + newton_final_carry;
+    wire [34:0] final_product = final_sum + final_carry;
     // verilator lint_on UNUSEDSIGNAL
     reg  [16:0] root_17;
-    reg  [82:0] scaled_17;
+    reg  [49:0] scaled_17;
 
+    // The high half of the length and the y and z components wait here.
     always @(posedge cycle_clock[17]) begin
-        root_17   <= newton_final_product[33:17];
-        scaled_17 <= scaled_15;
+        root_17   <= final_product[33:17];
+        scaled_17 <= {scaled_15[82:67], scaled_15[50:17]};
     end
 
     // =======================================================================
-    // Unit vector and distance
+    // Unit vector
     // =======================================================================
 
     // The unit vector never exceeds 4096 in magnitude (sqrt(a) * y stays
     // below 4096.16 * 2**20), so sat16 cannot clip and 14 bits are kept.
-    wire [16:0] unit_operand = age[18] ? scaled_17[16:0] : age[19] ? scaled_17[33:17] : scaled_17[50:34];
+    reg  [16:0] unit_operand;
     wire [34:0] unit_sum_next;
     wire [34:0] unit_carry_next;
     reg  [34:0] unit_sum;
     reg  [34:0] unit_carry;
+
+    always @(posedge unit_operand_clock) begin
+        if (age[17])
+            unit_operand <= scaled_15[16:0];
+        else if (age[18])
+            unit_operand <= scaled_17[16:0];
+        else
+            unit_operand <= scaled_17[33:17];
+    end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (17),
@@ -555,6 +648,7 @@ module mpt_geometry (
     reg  [13:0] unit_x_19;
     reg  [13:0] unit_y_20;
     reg  [13:0] unit_z_21;
+    reg  [13:0] unit_latest;
 
     always @(posedge cycle_clock[19]) begin
         unit_x_19 <= unit_next;
@@ -568,24 +662,44 @@ module mpt_geometry (
         unit_z_21 <= unit_next;
     end
 
-    // The distance takes the low and then the high half of the length.
-    wire [15:0] distance_operand = age[18] ? scaled_17[66:51] : scaled_17[82:67];
-    wire [32:0] distance_sum_next;
-    wire [32:0] distance_carry_next;
-    reg  [32:0] distance_sum;
-    reg  [32:0] distance_carry;
-    reg  [32:0] distance_low_19;
+    always @(posedge latest_clock) begin
+        unit_latest <= unit_next;
+    end
+
+    // =======================================================================
+    // Distance
+    // =======================================================================
+
+    // The low half of the length goes first with the rounding constant, and
+    // the high half adds the carried-out part a cycle later. The distance
+    // stays below 56,760, so the clamp at 65,535 never acts.
+    reg  [15:0] distance_operand;
+    reg         distance_round;
+    wire [33:0] distance_sum_next;
+    wire [33:0] distance_carry_next;
+    reg  [33:0] distance_sum;
+    reg  [33:0] distance_carry;
+
+    always @(posedge distance_operand_clock) begin
+        if (age[17]) begin
+            distance_operand <= scaled_15[66:51];
+            distance_round   <= 1'b1;
+        end else begin
+            distance_operand <= scaled_17[49:34];
+            distance_round   <= 1'b0;
+        end
+    end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (16),
         .B_WIDTH  (17),
         .A_SIGNED (0),
         .B_SIGNED (0),
-        .WIDTH    (33)
+        .WIDTH    (34)
     ) u_distance (
         .a      (distance_operand),
         .b      (root_17),
-        .addend (33'd0),
+        .addend ({2'd0, distance_round, 31'd0}),
         .sum    (distance_sum_next),
         .carry  (distance_carry_next)
     );
@@ -595,17 +709,25 @@ module mpt_geometry (
         distance_carry <= distance_carry_next;
     end
 
+    wire [33:0] distance_part = distance_sum + distance_carry;
+    reg  [17:0] distance_low_19;
+    reg         distance_low_zero_19;
+
     always @(posedge cycle_clock[19]) begin
-        distance_low_19 <= distance_sum + distance_carry;
+        distance_low_19      <= distance_part[33:16];
+        distance_low_zero_19 <= distance_part[15:0] == 16'd0;
     end
 
-    // The distance stays below 56,760, so the clamp at 65,535 never acts.
     // verilator lint_off UNUSEDSIGNAL
-    wire [49:0] distance_total = {1'b0, distance_sum, 16'd0} + {1'b0, distance_carry, 16'd0} + {17'd0, distance_low_19} + 50'h0_0000_8000_0000;
+    wire [33:0] distance_high = distance_sum + distance_carry + {16'd0, distance_low_19};
     // verilator lint_on UNUSEDSIGNAL
+    reg         distance_tie_20;
 
+    // A tie is applied to bit 0 of the fraction only, because clearing an
+    // odd bit 0 leaves the interval unchanged.
     always @(posedge cycle_clock[20]) begin
-        distance_20 <= {distance_total[47:33], distance_total[32] & (distance_total[31:0] != 32'd0)};
+        distance_20     <= distance_high[31:16];
+        distance_tie_20 <= distance_low_zero_19 & (distance_high[15:0] == 16'd0);
     end
 
     // =======================================================================
@@ -624,7 +746,11 @@ module mpt_geometry (
         table_address <= distance_20[14:9];
     end
 
+    // The first slope of each lane goes straight to its multiplier, so
+    // those bits of the captured word are left unread and are removed.
+    // verilator lint_off UNUSEDSIGNAL
     reg [255:0] table_word_23;
+    // verilator lint_on UNUSEDSIGNAL
     reg [8:0]   fraction_23;
     reg         beyond_23;
 
@@ -632,25 +758,33 @@ module mpt_geometry (
         table_word_23 <= table_data;
     end
 
+    // An edge beyond the table multiplies zeros, so its results are zero.
     always @(posedge cycle_clock[23]) begin
-        fraction_23 <= distance_20[8:0];
+        fraction_23 <= distance_20[15] ? 9'd0 : {distance_20[8:1], distance_20[0] & ~distance_tie_20};
         beyond_23   <= distance_20[15];
     end
 
-    // Three multipliers take entries 0-2, 3-5 and 6-7 in turn. An edge
-    // beyond the table multiplies zeros, so its results are zero.
-    wire [8:0] fraction = beyond_23 ? 9'd0 : fraction_23;
-
+    // Three multipliers take entries 0-2, 3-5 and 6-7 in turn.
     genvar lane;
     generate
         for (lane = 0; lane < 3; lane = lane + 1) begin : g_basis
             localparam integer FIRST = 3 * lane;
             localparam integer LAST = (lane == 2) ? 7 : FIRST + 2;
-            wire        entry_clock = (lane == 2) ? basis_last_clock : basis_clock;
+            wire        operand_clock = (lane == 2) ? slope_last_clock : slope_clock;
+            wire        product_clock = (lane == 2) ? basis_last_clock : basis_clock;
             wire        step_gated = (lane == 2) ? step_last_clock : step_clock;
-            wire [31:0] entry = age[24] ? table_word_23[32*FIRST+31:32*FIRST] : (age[25] || lane == 2) ? table_word_23[32*FIRST+63:32*FIRST+32] : table_word_23[32*LAST+31:32*LAST];
-            wire [15:0] slope = beyond_23 ? 16'd0 : entry[31:16];
-            wire [15:0] value = beyond_23 ? 16'd0 : entry[15:0];
+            reg  [15:0] slope;
+            wire [15:0] value = age[24] ? table_word_23[32*FIRST+15:32*FIRST] : (age[25] || lane == 2) ? table_word_23[32*FIRST+47:32*FIRST+32] : table_word_23[32*LAST+15:32*LAST];
+
+            always @(posedge operand_clock) begin
+                if (age[23])
+                    slope <= table_data[32*FIRST+31:32*FIRST+16];
+                else if (age[24] || lane == 2)
+                    slope <= table_word_23[32*FIRST+63:32*FIRST+48];
+                else
+                    slope <= table_word_23[32*LAST+31:32*LAST+16];
+            end
+
             wire [25:0] product_sum_next;
             wire [25:0] product_carry_next;
             reg  [25:0] product_sum;
@@ -665,23 +799,23 @@ module mpt_geometry (
                 .WIDTH    (26)
             ) u_product (
                 .a      (slope),
-                .b      (fraction),
+                .b      (fraction_23),
                 .addend (26'd2048),
                 .sum    (product_sum_next),
                 .carry  (product_carry_next)
             );
 
-            always @(posedge entry_clock) begin
+            always @(posedge product_clock) begin
                 product_sum   <= product_sum_next;
                 product_carry <= product_carry_next;
-                value_product <= value;
+                value_product <= beyond_23 ? 16'd0 : value;
             end
 
             // verilator lint_off UNUSEDSIGNAL
             wire [25:0] rounded = product_sum + product_carry;
             // verilator lint_on UNUSEDSIGNAL
-            reg  signed [13:0] step_value;
-            reg  signed [15:0] value_step;
+            reg  [13:0] step_value;
+            reg  [15:0] value_step;
 
             always @(posedge step_gated) begin
                 step_value <= {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
@@ -722,18 +856,27 @@ module mpt_geometry (
 
     // The diagonal multiplier forms xx, yy and zz, the cross multiplier
     // xy, xz and yz, each in turn.
-    wire [13:0] diagonal_operand = age[20] ? unit_x_19 : age[21] ? unit_y_20 : unit_z_21;
-    wire [13:0] cross_first = age[23] ? unit_y_20 : unit_x_19;
-    wire [13:0] cross_second = age[21] ? unit_y_20 : unit_z_21;
-    wire        [13:0] diagonal_result;
-    wire        [13:0] cross_result;
+    reg  [13:0] cross_first;
+    reg  [13:0] cross_second;
+    wire [13:0] diagonal_result;
+    wire [13:0] cross_result;
+
+    always @(posedge diagonal_clock) begin
+        if (age[22]) begin
+            cross_first  <= unit_y_20;
+            cross_second <= unit_z_21;
+        end else begin
+            cross_first  <= unit_x_19;
+            cross_second <= unit_next;
+        end
+    end
 
     genvar product;
     generate
         for (product = 0; product < 2; product = product + 1) begin : g_product
-            wire               product_clock = (product == 0) ? diagonal_clock : cross_clock;
-            wire [13:0] first = (product == 0) ? diagonal_operand : cross_first;
-            wire [13:0] second = (product == 0) ? diagonal_operand : cross_second;
+            wire        product_clock = (product == 0) ? diagonal_clock : cross_clock;
+            wire [13:0] first = (product == 0) ? unit_latest : cross_first;
+            wire [13:0] second = (product == 0) ? unit_latest : cross_second;
             wire [26:0] product_sum_next;
             wire [26:0] product_carry_next;
             reg  [26:0] product_sum;

@@ -1,21 +1,22 @@
 // ---------------------------------------------------------------------------
-// mpt_geometry_multiplier.v  Carry-save multiplier with an added row
+// mpt_geometry_multiplier.v  Carry-save multiplier with added rows
 // ---------------------------------------------------------------------------
 
-// sum + carry equals a * b + addend modulo 2**WIDTH. The caller registers
-// both vectors and adds them in the next cycle.
+// sum + carry equals a * b plus the ADDENDS rows of addend, modulo
+// 2**WIDTH. The caller registers both vectors and adds them a cycle later.
 module mpt_geometry_multiplier #(
     parameter integer A_WIDTH  = 16,
     parameter integer B_WIDTH  = 16,
     parameter integer A_SIGNED = 0,
     parameter integer B_SIGNED = 0,
-    parameter integer WIDTH    = 32
+    parameter integer WIDTH    = 32,
+    parameter integer ADDENDS  = 1
 ) (
-    input  wire [A_WIDTH-1:0] a,
-    input  wire [B_WIDTH-1:0] b,
-    input  wire [WIDTH-1:0]   addend,
-    output wire [WIDTH-1:0]   sum,
-    output wire [WIDTH-1:0]   carry
+    input  wire [A_WIDTH-1:0]       a,
+    input  wire [B_WIDTH-1:0]       b,
+    input  wire [ADDENDS*WIDTH-1:0] addend,
+    output wire [WIDTH-1:0]         sum,
+    output wire [WIDTH-1:0]         carry
 );
 
     // =======================================================================
@@ -51,15 +52,19 @@ module mpt_geometry_multiplier #(
         end
     endfunction
 
-    localparam integer BOTH_SIGNED = (A_SIGNED != 0 && B_SIGNED != 0) ? 1 : 0;
-    localparam integer A_ROW       = B_WIDTH;
-    localparam integer B_ROW       = A_ROW + A_SIGNED;
-    localparam integer BOTH_ROW    = B_ROW + B_SIGNED;
-    localparam integer ONE_ROW     = BOTH_ROW + BOTH_SIGNED;
-    localparam integer ADDEND_ROW  = ONE_ROW + 1;
-    localparam integer ROWS        = ADDEND_ROW + 1;
-    localparam integer LEVELS      = depth(ROWS);
-    localparam integer ONES        = A_SIGNED + B_SIGNED;
+    localparam integer BOTH_SIGNED  = (A_SIGNED != 0 && B_SIGNED != 0) ? 1 : 0;
+    localparam integer A_ROW        = B_WIDTH;
+    localparam integer B_ROW        = A_ROW + A_SIGNED;
+    localparam integer BOTH_ROW     = B_ROW + B_SIGNED;
+    localparam integer CONSTANT_ROW = BOTH_ROW + BOTH_SIGNED;
+    localparam integer ADDEND_ROW   = CONSTANT_ROW + 1;
+    localparam integer ROWS         = ADDEND_ROW + ADDENDS;
+    localparam integer LEVELS       = depth(ROWS);
+
+    // The constant parts of the sign corrections are summed into one row.
+    localparam [63:0] A_CONSTANT = (A_SIGNED != 0) ? (64'd1 << A_WIDTH) - (64'd1 << (A_WIDTH + B_WIDTH)) : 64'd0;
+    localparam [63:0] B_CONSTANT = (B_SIGNED != 0) ? (64'd1 << B_WIDTH) - (64'd1 << (A_WIDTH + B_WIDTH)) : 64'd0;
+    localparam [63:0] CONSTANT   = A_CONSTANT + B_CONSTANT;
 
     // Row r of level l is tree[l * ROWS + r].
     // verilator lint_off UNUSEDSIGNAL
@@ -73,7 +78,8 @@ module mpt_geometry_multiplier #(
     // =======================================================================
 
     // Signed operands are taken as unsigned, and each sign bit subtracts
-    // the other operand at its weight (invert and add one).
+    // the other operand at its weight. A subtraction is an inverted row
+    // of the operand's own width plus a constant.
     genvar row;
     generate
         for (row = 0; row < B_WIDTH; row = row + 1) begin : g_row
@@ -83,11 +89,11 @@ module mpt_geometry_multiplier #(
         if (A_SIGNED != 0) begin : g_a_sign
             wire [WIDTH-1:0] b_wide = {{(WIDTH-B_WIDTH){1'b0}}, b};
 
-            assign tree[A_ROW] = ~(({WIDTH{a[A_WIDTH-1]}} & b_wide) << A_WIDTH);
+            assign tree[A_ROW] = (~({WIDTH{a[A_WIDTH-1]}} & b_wide) & {{(WIDTH-B_WIDTH){1'b0}}, {B_WIDTH{1'b1}}}) << A_WIDTH;
         end
 
         if (B_SIGNED != 0) begin : g_b_sign
-            assign tree[B_ROW] = ~(({WIDTH{b[B_WIDTH-1]}} & a_wide) << B_WIDTH);
+            assign tree[B_ROW] = (~({WIDTH{b[B_WIDTH-1]}} & a_wide) & {{(WIDTH-A_WIDTH){1'b0}}, {A_WIDTH{1'b1}}}) << B_WIDTH;
         end
 
         if (BOTH_SIGNED != 0) begin : g_both_sign
@@ -95,8 +101,14 @@ module mpt_geometry_multiplier #(
         end
     endgenerate
 
-    assign tree[ONE_ROW]    = {{(WIDTH-2){1'b0}}, ONES[1:0]};
-    assign tree[ADDEND_ROW] = addend;
+    assign tree[CONSTANT_ROW] = CONSTANT[WIDTH-1:0];
+
+    genvar extra;
+    generate
+        for (extra = 0; extra < ADDENDS; extra = extra + 1) begin : g_addend
+            assign tree[ADDEND_ROW+extra] = addend[extra*WIDTH+WIDTH-1:extra*WIDTH];
+        end
+    endgenerate
 
     // =======================================================================
     // Carry-save reduction

@@ -77,16 +77,16 @@ def main():
     beyond = 0
     with open(os.path.join(out, "input.hex"), "w") as inputs, \
             open(os.path.join(out, "expected.hex"), "w") as expected:
-        for tag, (dx, dy, dz) in enumerate(displacements(rng)):
+        for index, (dx, dy, dz) in enumerate(displacements(rng)):
             gap = rng.choice((2, 2, 2, 2, 2, 3, 4, 5, 8))
-            tag &= 0xFFFF
+            tag = index & 0xFFFF
             inputs.write("%02x%04x%04x%04x%04x\n" % (
                 gap, tag, unsigned(dz, 16), unsigned(dy, 16), unsigned(dx, 16)))
             _, _, idx, _, basis, tensor = geometry(dx, dy, dz, table)
             beyond += idx >= 64
             word = tag << 272 | pack(tensor, 16) << 128 | pack(basis, 16)
             expected.write("%072x\n" % word)
-    print("vectors %d, beyond the table %d" % (tag + 1, beyond))
+    print("vectors %d, beyond the table %d" % (index + 1, beyond))
 
 
 if __name__ == "__main__":
