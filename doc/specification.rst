@@ -521,4 +521,9 @@ idle.
 The block has one supply pair. A tile has M1 rails and straps on M4 and M5,
 with its supply pins on M5. The top has M8 and M9 meshes over the whole die,
 a lower mesh in the band, and stacked vias down to the tiles' M5 straps. The
-3% static IR budget is shared as 2.5% at the top and 0.5% in a tile.
+3% static IR budget is shared as 2.5% at the top and 0.5% in a tile. In the
+top's analysis each tile instance draws its own measured full-load power at
+its M5 supply pins, beside the SRAMs' powers of 5 mW (256x256), 3 mW
+(256x128), 2.5 mW (64x256) and 1.5 mW (128x64). An analysis in which any tile
+draws no current fails, because the drop in the mesh over the tiles would
+then go unmeasured.

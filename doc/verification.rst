@@ -1,0 +1,66 @@
+.. ==========================================================================
+.. verification.rst  Test plan and its state
+.. ==========================================================================
+
+===============================
+Coppermine-MPT verification
+===============================
+
+1 Approach
+==========
+
+The reference model (``model/mpt_model.py``) was written from the
+specification before the RTL and is bit-exact to it. Its generator
+(``model/gen_cases.py``) writes each case of the top-level testbench into
+``tests/cases``: host operations, edge records, input tensors and the
+expected output beats. The testbench (``tb/mpt_top_tb.sv``) was written from
+the specification and the interface, not from the RTL. It interprets the
+cases, drives all four interfaces, checks the protocol rules as assertions,
+and ends each run with BENCH PASS or BENCH FAIL under a watchdog. The tile is
+tested where it stands, in all eight instances, by the same testbench. Unit
+tests in ``tests/unit`` compare the tile, the geometry unit and the column
+path with the model on their own.
+
+2 Testbench runs
+================
+
+The runs and what each covers are listed below.
+
+==============  ==================================================================  =============
+Run             Covers                                                              Review item
+==============  ==================================================================  =============
+workload        1,024-edge domain, passes 2, 5, 7, 1, 4, 6 and 7, FIGURE            R1, R5
+                edge_cycles, full-load activity
+quarter         embedding pass at one edge every 20 cycles, quarter-rate activity
+idle            idle between layers, idle activity
+framing         empty domain, 1,024 edges closed by a no-edge end record, 1,030     R3, N1
+                edges with OVERFLOW, zero-length edge, edge beyond the table,
+                unsorted list
+node_large      node update with large and saturated sums, X = 0.5 I and            R2, N4
+                M = 8.0 I
+groups          two channel groups with the weight swap, WEIGHTS_READY set late     R5, N3
+                on a 100-edge domain
+runs            runs of one edge, FIGURE edge_cycles                                R7
+streams         starvation on ``s_axis``, back-pressure on ``m_axis``, tlast out
+                of place
+regport         back-to-back transfers with changing data, writes during a pass,    R4
+                CMD_ERROR, TABLE_ERROR, write-1-to-clear
+reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in the   R4, N2
+                first cycle after it, then a full small domain
+reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in         R4, N2
+                mid-transfer, an access in the first cycle after it
+==============  ==================================================================  =============
+
+3 Checks still to run
+=====================
+
+The checks below need the routed design and are not run yet.
+
+* Flat clock insertion delay and skew from the corner pin to every register
+  and macro clock pin, at every corner, against 595 ps and 100 ps (R6).
+* The top's IR analysis with each tile drawing its measured full-load power,
+  failing if any tile draws no current (N5).
+* A shift through every scan chain on the final netlist, and a four-state
+  simulation in which no control output is unknown after reset.
+* Standard-cell power at idle, quarter rate and full load from the runs
+  above, the share of gated flops and the SLVT share.

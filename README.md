@@ -1,0 +1,69 @@
+# Coppermine-MPT
+
+Coppermine-MPT is the Cartesian-tensor message-passing engine of a
+molecular-dynamics accelerator. One block serves a spatial domain of up to 64
+atoms and 1,024 edges: it streams in sorted edge records, forms radial
+filters and messages for eight channels at a time, accumulates them per atom
+in saturating banks, updates each atom's rank-2 tensor, and exchanges tensors
+with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
+1.0 GHz as eight hardened tiles (`mpt_tile`, one channel each) and a top level
+(`mpt_top`) with 17 SRAM macros.
+
+![Placed tile](runs/images/mpt_tile_place.png)
+
+The design is specified in [doc/specification.rst](doc/specification.rst),
+its ports and registers in [doc/interface.rst](doc/interface.rst), and the
+review findings in [doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is not signed off. It has RTL, a bit-exact model, a passing
+self-checking testbench and both levels placed; clock trees, routing, GDS and
+the full sign-off run are not done yet. Targets against measured results:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Interaction pass, cycles an edge | 5.1 (goal) | 6.06 at six lanes (pending, see below) | `make bench`, commit 24c9463 |
+| Testbench runs | all pass | 11 of 11 at both levels | `make bench`, commit 24c9463 |
+| Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst |
+| Top size | 18,000 cells planned | 74,843 | runs/lanes.rst |
+| Setup at SS, placed, tile | WNS no worse than -50 ps | see runs/README.rst | |
+| Setup at SS, placed, top | WNS no worse than -50 ps | see runs/README.rst | |
+| Clock insertion and skew | 595 ps, 100 ps | not measured (no tree yet) | |
+| Idle and quarter-rate power | 15%, 40% of full load | not measured | |
+| Gated flops | at least 90% | not measured on a netlist | |
+| SLVT share | at most 25% | not measured | |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | not measured | |
+
+Open items are listed in `signoff/pending` with their figures and causes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog of both levels, one module per file |
+| `model/` | bit-exact reference model and the case generator |
+| `tb/` | top-level testbench and behavioural models of the SRAM macros |
+| `tests/` | generated cases (`tests/cases`), unit tests (`tests/unit`) |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | synthesis settings and the Tcl stages of both levels |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `runs/` | table of runs and records of the runs that decided something |
+| `doc/` | specification, interface and design review |
+
+## Building and testing
+
+The project needs these installed tools: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with its ASAP7 platform
+(`FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and
+Python 3.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model self-test, case regeneration, unit tests, `signoff` design and bench at both levels, mutants, the tile flow through global placement with its floorplan check, `signoff --early` at both levels |
+| `make bench` | `signoff` lock, design and bench checks at both levels |
+| `make cases` | regenerate `tests/cases` from the model |
+| `make tile-place`, `make top-place` | the flow of each level through placement |
+| `make signoff` | the full sign-off of both levels |
+
+Build results go to `build/`, which is best made a link to a scratch folder.
