@@ -327,10 +327,20 @@ Interaction, 42 products (cycles an edge) 6      5      5      4
 ========================================  =====  =====  =====  =====
 
 The top presents edge operands to all tiles in the same cycle and never more
-often than the interval of the pass. The tiles run in lockstep. Each tile
-queues its bank updates in a small FIFO, whose depth covers the two updates
-that an edge can issue while its column path grants the other tile of the
-pair.
+often than the interval of the pass. The tiles run in lockstep. A filter
+product is ready about four cycles after it is issued, so an edge's messages
+run two intervals after its filters, with one waiting stage between them.
+During a gap in the edges the pipeline holds, and after the last edge the
+tile runs two more intervals to finish.
+
+Each tile queues its bank updates in a FIFO of three entries (four when the
+embedding interval is three cycles). An edge pushes at most two updates, 4
+and ``I + 3`` cycles after its messages start, so no ``I`` consecutive cycles
+hold more than two pushes, and with the pair's tiles granted alternately at
+most three entries are ever held. At nine lanes the embedding interval is
+three cycles, and a list whose first atom changes on most edges then issues
+updates faster than the column path grants them, so nine lanes need a sorted
+list. Six lanes, the value in use, are not affected.
 
 4.2 Filter weights
 ------------------

@@ -287,22 +287,6 @@ module mpt_tile (
         end
     end
 
-    // Stage controls
-    always @(posedge clk) begin
-        if (advance) begin
-            a_last   <= op_last;
-            a_tag    <= edge_tag;
-            a_first  <= op_first;
-            a_second <= op_second;
-            b_last   <= a_last;
-            b_first  <= a_first;
-            b_second <= a_second;
-            c_last   <= b_last;
-            c_first  <= b_first;
-            c_second <= b_second;
-        end
-    end
-
     // Stage data
     wire a_clk;
     wire a_b_clk;
@@ -353,7 +337,12 @@ module mpt_tile (
         .gated_clk (c_b_clk)
     );
 
+    // Atoms and flags of an empty stage are stale and never read.
     always @(posedge a_clk) begin
+        a_last     <= op_last;
+        a_tag      <= edge_tag;
+        a_first    <= op_first;
+        a_second   <= op_second;
         a_basis    <= op_basis;
         a_tensor_a <= op_tensor_a;
     end
@@ -363,6 +352,9 @@ module mpt_tile (
     end
 
     always @(posedge b_clk) begin
+        b_last     <= a_last;
+        b_first    <= a_first;
+        b_second   <= a_second;
         b_tensor_a <= a_tensor_a;
     end
 
@@ -371,6 +363,9 @@ module mpt_tile (
     end
 
     always @(posedge c_clk) begin
+        c_last     <= b_last;
+        c_first    <= b_first;
+        c_second   <= b_second;
         c_tensor_a <= b_tensor_a;
     end
 
@@ -654,15 +649,15 @@ module mpt_tile (
     genvar value;
     generate
         for (value = 0; value < 9; value = value + 1) begin : g_message
-            localparam integer FIRST_MULT   = code_multiplier(FILTER_PRODUCTS + value);
-            localparam integer FIRST_PHASE  = code_phase(FILTER_PRODUCTS + value);
-            localparam integer SECOND_MULT  = code_multiplier(FIRST_PRODUCTS + value);
-            localparam integer SECOND_PHASE = code_phase(FIRST_PRODUCTS + value);
+            localparam integer FIRST_MULTIPLIER  = code_multiplier(FILTER_PRODUCTS + value);
+            localparam integer FIRST_PHASE       = code_phase(FILTER_PRODUCTS + value);
+            localparam integer SECOND_MULTIPLIER = code_multiplier(FIRST_PRODUCTS + value);
+            localparam integer SECOND_PHASE      = code_phase(FIRST_PRODUCTS + value);
 
             wire first_write  = result_message && (result_phase == FIRST_PHASE[2:0]);
             wire second_write = result_message && kind && (result_phase == SECOND_PHASE[2:0]);
 
-            wire [27:0] first_product = multiplier_rounded[28*FIRST_MULT +: 28];
+            wire [27:0] first_product = multiplier_rounded[28*FIRST_MULTIPLIER +: 28];
 
             wire first_clk;
             wire second_clk;
@@ -689,7 +684,7 @@ module mpt_tile (
             end
 
             always @(posedge second_clk) begin
-                second <= saturate_product(multiplier_rounded[28*SECOND_MULT +: 28]);
+                second <= saturate_product(multiplier_rounded[28*SECOND_MULTIPLIER +: 28]);
             end
 
             assign message_first[20*value +: 20] = first;
@@ -793,13 +788,13 @@ module mpt_tile (
     // Update queue
     // =======================================================================
 
-    // Three entries are enough for an edge interval of 4 or more. A 3-cycle
-    // interval gets a fourth, and needs an edge list sorted by first atom. An edge
-    // pushes at most twice, 4 and I + 3 cycles after its messages start, so
-    // no I cycles in a row hold more than two pushes, the final flush taking
-    // the place of the next edge's flush. The column path grants the pair's
-    // tiles alternately, which leaves at most two entries queued, and the
-    // third covers a grant that waits two cycles.
+    // An edge pushes at most twice, 4 and I + 3 cycles after its messages
+    // start, so no I cycles in a row hold more than two pushes (the final
+    // flush takes the place of the next edge's flush). With I of 4 or more
+    // and the column path granting the pair's tiles alternately, at most two
+    // entries are queued, and the third covers a grant that waits two
+    // cycles. An interval of 3 gets a fourth entry, and it stays in bounds
+    // only for an edge list sorted by first atom.
     wire         push      = flush_push || commit_event || final_event;
     wire [185:0] push_data = commit_event ? {commit_second, message_second}
                                           : {previous_first, running_sum};

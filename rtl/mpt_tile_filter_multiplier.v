@@ -3,13 +3,13 @@
 // ---------------------------------------------------------------------------
 
 module mpt_tile_filter_multiplier (
-    input  wire               clk,
-    input  wire               rst_n,
-    input  wire               scan_en,
-    input  wire               enable,
-    input  wire [15:0]        weight,
-    input  wire [15:0]        basis,
-    output wire [19:0]        product_rounded
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire [15:0] weight,
+    input  wire [15:0] basis,
+    output wire [19:0] product_rounded
 );
 
     // =======================================================================

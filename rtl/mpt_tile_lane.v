@@ -1,17 +1,17 @@
 // ---------------------------------------------------------------------------
-// mpt_tile_lane.v  Pipelined 18 by 22 signed MAC lane
+// mpt_tile_lane.v  Pipelined 18 by 22 signed multiplier lane
 // ---------------------------------------------------------------------------
 
 module mpt_tile_lane (
-    input  wire               clk,
-    input  wire               rst_n,
-    input  wire               scan_en,
-    input  wire               enable,
-    input  wire               round,
-    input  wire [17:0]        operand_a,
-    input  wire [21:0]        operand_b,
-    output wire [39:0]        product,
-    output wire [27:0]        product_rounded
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        enable,
+    input  wire        round,
+    input  wire [17:0] operand_a,
+    input  wire [21:0] operand_b,
+    output wire [39:0] product,
+    output wire [27:0] product_rounded
 );
 
     // =======================================================================
@@ -62,7 +62,7 @@ module mpt_tile_lane (
 
     reg [17:0] a_reg;
     reg [21:0] b_reg;
-    reg               round_1;
+    reg        round_1;
 
     always @(posedge operand_clk) begin
         a_reg   <= operand_a;

@@ -33,18 +33,16 @@ module mpt_tile_node (
     // =======================================================================
 
     localparam [3:0] IDLE      = 4'd0;
-    localparam [3:0] Y_LOAD    = 4'd1;
-    localparam [3:0] Y_ISSUE   = 4'd2;
-    localparam [3:0] Y_WAIT    = 4'd3;
-    localparam [3:0] SCALE     = 4'd4;
-    localparam [3:0] P_ISSUE   = 4'd5;
-    localparam [3:0] P_WAIT    = 4'd6;
-    localparam [3:0] NORM_D    = 4'd7;
-    localparam [3:0] NORM_E    = 4'd8;
-    localparam [3:0] NORM_M    = 4'd9;
-    localparam [3:0] NEWTON    = 4'd10;
-    localparam [3:0] OUT_ISSUE = 4'd11;
-    localparam [3:0] OUT_WAIT  = 4'd12;
+    localparam [3:0] Y_ISSUE   = 4'd1;
+    localparam [3:0] Y_WAIT    = 4'd2;
+    localparam [3:0] SCALE     = 4'd3;
+    localparam [3:0] P_ISSUE   = 4'd4;
+    localparam [3:0] P_WAIT    = 4'd5;
+    localparam [3:0] NORM_D    = 4'd6;
+    localparam [3:0] NORM_E    = 4'd7;
+    localparam [3:0] NORM_M    = 4'd8;
+    localparam [3:0] NEWTON    = 4'd9;
+    localparam [3:0] OUT_ISSUE = 4'd10;
 
     // Offset that makes the trace dividend positive, 3 * 2**29
     localparam [32:0] TRACE_OFFSET = 33'h060000000;
@@ -105,35 +103,17 @@ module mpt_tile_node (
     // Operand capture
     // =======================================================================
 
-    // Matrix elements are formed on capture, element 3p + q for row p and
-    // column q. X needs 18 bits and M 22 because T_zz adds three values.
-    reg [5:0]  atom;
-    reg [5:0]  captured_atom;
-    reg [21:0] sum_matrix [0:8];
-    reg [17:0] tensor_matrix [0:8];
-
-    wire [19:0] s0 = nu_sum[19:0];
-    wire [19:0] s1 = nu_sum[39:20];
-    wire [19:0] s2 = nu_sum[59:40];
-    wire [19:0] s3 = nu_sum[79:60];
-    wire [19:0] s4 = nu_sum[99:80];
-    wire [19:0] s5 = nu_sum[119:100];
-    wire [19:0] s6 = nu_sum[139:120];
-    wire [19:0] s7 = nu_sum[159:140];
-    wire [19:0] s8 = nu_sum[179:160];
-
-    wire [15:0] v0 = nu_tensor[15:0];
-    wire [15:0] v1 = nu_tensor[31:16];
-    wire [15:0] v2 = nu_tensor[47:32];
-    wire [15:0] v3 = nu_tensor[63:48];
-    wire [15:0] v4 = nu_tensor[79:64];
-    wire [15:0] v5 = nu_tensor[95:80];
-    wire [15:0] v6 = nu_tensor[111:96];
-    wire [15:0] v7 = nu_tensor[127:112];
-    wire [15:0] v8 = nu_tensor[143:128];
+    // The sums and the tensor are registered as they arrive and the matrix
+    // elements are formed on the way to the lanes. The embedding pass takes
+    // the identity for X (v0 of 1.0) and drops the M X half of each sum, so
+    // Y = M passes through the lanes exactly.
+    reg [5:0]   atom;
+    reg [5:0]   captured_atom;
+    reg         embedding;
+    reg [179:0] captured_sum;
+    reg [143:0] captured_tensor;
 
     wire capture_clk;
-    wire tensor_clk;
 
     mpt_clock_gate u_gate_capture (
         .clk       (clk),
@@ -142,37 +122,54 @@ module mpt_tile_node (
         .gated_clk (capture_clk)
     );
 
-    mpt_clock_gate u_gate_tensor (
-        .clk       (clk),
-        .enable    (take && !nu_embedding),
-        .scan_en   (scan_en),
-        .gated_clk (tensor_clk)
-    );
-
     always @(posedge capture_clk) begin
-        captured_atom <= nu_atom;
-        sum_matrix[0] <= {{2{s0[19]}}, s0} + {{2{s4[19]}}, s4};
-        sum_matrix[1] <= {{2{s5[19]}}, s5} + {{2{s1[19]}}, s1};
-        sum_matrix[2] <= {{2{s6[19]}}, s6} + {{2{s2[19]}}, s2};
-        sum_matrix[3] <= {{2{s5[19]}}, s5} - {{2{s1[19]}}, s1};
-        sum_matrix[4] <= {{2{s0[19]}}, s0} + {{2{s7[19]}}, s7};
-        sum_matrix[5] <= {{2{s8[19]}}, s8} + {{2{s3[19]}}, s3};
-        sum_matrix[6] <= {{2{s6[19]}}, s6} - {{2{s2[19]}}, s2};
-        sum_matrix[7] <= {{2{s8[19]}}, s8} - {{2{s3[19]}}, s3};
-        sum_matrix[8] <= {{2{s0[19]}}, s0} - {{2{s4[19]}}, s4} - {{2{s7[19]}}, s7};
+        captured_atom   <= nu_atom;
+        captured_sum    <= nu_sum;
+        captured_tensor <= nu_embedding ? 144'd4096 : nu_tensor;
     end
 
-    always @(posedge tensor_clk) begin
-        tensor_matrix[0] <= {{2{v0[15]}}, v0} + {{2{v4[15]}}, v4};
-        tensor_matrix[1] <= {{2{v5[15]}}, v5} + {{2{v1[15]}}, v1};
-        tensor_matrix[2] <= {{2{v6[15]}}, v6} + {{2{v2[15]}}, v2};
-        tensor_matrix[3] <= {{2{v5[15]}}, v5} - {{2{v1[15]}}, v1};
-        tensor_matrix[4] <= {{2{v0[15]}}, v0} + {{2{v7[15]}}, v7};
-        tensor_matrix[5] <= {{2{v8[15]}}, v8} + {{2{v3[15]}}, v3};
-        tensor_matrix[6] <= {{2{v6[15]}}, v6} - {{2{v2[15]}}, v2};
-        tensor_matrix[7] <= {{2{v8[15]}}, v8} - {{2{v3[15]}}, v3};
-        tensor_matrix[8] <= {{2{v0[15]}}, v0} - {{2{v4[15]}}, v4} - {{2{v7[15]}}, v7};
-    end
+    // Element (row, column) of the matrix of nine values, each sign-extended
+    // to 22 bits
+    function [21:0] matrix_element;
+        input [197:0] values;
+        input [1:0]   element_row;
+        input [1:0]   element_column;
+        reg   [3:0]   first;
+        reg   [3:0]   second;
+        reg           negate;
+        reg   [21:0]  third;
+        reg   [21:0]  second_value;
+        begin
+            case ({element_row, element_column})
+                4'b0000: begin first = 4'd0; second = 4'd4; negate = 1'b0; end
+                4'b0001: begin first = 4'd5; second = 4'd1; negate = 1'b0; end
+                4'b0010: begin first = 4'd6; second = 4'd2; negate = 1'b0; end
+                4'b0100: begin first = 4'd5; second = 4'd1; negate = 1'b1; end
+                4'b0101: begin first = 4'd0; second = 4'd7; negate = 1'b0; end
+                4'b0110: begin first = 4'd8; second = 4'd3; negate = 1'b0; end
+                4'b1000: begin first = 4'd6; second = 4'd2; negate = 1'b1; end
+                4'b1001: begin first = 4'd8; second = 4'd3; negate = 1'b1; end
+                default: begin first = 4'd0; second = 4'd4; negate = 1'b1; end
+            endcase
+            third          = ({element_row, element_column} == 4'b1010) ? values[22*7 +: 22] : 22'd0;
+            second_value   = values[22*second +: 22] ^ {22{negate}};
+            matrix_element = values[22*first +: 22] + second_value + {21'd0, negate} - third;
+        end
+    endfunction
+
+    wire [197:0] sum_values;
+    wire [197:0] tensor_values;
+
+    genvar value_index;
+    generate
+        for (value_index = 0; value_index < 9; value_index = value_index + 1) begin : g_value
+            wire [19:0] sum_value    = captured_sum[20*value_index +: 20];
+            wire [15:0] tensor_value = captured_tensor[16*value_index +: 16];
+
+            assign sum_values[22*value_index +: 22]    = {{2{sum_value[19]}}, sum_value};
+            assign tensor_values[22*value_index +: 22] = {{6{tensor_value[15]}}, tensor_value};
+        end
+    endgenerate
 
     // =======================================================================
     // Per-atom registers
@@ -181,7 +178,6 @@ module mpt_tile_node (
     // Every Y element is a sum of six products of at most 9 * 2**22, so Y
     // fits 30 bits, k is at most 13 and D stays below 2**62.
     wire [29:0] y_matrix [0:8];
-    wire [29:0] w [0:8];
     reg  [3:0]  shift_k;
     reg  [35:0] norm_p;
     reg  [61:0] norm_d;
@@ -190,35 +186,37 @@ module mpt_tile_node (
     reg  [16:0] reciprocal;
     reg  [5:0]  round_shift;
     reg  [34:0] sticky_mask;
+    reg  [29:0] quotient;
+    reg         w0_ready;
+    wire [29:0] w0_value;
 
     // =======================================================================
     // Lane operands
     // =======================================================================
 
     // Y uses lanes 0 to 5, the squares and the outputs lanes 0 to 2 and the
-    // Newton steps lane 0.
-    wire [2:0] row_select    = {row == 2'd2, row == 2'd1, row == 2'd0};
-    wire [2:0] column_select = {column == 2'd2, column == 2'd1, column == 2'd0};
+    // Newton steps lane 0. For Y, lane k of 0 to 2 takes X[row][k] and
+    // M[k][column], and lane 3 + k takes X[k][column] and M[row][k].
+    wire [17:0] x_row    [0:2];
+    wire [21:0] m_column [0:2];
+    wire [17:0] x_column [0:2];
+    wire [21:0] m_row    [0:2];
 
-    function [17:0] select_x;
-        input [2:0]  select;
-        input [17:0] first;
-        input [17:0] second;
-        input [17:0] third;
-        begin
-            select_x = ({18{select[0]}} & first) | ({18{select[1]}} & second) | ({18{select[2]}} & third);
-        end
-    endfunction
+    genvar operand_lane;
+    generate
+        for (operand_lane = 0; operand_lane < 3; operand_lane = operand_lane + 1) begin : g_operand
+            wire [21:0] x_row_full    = matrix_element(tensor_values, row, operand_lane);
+            wire [21:0] x_column_full = matrix_element(tensor_values, operand_lane, column);
 
-    function [21:0] select_m;
-        input [2:0]  select;
-        input [21:0] first;
-        input [21:0] second;
-        input [21:0] third;
-        begin
-            select_m = ({22{select[0]}} & first) | ({22{select[1]}} & second) | ({22{select[2]}} & third);
+            // X elements fit 18 bits.
+            wire unused_bits = ^{x_row_full[21:18], x_column_full[21:18]};
+
+            assign x_row[operand_lane]    = x_row_full[17:0];
+            assign x_column[operand_lane] = x_column_full[17:0];
+            assign m_column[operand_lane] = matrix_element(sum_values, operand_lane, column);
+            assign m_row[operand_lane]    = matrix_element(sum_values, row, operand_lane);
         end
-    endfunction
+    endgenerate
 
     // Newton operands come straight from the lane 0 product.
     wire [18:0] newton_c = 19'h20000 - lane_product[33:15];
@@ -250,13 +248,13 @@ module mpt_tile_node (
         case (state)
             Y_ISSUE: begin
                 issue_y      = 1'b1;
-                issue_enable = 6'b111111;
+                issue_enable = embedding ? 6'b000111 : 6'b111111;
                 issue_round  = 6'b111111;
                 for (lane = 0; lane < 3; lane = lane + 1) begin
-                    issue_a[18*lane +: 18] = select_x(row_select, tensor_matrix[lane], tensor_matrix[3+lane], tensor_matrix[6+lane]);
-                    issue_b[22*lane +: 22] = select_m(column_select, sum_matrix[3*lane], sum_matrix[3*lane+1], sum_matrix[3*lane+2]);
-                    issue_a[18*(lane+3) +: 18] = select_x(column_select, tensor_matrix[3*lane], tensor_matrix[3*lane+1], tensor_matrix[3*lane+2]);
-                    issue_b[22*(lane+3) +: 22] = select_m(row_select, sum_matrix[lane], sum_matrix[3+lane], sum_matrix[6+lane]);
+                    issue_a[18*lane +: 18]     = x_row[lane];
+                    issue_b[22*lane +: 22]     = m_column[lane];
+                    issue_a[18*(lane+3) +: 18] = x_column[lane];
+                    issue_b[22*(lane+3) +: 22] = m_row[lane];
                 end
             end
 
@@ -290,24 +288,24 @@ module mpt_tile_node (
                 end
             end
 
-            default: begin
-                issue_y = 1'b0;
-            end
+            default: ;
         endcase
     end
 
-    // Squares take Y elements and outputs take w values, 3 * count + lane,
-    // both shifted down by k.
+    // Squares read Y slots lane, lane + 3 and lane + 6 in turn. Outputs
+    // read w0, w3, w6 (lane 0), w1, w4, w7 (lane 1) and w2, w5, w8 (lane 2)
+    // from the slots the split left them in. Both are shifted down by k.
     genvar scale_lane;
     generate
         for (scale_lane = 0; scale_lane < 3; scale_lane = scale_lane + 1) begin : g_scale
-            wire [29:0] source_y = (count == 4'd0) ? y_matrix[scale_lane]
-                                 : (count == 4'd1) ? y_matrix[3+scale_lane]
-                                                   : y_matrix[6+scale_lane];
-            wire [29:0] source_w = (count == 4'd0) ? w[scale_lane]
-                                 : (count == 4'd1) ? w[3+scale_lane]
-                                                   : w[6+scale_lane];
-            wire [29:0] source   = (state == P_ISSUE) ? source_y : source_w;
+            wire [1:0]  pick_y   = count[1:0];
+            wire [1:0]  pick_w   = (scale_lane == 0) ? count[1:0]
+                                 : (count == 4'd1) ? 2'd2 : (count == 4'd2) ? 2'd1 : 2'd0;
+            wire [1:0]  pick     = (state == P_ISSUE) ? pick_y : pick_w;
+            wire [29:0] first    = (scale_lane == 0 && state == OUT_ISSUE) ? w0_value : y_matrix[scale_lane];
+            wire [29:0] second   = y_matrix[scale_lane+3];
+            wire [29:0] third    = y_matrix[scale_lane+6];
+            wire [29:0] source   = (pick == 2'd0) ? first : (pick == 2'd1) ? second : third;
             wire [29:0] shifted  = $signed(source) >>> shift_k;
 
             // Scaled values fit 18 bits, as the block scale guarantees.
@@ -359,70 +357,62 @@ module mpt_tile_node (
     // Sum tree
     // =======================================================================
 
-    // Y elements add six rounded products, P adds three raw squares a cycle.
-    wire [34:0] tree_input [0:5];
+    // A Y element adds six rounded products. P adds three raw squares a
+    // cycle to its running value.
+    wire [35:0] tree_input [0:5];
 
     genvar input_lane;
     generate
         for (input_lane = 0; input_lane < 6; input_lane = input_lane + 1) begin : g_tree_input
-            wire [26:0] rounded = lane_rounded[27*input_lane +: 27];
+            wire [26:0] rounded     = lane_rounded[27*input_lane +: 27];
+            wire [35:0] rounded_y   = {{9{rounded[26]}}, rounded};
 
             if (input_lane < 3) begin : g_shared
-                assign tree_input[input_lane] = result_y ? {{8{rounded[26]}}, rounded}
-                                                         : lane_product[35*input_lane +: 35];
+                assign tree_input[input_lane] = result_y ? rounded_y : {1'b0, lane_product[35*input_lane +: 35]};
+            end else if (input_lane == 3) begin : g_running
+                assign tree_input[input_lane] = result_y ? (embedding ? 36'd0 : rounded_y)
+                                              : (result_index == 4'd0) ? 36'd0 : norm_p;
             end else begin : g_y_only
-                assign tree_input[input_lane] = result_y ? {{8{rounded[26]}}, rounded} : 35'd0;
+                assign tree_input[input_lane] = (result_y && !embedding) ? rounded_y : 36'd0;
             end
         end
     endgenerate
 
-    reg  [35:0] pair [0:2];
-    reg         tree_y;
-    reg         tree_p;
-    reg  [3:0]  tree_index;
+    wire [35:0] tree_total = tree_input[0] + tree_input[1] + tree_input[2]
+                           + tree_input[3] + tree_input[4] + tree_input[5];
 
-    wire tree_clk;
+    wire norm_p_clk;
 
-    mpt_clock_gate u_gate_tree (
+    mpt_clock_gate u_gate_norm_p (
         .clk       (clk),
-        .enable    (result_y || result_p),
+        .enable    (result_p),
         .scan_en   (scan_en),
-        .gated_clk (tree_clk)
+        .gated_clk (norm_p_clk)
     );
 
-    always @(posedge tree_clk) begin
-        pair[0]    <= {tree_input[0][34], tree_input[0]} + {tree_input[1][34], tree_input[1]};
-        pair[1]    <= {tree_input[2][34], tree_input[2]} + {tree_input[3][34], tree_input[3]};
-        pair[2]    <= {tree_input[4][34], tree_input[4]} + {tree_input[5][34], tree_input[5]};
-        tree_index <= result_index;
+    always @(posedge norm_p_clk) begin
+        norm_p <= tree_total;
     end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            tree_y <= 1'b0;
-            tree_p <= 1'b0;
-        end else begin
-            tree_y <= result_y;
-            tree_p <= result_p;
-        end
-    end
-
-    wire [35:0] tree_total = pair[0] + pair[1] + pair[2];
 
     // =======================================================================
     // Y matrix
     // =======================================================================
 
+    // After the squares are issued the split values replace the Y elements
+    // that no later step reads. w0 stays in the divider's quotient.
+    wire [29:0] split_value;
+    wire        split_write_slot [0:8];
+
     genvar y_element;
     generate
         for (y_element = 0; y_element < 9; y_element = y_element + 1) begin : g_y
-            wire load_product = tree_y && (tree_index == y_element);
-            wire load_sum     = (state == Y_LOAD);
+            wire load_product = result_y && (result_index == y_element);
+            wire load_split   = split_write_slot[y_element];
             wire y_clk;
 
             mpt_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (load_product || load_sum),
+                .enable    (load_product || load_split),
                 .scan_en   (scan_en),
                 .gated_clk (y_clk)
             );
@@ -430,8 +420,8 @@ module mpt_tile_node (
             reg [29:0] value;
 
             always @(posedge y_clk) begin
-                if (load_sum)
-                    value <= {{8{sum_matrix[y_element][21]}}, sum_matrix[y_element]};
+                if (load_split)
+                    value <= split_value;
                 else
                     value <= tree_total[29:0];
             end
@@ -494,7 +484,7 @@ module mpt_tile_node (
     wire [32:0] y_zx = {{3{y_matrix[6][29]}}, y_matrix[6]};
     wire [32:0] y_zy = {{3{y_matrix[7][29]}}, y_matrix[7]};
     wire [32:0] y_zz = {{3{y_matrix[8][29]}}, y_matrix[8]};
-    wire [32:0] w_0  = {{3{w[0][29]}}, w[0]};
+    wire [32:0] w_0  = {{3{w0_value[29]}}, w0_value};
 
     always @(*) begin
         split_a     = 33'd0;
@@ -581,19 +571,17 @@ module mpt_tile_node (
     end
 
     // rne(d, 1) adds the LSB of d / 2 when d is odd.
-    wire [29:0] split_value = split_halve ? split_sum[30:1] + {29'd0, split_sum[1] & split_sum[0]}
-                                          : split_sum[29:0];
+    assign split_value = split_halve ? split_sum[30:1] + {29'd0, split_sum[1] & split_sum[0]}
+                                     : split_sum[29:0];
 
     // =======================================================================
     // Division by three
     // =======================================================================
 
     reg  [31:0] dividend;
-    reg  [29:0] quotient;
     reg  [1:0]  remainder;
     reg  [1:0]  divide_count;
     reg         divide_run;
-    reg         w0_ready;
 
     reg  [7:0]  quotient_byte;
     reg  [1:0]  remainder_next;
@@ -661,65 +649,41 @@ module mpt_tile_node (
     // Split values
     // =======================================================================
 
-    genvar w_index;
+    // Slots of w1 to w8 in the Y registers. Each replaces an element that
+    // its step and every later step no longer read, and sits in the lane
+    // (slot mod 3) that issues it.
+    function [3:0] split_slot;
+        input [3:0] step;
+        begin
+            case (step)
+                4'd3:    split_slot = 4'd1;
+                4'd4:    split_slot = 4'd8;
+                4'd5:    split_slot = 4'd2;
+                4'd6:    split_slot = 4'd6;
+                4'd7:    split_slot = 4'd3;
+                4'd8:    split_slot = 4'd5;
+                4'd9:    split_slot = 4'd7;
+                default: split_slot = 4'd4;
+            endcase
+        end
+    endfunction
+
+    genvar slot;
     generate
-        for (w_index = 0; w_index < 9; w_index = w_index + 1) begin : g_w
-            localparam [3:0] STEP = (w_index == 1) ? 4'd3 : (w_index == 5) ? 4'd4
-                                  : (w_index == 2) ? 4'd5 : (w_index == 6) ? 4'd6
-                                  : (w_index == 3) ? 4'd7 : (w_index == 8) ? 4'd8
-                                  : (w_index == 4) ? 4'd9 : 4'd10;
-
-            wire load;
-            wire w_clk;
-
-            if (w_index == 0) begin : g_quotient
-                assign load = divide_done;
-            end else begin : g_step
-                assign load = split_write && (split_target == STEP);
-            end
-
-            mpt_clock_gate u_gate (
-                .clk       (clk),
-                .enable    (load),
-                .scan_en   (scan_en),
-                .gated_clk (w_clk)
-            );
-
-            reg [29:0] value;
-
-            // The quotient lies below 2**30, so removing the offset of
-            // 2**29 flips bit 29.
-            always @(posedge w_clk) begin
-                if (w_index == 0)
-                    value <= quotient[29:0] ^ 30'h20000000;
-                else
-                    value <= split_value;
-            end
-
-            assign w[w_index] = value;
+        for (slot = 0; slot < 9; slot = slot + 1) begin : g_slot
+            assign split_write_slot[slot] = split_write && (split_slot(split_target) == slot);
         end
     endgenerate
+
+    // The quotient lies below 2**30, so removing the offset of 2**29 flips
+    // bit 29.
+    assign w0_value = quotient ^ 30'h20000000;
 
     // =======================================================================
     // Norm
     // =======================================================================
 
-    wire norm_p_clk;
     wire norm_clk;
-
-    mpt_clock_gate u_gate_norm_p (
-        .clk       (clk),
-        .enable    (tree_p),
-        .scan_en   (scan_en),
-        .gated_clk (norm_p_clk)
-    );
-
-    always @(posedge norm_p_clk) begin
-        if (tree_index == 4'd0)
-            norm_p <= tree_total;
-        else
-            norm_p <= norm_p + tree_total;
-    end
 
     mpt_clock_gate u_gate_norm (
         .clk       (clk),
@@ -871,7 +835,7 @@ module mpt_tile_node (
     end
 
     always @(posedge clk) begin
-        if (result_last)
+        if (state == OUT_ISSUE && count == 4'd0)
             result_atom <= atom;
     end
 
@@ -902,10 +866,6 @@ module mpt_tile_node (
                 start      = pending || take;
             end
 
-            Y_LOAD: begin
-                state_next = SCALE;
-            end
-
             Y_ISSUE: begin
                 if (count == 4'd8) begin
                     count_next = 4'd0;
@@ -914,7 +874,7 @@ module mpt_tile_node (
             end
 
             Y_WAIT: begin
-                if (count == 4'd3) begin
+                if (count == 4'd2) begin
                     count_next = 4'd0;
                     state_next = SCALE;
                 end
@@ -933,7 +893,7 @@ module mpt_tile_node (
             end
 
             P_WAIT: begin
-                if (count == 4'd3) begin
+                if (count == 4'd2) begin
                     count_next = 4'd0;
                     state_next = NORM_D;
                 end
@@ -959,29 +919,28 @@ module mpt_tile_node (
                 end
             end
 
+            // The next atom's products may follow the last output product
+            // at once, since rounding runs on in its own pipeline.
             OUT_ISSUE: begin
                 if (count == 4'd2) begin
                     count_next = 4'd0;
-                    state_next = OUT_WAIT;
+                    start      = pending || take;
+                    state_next = IDLE;
                 end
             end
 
             default: begin
-                if (count == 4'd3) begin
-                    count_next = 4'd0;
-                    start      = pending;
-                    state_next = IDLE;
-                end
+                state_next = IDLE;
             end
         endcase
 
         if (start) begin
             count_next = 4'd0;
-            state_next = (pending ? pending_embedding : nu_embedding) ? Y_LOAD : Y_ISSUE;
+            state_next = Y_ISSUE;
         end
     end
 
-    wire operands_in_use = (state_next == Y_LOAD) || (state_next == Y_ISSUE);
+    wire operands_in_use = (state_next == Y_ISSUE);
     wire pending_next    = (pending || take) && !start;
 
     always @(posedge clk) begin
@@ -1013,13 +972,16 @@ module mpt_tile_node (
     always @(posedge clk) begin
         if (take)
             pending_embedding <= nu_embedding;
-        if (start)
-            atom <= pending ? captured_atom : nu_atom;
+        if (start) begin
+            atom      <= pending ? captured_atom : nu_atom;
+            embedding <= pending ? pending_embedding : nu_embedding;
+        end
     end
 
     wire unused_bits = ^d_shifted[61:16];
 
     assign nu_ready = ready_reg;
-    assign busy     = (state != IDLE) || pending || result_valid_reg || split_run || divide_run || divide_done;
+    assign busy     = (state != IDLE) || pending || (|out_delay) || output_stage || result_valid_reg
+                   || split_run || divide_run || divide_done;
 
 endmodule

@@ -1,9 +1,9 @@
 // ---------------------------------------------------------------------------
-// mpt_tile_update_fifo.v  Bank update queue with registered head
+// mpt_tile_update_fifo.v  Bank update queue
 // ---------------------------------------------------------------------------
 
 module mpt_tile_update_fifo #(
-    parameter integer DEPTH = 4,
+    parameter integer DEPTH = 3,
     parameter integer WIDTH = 186
 ) (
     input  wire             clk,
@@ -18,70 +18,66 @@ module mpt_tile_update_fifo #(
 );
 
     // =======================================================================
-    // Occupancy
+    // Pointers
     // =======================================================================
 
-    // Entry 0 is the head, so the outputs come straight from registers. A pop
-    // shifts every entry down by one.
-    reg  [DEPTH-1:0] occupied;
-    wire [DEPTH-1:0] shifted = pop ? {1'b0, occupied[DEPTH-1:1]} : occupied;
+    // One-hot pointers, so that the head is an AND-OR of the entries and a
+    // push writes its entry in place.
+    reg [DEPTH-1:0] write_pointer;
+    reg [DEPTH-1:0] read_pointer;
+    reg [2:0]       count;
+    reg             nonempty;
+
+    wire [2:0] count_next = count + {2'd0, push} - {2'd0, pop};
 
     always @(posedge clk) begin
-        if (!rst_n)
-            occupied <= {DEPTH{1'b0}};
-        else if (push)
-            occupied <= {shifted[DEPTH-2:0], 1'b1};
-        else
-            occupied <= shifted;
+        if (!rst_n) begin
+            write_pointer <= {{(DEPTH-1){1'b0}}, 1'b1};
+            read_pointer  <= {{(DEPTH-1){1'b0}}, 1'b1};
+            count         <= 3'd0;
+            nonempty      <= 1'b0;
+        end else begin
+            if (push)
+                write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+            if (pop)
+                read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+            count    <= count_next;
+            nonempty <= (count_next != 3'd0);
+        end
     end
 
-    assign head_valid = occupied[0];
-    assign empty      = !occupied[0];
+    assign head_valid = nonempty;
+    assign empty      = !nonempty;
 
     // =======================================================================
     // Entries
     // =======================================================================
 
-    wire [WIDTH-1:0] entry [0:DEPTH];
+    wire [WIDTH-1:0] head_chain [0:DEPTH];
 
-    assign entry[DEPTH] = {WIDTH{1'b0}};
+    assign head_chain[0] = {WIDTH{1'b0}};
 
     genvar index;
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : g_entry
-            wire write_here;
-            wire shift_here;
-            wire entry_clk;
-
-            if (index == 0) begin : g_first
-                assign write_here = push && !shifted[0];
-            end else begin : g_next
-                assign write_here = push && !shifted[index] && shifted[index-1];
-            end
-
-            if (index < DEPTH - 1) begin : g_shift
-                assign shift_here = pop && occupied[index+1];
-            end else begin : g_top
-                assign shift_here = 1'b0;
-            end
+            wire            entry_clk;
+            reg [WIDTH-1:0] data;
 
             mpt_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (write_here || shift_here),
+                .enable    (push && write_pointer[index]),
                 .scan_en   (scan_en),
                 .gated_clk (entry_clk)
             );
 
-            reg [WIDTH-1:0] data;
-
             always @(posedge entry_clk) begin
-                data <= write_here ? push_data : entry[index+1];
+                data <= push_data;
             end
 
-            assign entry[index] = data;
+            assign head_chain[index+1] = head_chain[index] | ({WIDTH{read_pointer[index]}} & data);
         end
     endgenerate
 
-    assign head_data = entry[0];
+    assign head_data = head_chain[DEPTH];
 
 endmodule

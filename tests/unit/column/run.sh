@@ -10,7 +10,7 @@ mkdir -p "$work"
 
 iverilog -g2012 -o "$work/column_tb.vvp" \
     "$root/tests/unit/column/column_tb.v" \
-    "$root/tests/unit/geometry/ICGx1_ASAP7_75t_R.v" \
+    "$root/tb/models/ICGx1_ASAP7_75t_R.v" \
     "$root/tb/models/fakeregfile_128x64.v" \
     "$root/rtl/mpt_clock_gate.v" \
     "$root/rtl/mpt_regfile.v" \

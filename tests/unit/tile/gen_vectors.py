@@ -192,7 +192,7 @@ def random_weights(rng, scale=1.0):
 # Program
 # ===========================================================================
 
-def build(seed, intervals):
+def build(seed, intervals, nodes):
     rng = random.Random(seed)
     program = Program(seed)
     embed_interval, inter_interval = intervals
@@ -259,11 +259,11 @@ def build(seed, intervals):
     program.node(9, [1, -1, 1, 0, 0, 0, 0, 0, -1], [1, 0, 0, 0, 0, 0, 0, 0, 1])
 
     # Node update, random cases at several scales
-    for atom in range(10, 64):
+    for case in range(nodes):
         scale = rng.choice((1.0, 0.1, 0.01, 0.0005))
         sums = [value20(rng, scale) for _ in range(9)]
         tensor = None if rng.random() < 0.3 else [value16(rng, rng.choice((1.0, 0.1))) for _ in range(9)]
-        program.node(atom, sums, tensor, gap=rng.choice((0, 0, 1, 7)))
+        program.node((10 + case) % 64, sums, tensor, gap=rng.choice((0, 0, 1, 7)))
 
     return program
 
@@ -272,13 +272,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--nodes", type=int, default=54)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     multipliers = arguments.lanes + 2
     embed_interval = (33 + multipliers - 1) // multipliers
     inter_interval = (42 + multipliers - 1) // multipliers
-    build(arguments.seed, (embed_interval, inter_interval)).write(arguments.out)
+    build(arguments.seed, (embed_interval, inter_interval), arguments.nodes).write(arguments.out)
 
 
 if __name__ == "__main__":

@@ -187,13 +187,13 @@ module mpt_tile_tb;
             node_last = cycle;
         end
 
-        if (rst_n && dut.push && (&dut.u_update_fifo.occupied) && !(upd_valid && upd_ready)) begin
+        if (rst_n && dut.push && (dut.u_update_fifo.count == dut.QUEUE_DEPTH) && !(upd_valid && upd_ready)) begin
             $display("ERROR cycle %0d: update queue overflow", cycle);
             errors++;
         end
 
-        if ($countones(dut.u_update_fifo.occupied) > queue_peak)
-            queue_peak = $countones(dut.u_update_fifo.occupied);
+        if (dut.u_update_fifo.count > queue_peak)
+            queue_peak = dut.u_update_fifo.count;
 
         if (rst_n && (^{upd_valid, res_valid, busy, nu_ready} === 1'bx)) begin
             $display("ERROR cycle %0d: control output unknown", cycle);
@@ -312,10 +312,9 @@ module mpt_tile_tb;
         $display("LANES %0d, ready mode %0d: %0d updates, queue peak %0d, %0d node results, %0d cycles an atom",
                  LANES, ready_mode, update_count, queue_peak, result_count,
                  (node_last - node_first) / ((result_count > 1) ? result_count - 1 : 1));
-        if (errors == 0)
-            $display("PASS");
-        else
-            $display("FAIL: %0d errors", errors);
+        if (errors != 0)
+            $fatal(1, "FAIL: %0d errors", errors);
+        $display("PASS");
         $finish;
     end
 

@@ -12,4 +12,4 @@ verilator --lint-only -Wall -Irtl -Itb/models --top-module mpt_top tests/unit/to
     rtl/mpt_tensor_input.v rtl/mpt_tensor_output.v rtl/mpt_node_update_path.v \
     rtl/mpt_geometry.v rtl/mpt_column.v rtl/mpt_tile*.v \
     rtl/mpt_sram_1p.v rtl/mpt_regfile.v rtl/mpt_sync.v rtl/mpt_clock_gate.v \
-    tests/unit/top/icg_model.v tb/models/*.v
+    tb/models/*.v

@@ -15,7 +15,7 @@ sources="rtl/mpt_top.v rtl/mpt_cfg_port.v rtl/mpt_cfg_core.v rtl/mpt_cfg_registe
          rtl/mpt_tensor_input.v rtl/mpt_tensor_output.v rtl/mpt_node_update_path.v
          rtl/mpt_geometry.v rtl/mpt_column.v rtl/mpt_tile*.v
          rtl/mpt_sram_1p.v rtl/mpt_regfile.v rtl/mpt_sync.v rtl/mpt_clock_gate.v
-         tests/unit/top/icg_model.v tb/models/*.v"
+         tb/models/*.v"
 
 for bench in tb_top_smoke tb_cfg_resets; do
     verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb/models \

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// icg_model.v  Behavioural model of the ASAP7 clock gate
+// ICGx1_ASAP7_75t_R.v  Behavioural model of the kit clock gate
 // ---------------------------------------------------------------------------
 
 module ICGx1_ASAP7_75t_R (
@@ -9,12 +9,15 @@ module ICGx1_ASAP7_75t_R (
     output wire GCLK
 );
 
+    // verilator lint_off LATCH
     reg enable_latch;
 
     always @(CLK or ENA or SE) begin
         if (!CLK)
             enable_latch = ENA | SE;
     end
+
+    // verilator lint_on LATCH
 
     assign GCLK = CLK & enable_latch;
 
