@@ -19,6 +19,23 @@ sdc  = ["constraints/mpt_tile.func.sdc"]
 name = "shift"
 sdc  = ["constraints/mpt_tile.shift.sdc"]
 
+# Port budgets of the tile, which the top's column registers meet
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 10.0
+
 # Macros of the surrounding top, for the bench
 [[macro]]
 name  = "fakeram7_256x256"

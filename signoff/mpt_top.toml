@@ -37,6 +37,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Hardened tile, from the views of its placed database
+[[macro]]
+name = "mpt_tile"
+lef  = "build/flow/tile/mpt_tile.lef"
+lib  = { slow = "build/flow/tile/mpt_tile_slow.lib", typical = "build/flow/tile/mpt_tile_typical.lib", fast = "build/flow/tile/mpt_tile_fast.lib" }
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }
