@@ -61,7 +61,8 @@
     "fakeram7_256x256",
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "mpt_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -78,8 +78,9 @@ Test names are the testbench's runs (``+test=NAME``).
      - A run of one edge needs the next first atom's nine reads beside the
        neighbour's nine, so it costs a cycle.
      - Moderate
-     - Two-entry prefetch buffer filled in the spare read slots of longer
-       runs.
+     - The first atom's tensor is read only when the run changes, in the
+       cycles between two edges' operands, which the six-cycle interaction
+       interval at six lanes leaves free, so a run of one edge costs nothing.
      - ``runs``
    * - N1
      - 1,024 edges closed by a no-edge end record: the end record is the

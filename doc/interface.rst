@@ -208,6 +208,7 @@ res_tensor     out        144    nine results
 busy           out        1      edges, updates or node-update work are still in the tile
 =============  =========  =====  ================================================================
 
+``op_tensor_b`` and ``nu_tensor`` are driven by the same column register.
 The top never asserts ``op_valid`` more often than the interval of the pass
 (specification, section 4.1), and never asserts ``nu_valid`` while
 ``nu_ready`` is low. A message pass ends when every tile has taken its last

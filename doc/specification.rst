@@ -406,24 +406,32 @@ Address 3 of each atom in the tensor store is not used.
 ----------
 
 The feeder reads each edge, computes section 3.3 and, in pass 4, reads the
-neighbour's tensor (nine words over three cycles from the three tensor
-SRAMs). At five cycles an edge the three tensor SRAMs offer 15 reads, of
-which the neighbour takes nine. The first atom's tensor for the next run of
-edges is prefetched into a two-entry buffer in the spare slots, so only a
-run of one edge can cost an extra cycle. The operands are registered at the
-feeder and once more in each column before the tile pins.
+tensors of both atoms from the three tensor SRAMs, nine values over three
+cycles for each atom. The first atom's tensor is read only when the first
+atom changes, and the neighbour's for every edge. Both reads land in the
+cycles between one edge's operands and the next, straight into the column
+operand registers, so with the six-cycle interaction interval a run of one
+edge costs no extra cycle. The geometry unit shares each multiplier over five
+cycles, so edges are launched at the pass interval or five cycles apart,
+whichever is longer. The geometry unit's output registers are the feeder's
+operand registers, and the operands are registered once more in each column
+before the tile pins, so the broadcast net is cut into segments.
 
 5.3 Accumulator banks and scatter path
 --------------------------------------
 
-Each column's scatter path takes the updates of its two tiles and grants
-them alternately, so a request waits at most two cycles. An update applies
+Each column's scatter path takes the updates of its two tiles into one input
+register each and grants them alternately, so a request waits at most two
+cycles. An input register takes no new update in the cycle in which it is
+granted, so one tile alone is served every other cycle. An update applies
 ``sat20`` to all nine sums of one atom, three in each of the column's banks,
 as a read-modify-write in one cycle. When consecutive updates hit the same
 word, the second takes the first's result by forwarding. After reset the
 banks are cleared by a sweep of their write ports before the first pass.
 The node update reads the sums through the same path and clears each word
-after reading it.
+after reading it. The read result is held in the tile's input register of the
+column, and the atom's tensor and the tile's results are held in the column
+operand register that drives ``op_tensor_b`` and ``nu_tensor``.
 
 5.4 Tensor streams
 ------------------

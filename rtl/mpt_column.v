@@ -25,7 +25,8 @@ module mpt_column (
     output reg          sum_valid,
     output wire         sum_tile,
     output wire [5:0]   sum_atom,
-    output wire [179:0] sum_data,
+    output wire [179:0] north_nu_sum,
+    output wire [179:0] south_nu_sum,
 
     output wire         sweep,
     output wire         idle
@@ -59,8 +60,10 @@ module mpt_column (
 
     wire update_in_flight = north_full | south_full | (operation_valid & (take_memory | take_forward));
 
-    assign north_upd_ready = ~sweep_active & (~north_full | select_north);
-    assign south_upd_ready = ~sweep_active & (~south_full | select_south);
+    // An input register feeds the adder directly in the cycle after its
+    // grant, so it takes no new update in the cycle of the grant.
+    assign north_upd_ready = ~sweep_active & ~north_full;
+    assign south_upd_ready = ~sweep_active & ~south_full;
     assign read_ready      = ~sweep_active & ~update_in_flight;
     assign sweep           = sweep_active;
     assign idle            = ~(sweep_active | north_full | south_full | read_pending | operation_valid);
@@ -95,20 +98,25 @@ module mpt_column (
     // Input registers
     // =======================================================================
 
+    // A read returns the sums of a tile in that tile's input register,
+    // which holds them for the tile's node update. No update arrives
+    // during a node update.
+    wire north_read;
+    wire south_read;
     wire north_clock;
     wire south_clock;
     wire read_clock;
 
     mpt_clock_gate u_north_gate (
         .clk       (clk),
-        .enable    (north_take),
+        .enable    (north_take | north_read),
         .scan_en   (scan_en),
         .gated_clk (north_clock)
     );
 
     mpt_clock_gate u_south_gate (
         .clk       (clk),
-        .enable    (south_take),
+        .enable    (south_take | south_read),
         .scan_en   (scan_en),
         .gated_clk (south_clock)
     );
@@ -125,16 +133,6 @@ module mpt_column (
     reg [5:0]   south_atom;
     reg [179:0] south_sum;
     reg [6:0]   read_address;
-
-    always @(posedge north_clock) begin
-        north_atom <= north_upd_atom;
-        north_sum  <= north_upd_sum;
-    end
-
-    always @(posedge south_clock) begin
-        south_atom <= south_upd_atom;
-        south_sum  <= south_upd_sum;
-    end
 
     always @(posedge read_clock) begin
         read_address <= {read_tile, read_atom};
@@ -178,10 +176,10 @@ module mpt_column (
 
     reg [6:0]   operation_address;
     reg         operation_forward;
-    reg [179:0] addend;
+    reg         operation_north;
+    reg         operation_south;
     reg [6:0]   forward_address;
     reg [179:0] forward_value;
-    reg         forward_zero;
 
     // A bank read returns the old word when it meets the write of the
     // operation ahead, so that operation's result is taken instead.
@@ -191,38 +189,55 @@ module mpt_column (
         if (sweep_active) begin
             operation_address <= sweep_address;
             operation_forward <= 1'b0;
+            operation_north   <= 1'b0;
+            operation_south   <= 1'b0;
             operation_read    <= 1'b0;
             take_memory       <= 1'b0;
             take_forward      <= 1'b0;
         end else begin
             operation_address <= select_address;
             operation_forward <= hit;
+            operation_north   <= select_north;
+            operation_south   <= select_south;
             operation_read    <= select_read;
             take_memory       <= select_update & ~hit;
             take_forward      <= select_update & hit;
         end
     end
 
-    always @(posedge operation_clock) begin
-        addend <= ({180{select_north}} & north_sum) | ({180{select_south}} & south_sum);
-    end
+    wire [179:0] addend = ({180{operation_north}} & north_sum) | ({180{operation_south}} & south_sum);
 
     // Bits 63:60 of every bank word are written as zero and never read.
     // verilator lint_off UNUSEDSIGNAL
     wire [191:0] bank_data;
     // verilator lint_on UNUSEDSIGNAL
     wire [179:0] stored = {bank_data[187:128], bank_data[123:64], bank_data[59:0]};
-    wire [179:0] forwarded = forward_zero ? 180'd0 : forward_value;
     wire [179:0] written;
 
     // The bank read data passes one AND-OR gate, the adder and the clamp.
     // Reads and the sweep select neither input and add zero, so they write
     // zero without a gate after the clamp.
-    wire [179:0] current = ({180{take_memory}} & stored) | ({180{take_forward}} & forwarded);
+    wire [179:0] current = ({180{take_memory}} & stored) | ({180{take_forward}} & forward_value);
 
     // A read is accepted only when no update is in flight, so the only
     // word it can take from the operation ahead is a cleared one.
     wire [179:0] previous = {180{~operation_forward}} & stored;
+
+    assign north_read = operation_valid & operation_read & ~operation_address[6];
+    assign south_read = operation_valid & operation_read & operation_address[6];
+
+    always @(posedge north_clock) begin
+        north_atom <= north_upd_atom;
+        north_sum  <= north_take ? north_upd_sum : previous;
+    end
+
+    always @(posedge south_clock) begin
+        south_atom <= south_upd_atom;
+        south_sum  <= south_take ? south_upd_sum : previous;
+    end
+
+    assign north_nu_sum = north_sum;
+    assign south_nu_sum = south_sum;
 
     genvar value;
     generate
@@ -237,13 +252,11 @@ module mpt_column (
 
     always @(posedge forward_clock) begin
         forward_address <= operation_address;
-        forward_value   <= operation_read ? previous : written;
-        forward_zero    <= operation_read;
+        forward_value   <= written;
     end
 
     assign sum_tile = forward_address[6];
     assign sum_atom = forward_address[5:0];
-    assign sum_data = forward_value;
 
     // =======================================================================
     // Banks

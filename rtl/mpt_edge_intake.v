@@ -58,7 +58,7 @@ module mpt_edge_intake (
     wire push         = store | (record_valid & ends_domain);
 
     // Queue
-    wire [62*DEPTH-1:0] entries;
+    wire [64*DEPTH-1:0] entries;
     reg [1:0]  write_pointer;
     reg [1:0]  read_pointer;
     reg [2:0]  count;
@@ -66,9 +66,9 @@ module mpt_edge_intake (
     wire [1:0] second_pointer = read_pointer + 2'd1;
 
     assign head_valid   = (count != 3'd0);
-    assign head         = entries[62*read_pointer +: 62];
+    assign head         = entries[64*read_pointer +: 62];
     assign second_valid = (count > 3'd1);
-    assign second_edge  = entries[62*second_pointer + 61];
+    assign second_edge  = entries[64*second_pointer + 61];
 
     genvar slot;
     generate
@@ -82,13 +82,14 @@ module mpt_edge_intake (
                 .gated_clk (entry_clk)
             );
 
-            reg [61:0] held_entry;
+            // The reserved bits ride along for the buffer word.
+            reg [63:0] held_entry;
 
             always @(posedge entry_clk) begin
-                held_entry <= {store, ends_domain, record[59:0]};
+                held_entry <= {record[63:62], store, ends_domain, record[59:0]};
             end
 
-            assign entries[62*slot +: 62] = held_entry;
+            assign entries[64*slot +: 64] = held_entry;
         end
     endgenerate
 
@@ -132,30 +133,18 @@ module mpt_edge_intake (
     end
 
     // Word packing
-    wire [255:0] packed_word;
-
+    // Buffer word
+    // Queue slot k holds edge k of the word being filled, because only
+    // stored edges enter the queue before the end of the domain. The word
+    // is written in the cycle after its last edge enters, before that slot
+    // can be reused, with the record flags of a stored edge.
     generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : g_pack
-            wire pack_clk;
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_word
+            wire [63:0] entry = entries[64*slot +: 64];
 
-            mpt_clock_gate u_pack_gate (
-                .clk       (clk),
-                .enable    (store & (edge_count[1:0] == slot)),
-                .scan_en   (scan_en),
-                .gated_clk (pack_clk)
-            );
-
-            reg [63:0] held_record;
-
-            always @(posedge pack_clk) begin
-                held_record <= record;
-            end
-
-            assign packed_word[64*slot +: 64] = held_record;
+            assign buffer_data[64*slot +: 64] = {entry[63:62], ~entry[61], entry[60:0]};
         end
     endgenerate
-
-    assign buffer_data = packed_word;
 
     // Buffer write
     // A partial last word is written when the domain ends, with stale

@@ -28,37 +28,34 @@ module mpt_feeder (
     // Tensor store read, pass 4
     output reg           store_enable,
     output reg  [7:0]    store_address,
-    input  wire [383:0]  store_data,
+    output reg  [2:0]    neighbour_load,
+    output reg  [2:0]    own_load,
 
     // Geometry unit
     output reg           geometry_valid,
     output reg  [15:0]   geometry_dx,
     output reg  [15:0]   geometry_dy,
     output reg  [15:0]   geometry_dz,
-    output reg  [15:0]   geometry_tag,
     input  wire          geometry_out_valid,
-    input  wire [15:0]   geometry_out_tag,
     input  wire [127:0]  geometry_out_basis,
     input  wire [143:0]  geometry_out_edge_tensor,
 
     // Operands to the column units
-    output reg           feed_valid,
-    output reg           feed_kind,
-    output reg           feed_embedding,
-    output reg           feed_last,
-    output reg  [5:0]    feed_first,
-    output reg  [5:0]    feed_second,
-    output reg  [127:0]  feed_basis,
-    output reg  [143:0]  feed_edge_tensor,
-    output wire [1151:0] feed_neighbour,
-    output wire [1151:0] feed_own
+    output wire          feed_valid,
+    output wire          feed_kind,
+    output wire          feed_embedding,
+    output wire          feed_last,
+    output wire [5:0]    feed_first,
+    output wire [5:0]    feed_second,
+    output wire [127:0]  feed_basis,
+    output wire [143:0]  feed_edge_tensor
 );
 
     `include "mpt_config.vh"
 
     // Cycles from geometry_valid to geometry_out_valid. This must equal the
-    // geometry unit's own latency, because the tensor reads are planned at
-    // launch and timed to arrive with its output.
+    // geometry unit's own latency, because the tensor reads are timed from
+    // the launch to arrive with its output.
     localparam integer GEOMETRY_LATENCY = 29;
 
     // ------------------------------------------------------------------
@@ -83,75 +80,40 @@ module mpt_feeder (
     // Edge buffer replay
     // ------------------------------------------------------------------
 
-    wire [479:0] records;
-    wire [7:0]   run_start;
-    wire [7:0]   run_parity;
-    reg  [2:0]  head;
-    reg  [3:0]  count;
+    wire [239:0] records;
+    reg  [1:0]  head;
+    reg  [2:0]  count;
     reg  [8:0]  words_left;
     reg  [7:0]  next_word;
     reg         read_last;
     reg         arrive_word;
     reg         arrive_last;
-    reg         first_word;
-    reg         tail_half;
-    reg  [5:0]  previous_first;
-    reg         previous_parity;
 
     wire [8:0]  words_total = edge_count[10:2] + {8'd0, edge_count[1:0] != 2'd0};
     wire [2:0]  tail_valid  = (edge_count[1:0] == 2'd0) ? 3'd4 : {1'b0, edge_count[1:0]};
     wire [2:0]  word_valid  = arrive_last ? tail_valid : 3'd4;
-    wire        read_word   = running & replay & (words_left != 9'd0)
-                            & ~buffer_enable & ~arrive_word & (count <= 4'd4);
 
-    // Run starts and parities of the arriving word
-    wire [5:0] word_first [0:3];
-    wire [3:0] word_start;
-    wire [3:0] word_parity;
+    // Record queue, one word of four records. The next word is read as the
+    // last record launches and lands before the next launch is due.
+    wire word_clk;
 
-    assign word_first[0] = buffer_data[5:0];
-    assign word_first[1] = buffer_data[69:64];
-    assign word_first[2] = buffer_data[133:128];
-    assign word_first[3] = buffer_data[197:192];
+    mpt_clock_gate u_word_gate (
+        .clk       (clk),
+        .enable    (arrive_word),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+    );
 
-    assign word_start[0]  = first_word | (word_first[0] != previous_first);
-    assign word_start[1]  = (word_first[1] != word_first[0]);
-    assign word_start[2]  = (word_first[2] != word_first[1]);
-    assign word_start[3]  = (word_first[3] != word_first[2]);
-    assign word_parity[0] = previous_parity ^ word_start[0];
-    assign word_parity[1] = word_parity[0] ^ word_start[1];
-    assign word_parity[2] = word_parity[1] ^ word_start[2];
-    assign word_parity[3] = word_parity[2] ^ word_start[3];
-
-    // Queue halves, four records each
-    genvar half;
     genvar position;
     generate
-        for (half = 0; half < 2; half = half + 1) begin : g_half
-            wire half_clk;
+        for (position = 0; position < 4; position = position + 1) begin : g_record
+            reg [59:0] held_record;
 
-            mpt_clock_gate u_half_gate (
-                .clk       (clk),
-                .enable    (arrive_word & (tail_half == half)),
-                .scan_en   (scan_en),
-                .gated_clk (half_clk)
-            );
-
-            for (position = 0; position < 4; position = position + 1) begin : g_record
-                reg [59:0] held_record;
-                reg        held_start;
-                reg        held_parity;
-
-                always @(posedge half_clk) begin
-                    held_record <= buffer_data[64*position +: 60];
-                    held_start  <= word_start[position];
-                    held_parity <= word_parity[position];
-                end
-
-                assign records[60*(4*half + position) +: 60] = held_record;
-                assign run_start[4*half + position]          = held_start;
-                assign run_parity[4*half + position]         = held_parity;
+            always @(posedge word_clk) begin
+                held_record <= buffer_data[64*position +: 60];
             end
+
+            assign records[60*position +: 60] = held_record;
         end
     endgenerate
 
@@ -159,89 +121,73 @@ module mpt_feeder (
     // Launch
     // ------------------------------------------------------------------
 
-    reg  [2:0]  wait_count;
+    // The geometry unit takes an edge every five cycles at most. A run
+    // switch in the interaction pass reads the first atom's tensor as well
+    // as the neighbour's, six reads that need six cycles between launches.
+    localparam [2:0] EMBED_STEP  = (EMBED_INTERVAL < 5) ? 3'd5 : EMBED_INTERVAL[2:0];
+    localparam [2:0] INTER_STEP  = (INTER_INTERVAL < 5) ? 3'd5 : INTER_INTERVAL[2:0];
+    localparam [2:0] SWITCH_STEP = (INTER_INTERVAL < 6) ? 3'd6 : INTER_INTERVAL[2:0];
+
+    reg  [2:0]  since_launch;
     reg  [10:0] edges_left;
     reg         first_launch;
     reg         feeding;
-    reg         current_parity;
-    reg  [1:0]  planned_0;
-    reg  [1:0]  planned_1;
-    reg  [1:0]  hold_0;
-    reg  [1:0]  hold_1;
-    reg         launch_delay_1;
-    reg         launch_delay_2;
-    reg  [4:0]  outstanding;
+    reg  [5:0]  previous_first;
 
     wire [59:0] replay_head   = records[60*head +: 60];
-    wire        head_start    = run_start[head];
-    wire        head_parity   = run_parity[head];
-    wire        entry_ready   = head_parity ? (planned_1 == 2'd3) : (planned_0 == 2'd3);
 
     wire        stream_edge   = intake_head_valid & intake_head[61] & (intake_head[60] | intake_second_valid);
     wire        stream_marker = intake_head_valid & ~intake_head[61];
     wire        stream_last   = intake_head[60] | ~intake_second_edge;
 
-    wire        replay_ready  = (count != 4'd0) & (~interaction | ~head_start | entry_ready);
-    wire        source_ready  = replay ? replay_ready : stream_edge;
-    wire        launch        = running & feeding & (wait_count == 3'd0) & source_ready;
-    wire        launch_last   = replay ? (edges_left == 11'd1) : stream_last;
+    wire        source_ready  = replay ? (count != 3'd0) : stream_edge;
     wire [59:0] launch_record = replay ? replay_head : intake_head[59:0];
+    wire        switch_run    = first_launch | (launch_record[5:0] != previous_first);
+    wire [2:0]  interval      = ~interaction ? EMBED_STEP : switch_run ? SWITCH_STEP : INTER_STEP;
+    wire        launch        = running & feeding & (since_launch >= interval) & source_ready;
+    wire        launch_last   = replay ? (edges_left == 11'd1) : stream_last;
     wire        finish_stream = running & feeding & ~replay & stream_marker;
     wire        finish_replay = running & feeding & replay & (edges_left == 11'd0);
 
     assign intake_pop = launch & ~replay | finish_stream;
 
-    localparam [2:0] INTER_STEP = INTER_INTERVAL[2:0];
-    localparam [2:0] EMBED_STEP = EMBED_INTERVAL[2:0];
+    wire read_word = running & replay & (words_left != 9'd0) & ~buffer_enable & ~arrive_word
+                   & ((count == 3'd0) | (count == 3'd1) & launch);
 
-    wire [2:0] interval = interaction ? INTER_STEP : EMBED_STEP;
+    reg  [4:0] outstanding;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             running         <= 1'b0;
             feeding         <= 1'b0;
-            wait_count      <= 3'd0;
+            since_launch    <= 3'd7;
             edges_left      <= 11'd0;
             first_launch    <= 1'b1;
-            head            <= 3'd0;
-            count           <= 4'd0;
+            head            <= 2'd0;
+            count           <= 3'd0;
             words_left      <= 9'd0;
             next_word       <= 8'd0;
-            first_word      <= 1'b1;
-            tail_half       <= 1'b0;
             buffer_enable   <= 1'b0;
             read_last       <= 1'b0;
             arrive_word     <= 1'b0;
             arrive_last     <= 1'b0;
-            previous_first  <= 6'd0;
-            previous_parity <= 1'b1;
-            current_parity  <= 1'b1;
-            launch_delay_1  <= 1'b0;
-            launch_delay_2  <= 1'b0;
             first_read      <= 1'b0;
             outstanding     <= 5'd0;
             done            <= 1'b0;
         end else if (start) begin
             running         <= 1'b1;
             feeding         <= 1'b1;
-            wait_count      <= 3'd0;
+            since_launch    <= 3'd7;
             edges_left      <= edge_count;
             first_launch    <= 1'b1;
-            head            <= 3'd0;
-            count           <= 4'd0;
+            head            <= 2'd0;
+            count           <= 3'd0;
             words_left      <= words_total;
             next_word       <= 8'd0;
-            first_word      <= 1'b1;
-            tail_half       <= 1'b0;
             buffer_enable   <= 1'b0;
             read_last       <= 1'b0;
             arrive_word     <= 1'b0;
             arrive_last     <= 1'b0;
-            previous_first  <= 6'd0;
-            previous_parity <= 1'b1;
-            current_parity  <= 1'b1;
-            launch_delay_1  <= 1'b0;
-            launch_delay_2  <= 1'b0;
             first_read      <= 1'b0;
             outstanding     <= 5'd0;
             done            <= 1'b0;
@@ -256,28 +202,18 @@ module mpt_feeder (
                 next_word      <= next_word + 8'd1;
                 buffer_address <= next_word;
             end
-            if (arrive_word) begin
-                first_word      <= 1'b0;
-                tail_half       <= ~tail_half;
-                previous_first  <= word_first[3];
-                previous_parity <= word_parity[3];
-            end
-            count      <= count + (arrive_word ? {1'b0, word_valid} : 4'd0) - {3'd0, launch & replay};
+            count      <= count + (arrive_word ? word_valid : 3'd0) - {2'd0, launch & replay};
             first_read <= (read_word & (words_left == words_total)) | (launch & ~replay & first_launch);
 
             // Edge launch
-            launch_delay_1 <= launch & interaction;
-            launch_delay_2 <= launch_delay_1;
             if (launch) begin
-                wait_count  <= interval - 3'd1;
-                edges_left  <= edges_left - 11'd1;
+                since_launch <= 3'd1;
+                edges_left   <= edges_left - 11'd1;
                 first_launch <= 1'b0;
                 if (replay)
-                    head <= head + 3'd1;
-                if (interaction & head_start)
-                    current_parity <= head_parity;
-            end else if (wait_count != 3'd0) begin
-                wait_count <= wait_count - 3'd1;
+                    head <= head + 2'd1;
+            end else if (since_launch != 3'd7) begin
+                since_launch <= since_launch + 3'd1;
             end
             if ((launch & launch_last) | finish_stream | finish_replay)
                 feeding <= 1'b0;
@@ -301,10 +237,10 @@ module mpt_feeder (
     );
 
     always @(posedge geometry_clk) begin
-        geometry_dx  <= launch_record[27:12];
-        geometry_dy  <= launch_record[43:28];
-        geometry_dz  <= launch_record[59:44];
-        geometry_tag <= {2'b00, replay ? head_parity : 1'b0, launch_last, launch_record[11:6], launch_record[5:0]};
+        geometry_dx    <= launch_record[27:12];
+        geometry_dy    <= launch_record[43:28];
+        geometry_dz    <= launch_record[59:44];
+        previous_first <= launch_record[5:0];
     end
 
     always @(posedge clk) begin
@@ -315,249 +251,160 @@ module mpt_feeder (
     end
 
     // ------------------------------------------------------------------
-    // Own-tensor prefetch planning
+    // Edge tags
     // ------------------------------------------------------------------
 
-    // The next run start in the queue belongs to the run after the current
-    // one, whose entry is the one not in use.
-    reg        next_found;
-    reg  [5:0] next_atom;
-    reg  [2:0] probe;
-    integer    step;
+    // Atoms and flags of each launched edge wait here for its tensor reads
+    // and its operands. At most seven edges are in flight.
+    reg  [2:0]  write_pointer;
+    reg  [2:0]  read_pointer;
+    reg  [2:0]  operand_pointer;
+    wire [13:0] pending [0:7];
+    wire        due;
 
-    always @(*) begin
-        next_found = 1'b0;
-        next_atom  = 6'd0;
-        probe      = 3'd0;
-        for (step = 7; step >= 0; step = step - 1) begin
-            probe = head + step[2:0];
-            if ((step < count) & run_start[probe]) begin
-                next_found = 1'b1;
-                next_atom  = records[60*probe +: 6];
-            end
-        end
-    end
-
-    wire       target         = ~current_parity;
-    wire [1:0] target_planned = target ? planned_1 : planned_0;
-    wire [1:0] target_hold    = target ? hold_1 : hold_0;
-    wire       slot_free      = ~(launch | launch_delay_1 | launch_delay_2);
-    wire       plan           = running & interaction & slot_free & next_found
-                              & (target_planned != 2'd3) & (target_hold == 2'd0);
-    wire       switch_run     = launch & interaction & head_start;
-    wire       use_0          = launch & interaction & ~head_parity;
-    wire       use_1          = launch & interaction & head_parity;
-
-    // An entry is refilled no sooner than three cycles after its last edge
-    // launched, which lands the new data after that edge's operands left.
     always @(posedge clk) begin
         if (!rst_n | start) begin
-            planned_0 <= 2'd0;
-            planned_1 <= 2'd0;
-            hold_0    <= 2'd0;
-            hold_1    <= 2'd0;
+            write_pointer   <= 3'd0;
+            read_pointer    <= 3'd0;
+            operand_pointer <= 3'd0;
         end else begin
-            if (switch_run & head_parity)
-                planned_0 <= 2'd0;
-            else if (plan & ~target)
-                planned_0 <= planned_0 + 2'd1;
-            if (switch_run & ~head_parity)
-                planned_1 <= 2'd0;
-            else if (plan & target)
-                planned_1 <= planned_1 + 2'd1;
-            if (use_0)
-                hold_0 <= 2'd2;
-            else if (hold_0 != 2'd0)
-                hold_0 <= hold_0 - 2'd1;
-            if (use_1)
-                hold_1 <= 2'd2;
-            else if (hold_1 != 2'd0)
-                hold_1 <= hold_1 - 2'd1;
+            if (launch)
+                write_pointer <= write_pointer + 3'd1;
+            if (due)
+                read_pointer <= read_pointer + 3'd1;
+            if (geometry_out_valid)
+                operand_pointer <= operand_pointer + 3'd1;
         end
     end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_pending
+            wire        entry_clk;
+            reg  [13:0] held_tag;
+
+            mpt_clock_gate u_entry_gate (
+                .clk       (clk),
+                .enable    (launch & (write_pointer == entry)),
+                .scan_en   (scan_en),
+                .gated_clk (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                held_tag <= {switch_run, launch_last, launch_record[11:0]};
+            end
+
+            assign pending[entry] = held_tag;
+        end
+    endgenerate
+
+    // verilator lint_off UNUSEDSIGNAL
+    wire [13:0] due_tag     = pending[read_pointer];
+    wire [13:0] operand_tag = pending[operand_pointer];
+    // verilator lint_on UNUSEDSIGNAL
 
     // ------------------------------------------------------------------
     // Tensor reads
     // ------------------------------------------------------------------
 
-    // Neighbour reads take the three cycles from each launch, and own-tensor
-    // reads the cycles between. Each planned read waits in a chain so that
-    // the neighbour's third slot arrives with the geometry output.
-    localparam integer PLAN_STAGES = GEOMETRY_LATENCY - 3;
+    // The column registers take each read straight from the tensor store.
+    // The six arrival cycles end with the cycle in which the operands leave,
+    // and the first follows the previous edge's operands at the tile pins,
+    // so the reads wait here for GEOMETRY_LATENCY - 6 cycles.
+    localparam integer READ_DELAY = GEOMETRY_LATENCY - 6;
 
-    reg  [5:0] neighbour_atom;
+    reg  [READ_DELAY-1:0] read_delay;
+    wire                  delay_clk;
 
-    always @(posedge geometry_clk) begin
-        neighbour_atom <= launch_record[11:6];
-    end
-
-    wire        neighbour_plan = interaction & (launch | launch_delay_1 | launch_delay_2);
-    wire [1:0]  neighbour_slot = launch ? 2'd0 : (launch_delay_1 ? 2'd1 : 2'd2);
-    wire [5:0]  neighbour_read = launch ? launch_record[11:6] : neighbour_atom;
-
-    // Command: valid, own tensor, entry, slot, atom
-    wire [10:0] command = neighbour_plan ? {2'b10, 1'b0, neighbour_slot, neighbour_read}
-                                         : {plan, 1'b1, target, target_planned, next_atom};
-
-    reg  [11*PLAN_STAGES-1:0] plan_chain;
-    wire                      plan_clk;
-
-    mpt_clock_gate u_plan_gate (
+    mpt_clock_gate u_delay_gate (
         .clk       (clk),
         .enable    (running & interaction | ~rst_n),
         .scan_en   (scan_en),
-        .gated_clk (plan_clk)
+        .gated_clk (delay_clk)
     );
 
-    always @(posedge plan_clk) begin
+    always @(posedge delay_clk) begin
         if (!rst_n)
-            plan_chain <= {11*PLAN_STAGES{1'b0}};
+            read_delay <= {READ_DELAY{1'b0}};
         else
-            plan_chain <= {plan_chain[11*PLAN_STAGES-12:0], command};
+            read_delay <= {read_delay[READ_DELAY-2:0], launch & interaction};
     end
 
-    wire [10:0] due = plan_chain[11*PLAN_STAGES-1 -: 11];
+    assign due = read_delay[READ_DELAY-1];
 
-    // Read owner: bit 3 own tensor, bit 2 entry, bits 1:0 slot
-    reg  [3:0] request_owner;
-    reg        arrive;
-    reg  [3:0] arrive_owner;
+    // Read sequence: own slots 0 to 2 on a run switch, then neighbour slots
+    reg  [4:0] read_step;
+    reg        read_own;
+    reg  [5:0] own_atom;
+    reg  [5:0] neighbour_atom;
+    reg        request_own;
+    reg        request_neighbour;
+    reg  [2:0] request_slot;
+
+    wire       own_next       = (due & due_tag[13]) | (read_own & (read_step[0] | read_step[1]));
+    wire       neighbour_next = read_step[2] | read_step[3] | read_step[4];
+    wire [2:0] slot_next      = {read_step[1] | read_step[4], read_step[0] | read_step[3], due | read_step[2]};
+    wire [5:0] atom_next      = ~own_next ? neighbour_atom : due ? due_tag[5:0] : own_atom;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            store_enable <= 1'b0;
-            arrive       <= 1'b0;
+            read_step         <= 5'd0;
+            store_enable      <= 1'b0;
+            request_own       <= 1'b0;
+            request_neighbour <= 1'b0;
+            own_load          <= 3'd0;
+            neighbour_load    <= 3'd0;
         end else begin
-            store_enable <= due[10];
-            arrive       <= store_enable;
+            read_step         <= {read_step[3:0], due};
+            store_enable      <= own_next | neighbour_next;
+            request_own       <= own_next;
+            request_neighbour <= neighbour_next;
+            own_load          <= {3{request_own}} & request_slot;
+            neighbour_load    <= {3{request_neighbour}} & request_slot;
         end
     end
 
+    wire atoms_clk;
     wire request_clk;
+
+    mpt_clock_gate u_atoms_gate (
+        .clk       (clk),
+        .enable    (due),
+        .scan_en   (scan_en),
+        .gated_clk (atoms_clk)
+    );
 
     mpt_clock_gate u_request_gate (
         .clk       (clk),
-        .enable    (due[10] | store_enable),
+        .enable    (own_next | neighbour_next),
         .scan_en   (scan_en),
         .gated_clk (request_clk)
     );
 
+    always @(posedge atoms_clk) begin
+        read_own       <= due_tag[13];
+        own_atom       <= due_tag[5:0];
+        neighbour_atom <= due_tag[11:6];
+    end
+
     always @(posedge request_clk) begin
-        store_address <= {due[5:0], due[7:6]};
-        request_owner <= due[9:6];
-        arrive_owner  <= request_owner;
+        store_address <= {atom_next, slot_next[2], slot_next[1]};
+        request_slot  <= slot_next;
     end
-
-    // Neighbour and own tensor registers, by slot
-    wire [1151:0] neighbour_words;
-    wire [1151:0] own_words_0;
-    wire [1151:0] own_words_1;
-
-    genvar part;
-    generate
-        for (part = 0; part < 3; part = part + 1) begin : g_part
-            wire        neighbour_clk;
-            wire        own_clk_0;
-            wire        own_clk_1;
-            reg [383:0] neighbour_value;
-            reg [383:0] own_value_0;
-            reg [383:0] own_value_1;
-
-            mpt_clock_gate u_neighbour_gate (
-                .clk       (clk),
-                .enable    (arrive & (arrive_owner == {2'b00, part[1:0]})),
-                .scan_en   (scan_en),
-                .gated_clk (neighbour_clk)
-            );
-
-            mpt_clock_gate u_own_gate_0 (
-                .clk       (clk),
-                .enable    (arrive & (arrive_owner == {2'b10, part[1:0]})),
-                .scan_en   (scan_en),
-                .gated_clk (own_clk_0)
-            );
-
-            mpt_clock_gate u_own_gate_1 (
-                .clk       (clk),
-                .enable    (arrive & (arrive_owner == {2'b11, part[1:0]})),
-                .scan_en   (scan_en),
-                .gated_clk (own_clk_1)
-            );
-
-            always @(posedge neighbour_clk) begin
-                neighbour_value <= store_data;
-            end
-
-            always @(posedge own_clk_0) begin
-                own_value_0 <= store_data;
-            end
-
-            always @(posedge own_clk_1) begin
-                own_value_1 <= store_data;
-            end
-
-            // Value 3k + s comes from SRAM k
-            assign neighbour_words[128*part +: 128]       = neighbour_value[127:0];
-            assign neighbour_words[128*(part + 3) +: 128] = neighbour_value[255:128];
-            assign neighbour_words[128*(part + 6) +: 128] = neighbour_value[383:256];
-            assign own_words_0[128*part +: 128]           = own_value_0[127:0];
-            assign own_words_0[128*(part + 3) +: 128]     = own_value_0[255:128];
-            assign own_words_0[128*(part + 6) +: 128]     = own_value_0[383:256];
-            assign own_words_1[128*part +: 128]           = own_value_1[127:0];
-            assign own_words_1[128*(part + 3) +: 128]     = own_value_1[255:128];
-            assign own_words_1[128*(part + 6) +: 128]     = own_value_1[383:256];
-        end
-    endgenerate
 
     // ------------------------------------------------------------------
-    // Operand registers
+    // Operands
     // ------------------------------------------------------------------
 
-    reg       own_select_0;
-    reg       own_select_1;
-    wire      operand_clk;
-
-    mpt_clock_gate u_operand_gate (
-        .clk       (clk),
-        .enable    (geometry_out_valid),
-        .scan_en   (scan_en),
-        .gated_clk (operand_clk)
-    );
-
-    always @(posedge operand_clk) begin
-        feed_first       <= geometry_out_tag[5:0];
-        feed_second      <= geometry_out_tag[11:6];
-        feed_last        <= geometry_out_tag[12];
-        feed_kind        <= interaction;
-        feed_embedding   <= ~interaction;
-        own_select_0     <= interaction & ~geometry_out_tag[13];
-        own_select_1     <= interaction & geometry_out_tag[13];
-        feed_basis       <= geometry_out_basis;
-        feed_edge_tensor <= geometry_out_edge_tensor;
-    end
-
-    // Operands leave in the cycle after the geometry output
-    always @(posedge clk) begin
-        if (!rst_n)
-            feed_valid <= 1'b0;
-        else
-            feed_valid <= geometry_out_valid;
-    end
-
-    // Per-tile channels
-    // The entry is chosen by a pair of one-hot selects, which also give zero
-    // in the embedding passes.
-    wire [1151:0] own_words = ({1152{own_select_0}} & own_words_0) | ({1152{own_select_1}} & own_words_1);
-
-    genvar tile;
-    genvar value;
-    generate
-        for (tile = 0; tile < 8; tile = tile + 1) begin : g_tile
-            for (value = 0; value < 9; value = value + 1) begin : g_value
-                assign feed_neighbour[144*tile + 16*value +: 16] = neighbour_words[128*value + 16*tile +: 16];
-                assign feed_own[144*tile + 16*value +: 16]       = own_words[128*value + 16*tile +: 16];
-            end
-        end
-    endgenerate
+    // The geometry unit's output registers are the feeder's operand
+    // registers, and the tag comes with them.
+    assign feed_valid       = geometry_out_valid;
+    assign feed_kind        = interaction;
+    assign feed_embedding   = ~interaction;
+    assign feed_last        = operand_tag[12];
+    assign feed_second      = operand_tag[11:6];
+    assign feed_first       = operand_tag[5:0];
+    assign feed_basis       = geometry_out_basis;
+    assign feed_edge_tensor = geometry_out_edge_tensor;
 
 endmodule

@@ -16,10 +16,16 @@ module mpt_feeder_column (
     input  wire [5:0]   feed_second,
     input  wire [127:0] feed_basis,
     input  wire [143:0] feed_edge_tensor,
-    input  wire [143:0] feed_north_neighbour,
-    input  wire [143:0] feed_south_neighbour,
-    input  wire [143:0] feed_north_own,
-    input  wire [143:0] feed_south_own,
+
+    // Tensor store reads and node-update results, one slot of three values
+    input  wire [2:0]   neighbour_load,
+    input  wire [2:0]   tensor_b_load,
+    input  wire [47:0]  north_store,
+    input  wire [47:0]  south_store,
+    input  wire         north_res_valid,
+    input  wire [143:0] north_res_tensor,
+    input  wire         south_res_valid,
+    input  wire [143:0] south_res_tensor,
 
     // Edge operands to the tiles
     output reg          op_valid,
@@ -28,10 +34,10 @@ module mpt_feeder_column (
     output reg  [5:0]   op_first,
     output reg  [5:0]   op_second,
     output reg  [127:0] op_basis,
-    output reg  [143:0] north_tensor_a,
-    output reg  [143:0] south_tensor_a,
-    output reg  [143:0] north_tensor_b,
-    output reg  [143:0] south_tensor_b,
+    output wire [143:0] north_tensor_a,
+    output wire [143:0] south_tensor_a,
+    output wire [143:0] north_tensor_b,
+    output wire [143:0] south_tensor_b,
 
     // Node-update control
     input  wire         fetch,
@@ -48,7 +54,6 @@ module mpt_feeder_column (
     output reg  [5:0]   read_atom,
     input  wire         sum_valid,
     input  wire         sum_tile,
-    input  wire [179:0] sum_data,
 
     // Node-update operands to the tiles
     output reg          north_nu_valid,
@@ -56,9 +61,7 @@ module mpt_feeder_column (
     output reg          south_nu_valid,
     input  wire         south_nu_ready,
     output reg  [5:0]   nu_atom,
-    output reg          nu_embedding,
-    output reg  [179:0] north_nu_sum,
-    output reg  [179:0] south_nu_sum
+    output reg          nu_embedding
 );
 
     // Edge operands
@@ -72,15 +75,11 @@ module mpt_feeder_column (
     );
 
     always @(posedge operand_clk) begin
-        op_kind        <= {1'b0, feed_kind};
-        op_last        <= feed_last;
-        op_first       <= feed_first;
-        op_second      <= feed_second;
-        op_basis       <= feed_basis;
-        north_tensor_a <= ({144{feed_kind}} & feed_north_neighbour) | ({144{feed_embedding}} & feed_edge_tensor);
-        south_tensor_a <= ({144{feed_kind}} & feed_south_neighbour) | ({144{feed_embedding}} & feed_edge_tensor);
-        north_tensor_b <= feed_north_own;
-        south_tensor_b <= feed_south_own;
+        op_kind   <= {1'b0, feed_kind};
+        op_last   <= feed_last;
+        op_first  <= feed_first;
+        op_second <= feed_second;
+        op_basis  <= feed_basis;
     end
 
     always @(posedge clk) begin
@@ -89,6 +88,74 @@ module mpt_feeder_column (
         else
             op_valid <= feed_valid;
     end
+
+    // Tensor operands, by slot
+    // Tensor A takes the edge tensor or the neighbour's tensor. Tensor B
+    // takes the first atom's tensor, or the node-update tensor and then its
+    // results, and is cleared in the embedding passes. Both hold between
+    // loads, and the tiles sample them only with op_valid or nu_valid.
+    wire embed_load = feed_valid & feed_embedding;
+
+    genvar slot;
+    genvar part;
+    generate
+        for (slot = 0; slot < 3; slot = slot + 1) begin : g_slot
+            wire a_clk;
+            wire north_b_clk;
+            wire south_b_clk;
+
+            mpt_clock_gate u_a_gate (
+                .clk       (clk),
+                .enable    (neighbour_load[slot] | embed_load),
+                .scan_en   (scan_en),
+                .gated_clk (a_clk)
+            );
+
+            mpt_clock_gate u_north_b_gate (
+                .clk       (clk),
+                .enable    (tensor_b_load[slot] | north_res_valid | embed_load),
+                .scan_en   (scan_en),
+                .gated_clk (north_b_clk)
+            );
+
+            mpt_clock_gate u_south_b_gate (
+                .clk       (clk),
+                .enable    (tensor_b_load[slot] | south_res_valid | embed_load),
+                .scan_en   (scan_en),
+                .gated_clk (south_b_clk)
+            );
+
+            // Value 3k + slot
+            for (part = 0; part < 3; part = part + 1) begin : g_part
+                localparam integer LOW = 16 * (3 * part + slot);
+
+                reg [15:0] north_a;
+                reg [15:0] south_a;
+                reg [15:0] north_b;
+                reg [15:0] south_b;
+
+                always @(posedge a_clk) begin
+                    north_a <= neighbour_load[slot] ? north_store[16*part +: 16] : feed_edge_tensor[LOW +: 16];
+                    south_a <= neighbour_load[slot] ? south_store[16*part +: 16] : feed_edge_tensor[LOW +: 16];
+                end
+
+                always @(posedge north_b_clk) begin
+                    north_b <= ({16{tensor_b_load[slot]}} & north_store[16*part +: 16])
+                             | ({16{north_res_valid}} & north_res_tensor[LOW +: 16]);
+                end
+
+                always @(posedge south_b_clk) begin
+                    south_b <= ({16{tensor_b_load[slot]}} & south_store[16*part +: 16])
+                             | ({16{south_res_valid}} & south_res_tensor[LOW +: 16]);
+                end
+
+                assign north_tensor_a[LOW +: 16] = north_a;
+                assign south_tensor_a[LOW +: 16] = south_a;
+                assign north_tensor_b[LOW +: 16] = north_b;
+                assign south_tensor_b[LOW +: 16] = south_b;
+            end
+        end
+    endgenerate
 
     // Sum reads, north tile first
     reg north_sum_held;
@@ -147,32 +214,6 @@ module mpt_feeder_column (
     always @(posedge present_clk) begin
         nu_atom      <= read_atom;
         nu_embedding <= fetch_embedding;
-    end
-
-    // Sum registers
-    wire north_sum_clk;
-    wire south_sum_clk;
-
-    mpt_clock_gate u_north_sum_gate (
-        .clk       (clk),
-        .enable    (sum_valid & ~sum_tile),
-        .scan_en   (scan_en),
-        .gated_clk (north_sum_clk)
-    );
-
-    mpt_clock_gate u_south_sum_gate (
-        .clk       (clk),
-        .enable    (sum_valid & sum_tile),
-        .scan_en   (scan_en),
-        .gated_clk (south_sum_clk)
-    );
-
-    always @(posedge north_sum_clk) begin
-        north_nu_sum <= sum_data;
-    end
-
-    always @(posedge south_sum_clk) begin
-        south_nu_sum <= sum_data;
     end
 
     // Node-update handshake

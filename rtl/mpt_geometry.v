@@ -2,9 +2,10 @@
 // mpt_geometry.v  Edge unit vector, distance, basis and tensor
 // ---------------------------------------------------------------------------
 
-// Edges must enter at least three cycles apart. Each multiplier serves up
-// to three steps of an edge in consecutive cycles, and every register is
-// read within three cycles of its load, before the next edge replaces it.
+// Edges must enter at least five cycles apart, and the displacement must
+// be held until the next edge enters. Each multiplier serves the steps of
+// an edge that fall in one window of five cycles, and every register is
+// read within five cycles of its load, before the next edge replaces it.
 // The outputs are valid only while out_valid is high.
 module mpt_geometry (
     input  wire         clk,
@@ -15,14 +16,12 @@ module mpt_geometry (
     input  wire [15:0]  in_dx,
     input  wire [15:0]  in_dy,
     input  wire [15:0]  in_dz,
-    input  wire [15:0]  in_tag,
 
     output reg          table_enable,
     output reg  [5:0]   table_address,
     input  wire [255:0] table_data,
 
     output reg          out_valid,
-    output reg  [15:0]  out_tag,
     output wire [127:0] out_basis,
     output wire [143:0] out_edge_tensor
 );
@@ -48,7 +47,7 @@ module mpt_geometry (
     end
 
     // Gates of the registers that load in a single cycle of the schedule
-    localparam [28:0] LOAD_CYCLES = 29'b1_1111_1111_1111_1101_1010_1111_1001;
+    localparam [28:0] LOAD_CYCLES = 29'b1_1111_1111_1011_0000_1000_1111_1000;
 
     // verilator lint_off UNUSEDSIGNAL
     wire [28:0] cycle_clock;
@@ -79,19 +78,15 @@ module mpt_geometry (
     wire second_clock;
     wire unit_operand_clock;
     wire unit_clock;
-    wire distance_operand_clock;
-    wire distance_clock;
-    wire latest_clock;
-    wire diagonal_clock;
+    wire length_operand_clock;
+    wire length_clock;
+    wire cross_operand_clock;
     wire cross_clock;
     wire slope_clock;
-    wire slope_last_clock;
     wire basis_clock;
-    wire basis_last_clock;
     wire step_clock;
-    wire step_last_clock;
     wire table_clock;
-    reg  [15:0] distance_20;
+    reg  beyond_20;
 
     mpt_clock_gate u_square_operand_gate (
         .clk       (clk),
@@ -109,28 +104,28 @@ module mpt_geometry (
 
     mpt_clock_gate u_first_operand_gate (
         .clk       (clk),
-        .enable    (age[7] | age[9]),
+        .enable    (age[7] | age[9] | age[11]),
         .scan_en   (scan_en),
         .gated_clk (first_operand_clock)
     );
 
     mpt_clock_gate u_first_gate (
         .clk       (clk),
-        .enable    (age[8] | age[10]),
+        .enable    (age[8] | age[10] | age[12]),
         .scan_en   (scan_en),
         .gated_clk (first_clock)
     );
 
     mpt_clock_gate u_second_operand_gate (
         .clk       (clk),
-        .enable    (age[11] | age[13]),
+        .enable    (age[13] | age[15]),
         .scan_en   (scan_en),
         .gated_clk (second_operand_clock)
     );
 
     mpt_clock_gate u_second_gate (
         .clk       (clk),
-        .enable    (age[12] | age[14]),
+        .enable    (age[14] | age[16]),
         .scan_en   (scan_en),
         .gated_clk (second_clock)
     );
@@ -149,123 +144,62 @@ module mpt_geometry (
         .gated_clk (unit_clock)
     );
 
-    mpt_clock_gate u_distance_operand_gate (
+    mpt_clock_gate u_length_operand_gate (
         .clk       (clk),
-        .enable    (age[17] | age[18]),
+        .enable    (age[17] | age[18] | age[19] | age[20] | age[21]),
         .scan_en   (scan_en),
-        .gated_clk (distance_operand_clock)
+        .gated_clk (length_operand_clock)
     );
 
-    mpt_clock_gate u_distance_gate (
+    mpt_clock_gate u_length_gate (
         .clk       (clk),
-        .enable    (age[18] | age[19]),
+        .enable    (age[18] | age[19] | age[20] | age[21] | age[22]),
         .scan_en   (scan_en),
-        .gated_clk (distance_clock)
+        .gated_clk (length_clock)
     );
 
-    mpt_clock_gate u_latest_gate (
+    mpt_clock_gate u_cross_operand_gate (
         .clk       (clk),
-        .enable    (age[19] | age[20] | age[21]),
+        .enable    (age[20] | age[21] | age[22] | age[24]),
         .scan_en   (scan_en),
-        .gated_clk (latest_clock)
-    );
-
-    mpt_clock_gate u_diagonal_gate (
-        .clk       (clk),
-        .enable    (age[20] | age[21] | age[22]),
-        .scan_en   (scan_en),
-        .gated_clk (diagonal_clock)
+        .gated_clk (cross_operand_clock)
     );
 
     mpt_clock_gate u_cross_gate (
         .clk       (clk),
-        .enable    (age[21] | age[22] | age[23]),
+        .enable    (age[21] | age[22] | age[23] | age[25]),
         .scan_en   (scan_en),
         .gated_clk (cross_clock)
     );
 
     mpt_clock_gate u_slope_gate (
         .clk       (clk),
-        .enable    (age[23] | age[24] | age[25]),
+        .enable    (age[22] | age[23] | age[24] | age[25]),
         .scan_en   (scan_en),
         .gated_clk (slope_clock)
     );
 
-    mpt_clock_gate u_slope_last_gate (
-        .clk       (clk),
-        .enable    (age[23] | age[24]),
-        .scan_en   (scan_en),
-        .gated_clk (slope_last_clock)
-    );
-
     mpt_clock_gate u_basis_gate (
         .clk       (clk),
-        .enable    (age[24] | age[25] | age[26]),
+        .enable    (age[23] | age[24] | age[25] | age[26]),
         .scan_en   (scan_en),
         .gated_clk (basis_clock)
     );
 
-    mpt_clock_gate u_basis_last_gate (
-        .clk       (clk),
-        .enable    (age[24] | age[25]),
-        .scan_en   (scan_en),
-        .gated_clk (basis_last_clock)
-    );
-
     mpt_clock_gate u_step_gate (
         .clk       (clk),
-        .enable    (age[25] | age[26] | age[27]),
+        .enable    (age[24] | age[25] | age[26] | age[27]),
         .scan_en   (scan_en),
         .gated_clk (step_clock)
-    );
-
-    mpt_clock_gate u_step_last_gate (
-        .clk       (clk),
-        .enable    (age[25] | age[26]),
-        .scan_en   (scan_en),
-        .gated_clk (step_last_clock)
     );
 
     // The table word is captured only for edges that read it.
     mpt_clock_gate u_table_gate (
         .clk       (clk),
-        .enable    (age[23] & ~distance_20[15]),
+        .enable    (age[22] & ~beyond_20),
         .scan_en   (scan_en),
         .gated_clk (table_clock)
     );
-
-    // =======================================================================
-    // Input and tag
-    // =======================================================================
-
-    reg [47:0] displacement_0;
-    reg [15:0] tag_0;
-
-    always @(posedge cycle_clock[0]) begin
-        displacement_0 <= {in_dz, in_dy, in_dx};
-        tag_0          <= in_tag;
-    end
-
-    wire [16*8+15:0] tag_chain;
-
-    assign tag_chain[15:0] = tag_0;
-
-    genvar link;
-    generate
-        for (link = 1; link <= 8; link = link + 1) begin : g_tag
-            reg [15:0] tag;
-
-            always @(posedge cycle_clock[3*link]) begin
-                tag <= tag_chain[16*link-1:16*link-16];
-            end
-
-            assign tag_chain[16*link+15:16*link] = tag;
-        end
-    endgenerate
-
-    always @(posedge cycle_clock[27]) begin
-        out_tag <= tag_chain[16*8+15:16*8];
-    end
 
     // =======================================================================
     // Squared length
@@ -284,9 +218,9 @@ module mpt_geometry (
         if (age[0])
             square_operand <= in_dx;
         else if (age[1])
-            square_operand <= displacement_0[31:16];
+            square_operand <= in_dy;
         else
-            square_operand <= displacement_0[47:32];
+            square_operand <= in_dz;
     end
 
     mpt_geometry_multiplier #(
@@ -313,7 +247,7 @@ module mpt_geometry (
     reg [47:0] displacement_3;
 
     always @(posedge cycle_clock[3]) begin
-        displacement_3 <= displacement_0;
+        displacement_3 <= {in_dz, in_dy, in_dx};
     end
 
     always @(posedge cycle_clock[4]) begin
@@ -338,21 +272,19 @@ module mpt_geometry (
         end
     endfunction
 
-    reg [3:0]  shift_5;
-    reg [31:0] length_5;
+    reg [3:0] shift_5;
 
     always @(posedge cycle_clock[5]) begin
-        shift_5  <= leading_zero_pairs(length_4);
-        length_5 <= length_4;
+        shift_5 <= leading_zero_pairs(length_4);
     end
 
     // The displacement and squared length are shifted left by e2/2 here, so
     // every later rounding point is fixed. Because each component is below
     // 2**(16 - e2/2) in magnitude, a shifted component fits 17 bits.
     // verilator lint_off UNUSEDSIGNAL
-    wire [31:0] normalized = length_5 << {shift_5, 1'b0};
+    wire [31:0] normalized = length_4 << {shift_5, 1'b0};
     // verilator lint_on UNUSEDSIGNAL
-    wire [31:0] scaled_length = length_5 << shift_5;
+    wire [31:0] scaled_length = length_4 << shift_5;
     wire [50:0] scaled_displacement;
 
     genvar axis;
@@ -452,7 +384,8 @@ module mpt_geometry (
     // With e = t - 2**16, a step gives y * (2**17 - e), which is formed as
     // y * 2**17 + y + y * ~e. The error e stays within [-1987, 1981] in
     // step one and [-47, 1] in step two. Operands are loaded a cycle ahead
-    // of each product.
+    // of each product. The first multiplier takes x * q and y * c of step
+    // one and y * y of step two, the second x * q and y * c of step two.
     reg  [16:0] first_left;
     reg  [18:0] first_right;
     reg         first_update;
@@ -464,16 +397,21 @@ module mpt_geometry (
     wire [35:0] first_product = first_sum + first_carry;
     // verilator lint_on UNUSEDSIGNAL
     wire [12:0] first_error = first_product[28:16];
+    wire [16:0] root_next = first_product[33:17];
 
     always @(posedge first_operand_clock) begin
         if (age[7]) begin
             first_left   <= {1'b0, mantissa_6};
             first_right  <= {1'b0, seed_square_next};
             first_update <= 1'b0;
-        end else begin
+        end else if (age[9]) begin
             first_left   <= seed_7;
             first_right  <= {{6{~first_error[12]}}, ~first_error};
             first_update <= 1'b1;
+        end else begin
+            first_left   <= root_next;
+            first_right  <= {2'b00, root_next};
+            first_update <= 1'b0;
         end
     end
 
@@ -496,53 +434,48 @@ module mpt_geometry (
         first_carry <= first_carry_next;
     end
 
-    reg  [98:0] scaled_9;
-    reg  [16:0] root_11;
-    wire [16:0] root_next = first_product[33:17];
-
-    always @(posedge cycle_clock[9]) begin
-        scaled_9 <= {mantissa_6, scaled_6};
-    end
+    reg [98:0] scaled_11;
+    reg [16:0] root_11;
 
     always @(posedge cycle_clock[11]) begin
-        root_11 <= root_next;
+        scaled_11 <= {mantissa_6, scaled_6};
+        root_11   <= root_next;
     end
 
-    reg  [98:0] scaled_12;
     reg  [16:0] second_left;
-    reg  [17:0] second_right;
-    wire [34:0] second_sum_next;
-    wire [34:0] second_carry_next;
-    reg  [34:0] second_sum;
-    reg  [34:0] second_carry;
+    reg  [18:0] second_right;
+    reg         second_update;
+    wire [35:0] second_sum_next;
+    wire [35:0] second_carry_next;
+    reg  [35:0] second_sum;
+    reg  [35:0] second_carry;
     // verilator lint_off UNUSEDSIGNAL
-    wire [34:0] second_product = second_sum + second_carry;
+    wire [35:0] second_product = second_sum + second_carry;
     // verilator lint_on UNUSEDSIGNAL
-
-    always @(posedge cycle_clock[12]) begin
-        scaled_12 <= scaled_9;
-    end
+    wire [6:0]  second_error = second_product[22:16];
 
     always @(posedge second_operand_clock) begin
-        if (age[11]) begin
-            second_left  <= root_next;
-            second_right <= {1'b0, root_next};
+        if (age[13]) begin
+            second_left   <= {1'b0, scaled_11[98:83]};
+            second_right  <= {1'b0, first_product[33:16]};
+            second_update <= 1'b0;
         end else begin
-            second_left  <= {1'b0, scaled_12[98:83]};
-            second_right <= second_product[33:16];
+            second_left   <= root_11;
+            second_right  <= {{12{~second_error[6]}}, ~second_error};
+            second_update <= 1'b1;
         end
     end
 
     mpt_geometry_multiplier #(
         .A_WIDTH  (17),
-        .B_WIDTH  (18),
+        .B_WIDTH  (19),
         .A_SIGNED (0),
-        .B_SIGNED (0),
-        .WIDTH    (35)
+        .B_SIGNED (1),
+        .WIDTH    (36)
     ) u_second (
         .a      (second_left),
         .b      (second_right),
-        .addend (35'd0),
+        .addend ({2'd0, {34{second_update}} & {root_11, root_11}}),
         .sum    (second_sum_next),
         .carry  (second_carry_next)
     );
@@ -552,53 +485,16 @@ module mpt_geometry (
         second_carry <= second_carry_next;
     end
 
-    reg [16:0] root_14;
-    reg [6:0]  error_15;
-    reg [82:0] scaled_15;
-
-    always @(posedge cycle_clock[14]) begin
-        root_14 <= root_11;
-    end
-
-    always @(posedge cycle_clock[15]) begin
-        error_15  <= second_product[22:16];
-        scaled_15 <= scaled_12[82:0];
-    end
-
-    wire [34:0] final_sum_next;
-    wire [34:0] final_carry_next;
-    reg  [34:0] final_sum;
-    reg  [34:0] final_carry;
-
-    mpt_geometry_multiplier #(
-        .A_WIDTH  (17),
-        .B_WIDTH  (7),
-        .A_SIGNED (0),
-        .B_SIGNED (1),
-        .WIDTH    (35)
-    ) u_final (
-        .a      (root_14),
-        .b      (~error_15),
-        .addend ({1'b0, root_14, root_14}),
-        .sum    (final_sum_next),
-        .carry  (final_carry_next)
-    );
+    wire [16:0] root_final = second_product[33:17];
+    reg  [16:0] root_17;
+    reg  [82:0] scaled_16;
 
     always @(posedge cycle_clock[16]) begin
-        final_sum   <= final_sum_next;
-        final_carry <= final_carry_next;
+        scaled_16 <= scaled_11[82:0];
     end
 
-    // verilator lint_off UNUSEDSIGNAL
-    wire [34:0] final_product = final_sum + final_carry;
-    // verilator lint_on UNUSEDSIGNAL
-    reg  [16:0] root_17;
-    reg  [49:0] scaled_17;
-
-    // The high half of the length and the y and z components wait here.
     always @(posedge cycle_clock[17]) begin
-        root_17   <= final_product[33:17];
-        scaled_17 <= {scaled_15[82:67], scaled_15[50:17]};
+        root_17 <= root_final;
     end
 
     // =======================================================================
@@ -615,11 +511,11 @@ module mpt_geometry (
 
     always @(posedge unit_operand_clock) begin
         if (age[17])
-            unit_operand <= scaled_15[16:0];
+            unit_operand <= scaled_16[16:0];
         else if (age[18])
-            unit_operand <= scaled_17[16:0];
+            unit_operand <= scaled_16[33:17];
         else
-            unit_operand <= scaled_17[33:17];
+            unit_operand <= scaled_16[50:34];
     end
 
     mpt_geometry_multiplier #(
@@ -648,7 +544,6 @@ module mpt_geometry (
     reg  [13:0] unit_x_19;
     reg  [13:0] unit_y_20;
     reg  [13:0] unit_z_21;
-    reg  [13:0] unit_latest;
 
     always @(posedge cycle_clock[19]) begin
         unit_x_19 <= unit_next;
@@ -662,72 +557,87 @@ module mpt_geometry (
         unit_z_21 <= unit_next;
     end
 
-    always @(posedge latest_clock) begin
-        unit_latest <= unit_next;
-    end
-
     // =======================================================================
-    // Distance
+    // Distance and squares
     // =======================================================================
 
-    // The low half of the length goes first with the rounding constant, and
-    // the high half adds the carried-out part a cycle later. The distance
-    // stays below 56,760, so the clamp at 65,535 never acts.
-    reg  [15:0] distance_operand;
-    reg         distance_round;
-    wire [33:0] distance_sum_next;
-    wire [33:0] distance_carry_next;
-    reg  [33:0] distance_sum;
-    reg  [33:0] distance_carry;
+    // One multiplier forms the distance from the low and then the high half
+    // of the length, and then the squares of x, y and z. The low half goes
+    // with the rounding constant, and the high half adds the carried-out
+    // part a cycle later. The distance stays below 56,760, so the clamp at
+    // 65,535 never acts.
+    reg  [16:0] length_left;
+    reg  [17:0] length_right;
+    reg         length_round;
+    reg         length_square;
+    wire [34:0] length_sum_next;
+    wire [34:0] length_carry_next;
+    reg  [34:0] length_sum;
+    reg  [34:0] length_carry;
 
-    always @(posedge distance_operand_clock) begin
+    always @(posedge length_operand_clock) begin
         if (age[17]) begin
-            distance_operand <= scaled_15[66:51];
-            distance_round   <= 1'b1;
+            length_left   <= {1'b0, scaled_16[66:51]};
+            length_right  <= {1'b0, root_final};
+            length_round  <= 1'b1;
+            length_square <= 1'b0;
+        end else if (age[18]) begin
+            length_left   <= {1'b0, scaled_16[82:67]};
+            length_right  <= {1'b0, root_17};
+            length_round  <= 1'b0;
+            length_square <= 1'b0;
         end else begin
-            distance_operand <= scaled_17[49:34];
-            distance_round   <= 1'b0;
+            length_left   <= {{3{unit_next[13]}}, unit_next};
+            length_right  <= {{4{unit_next[13]}}, unit_next};
+            length_round  <= 1'b0;
+            length_square <= 1'b1;
         end
     end
 
     mpt_geometry_multiplier #(
-        .A_WIDTH  (16),
-        .B_WIDTH  (17),
-        .A_SIGNED (0),
-        .B_SIGNED (0),
-        .WIDTH    (34)
-    ) u_distance (
-        .a      (distance_operand),
-        .b      (root_17),
-        .addend ({2'd0, distance_round, 31'd0}),
-        .sum    (distance_sum_next),
-        .carry  (distance_carry_next)
+        .A_WIDTH  (17),
+        .B_WIDTH  (18),
+        .A_SIGNED (1),
+        .B_SIGNED (1),
+        .WIDTH    (35)
+    ) u_length (
+        .a      (length_left),
+        .b      (length_right),
+        .addend ({3'd0, length_round, 19'd0, length_square, 11'd0}),
+        .sum    (length_sum_next),
+        .carry  (length_carry_next)
     );
 
-    always @(posedge distance_clock) begin
-        distance_sum   <= distance_sum_next;
-        distance_carry <= distance_carry_next;
+    always @(posedge length_clock) begin
+        length_sum   <= length_sum_next;
+        length_carry <= length_carry_next;
     end
 
-    wire [33:0] distance_part = distance_sum + distance_carry;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [34:0] length_part = length_sum + length_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [13:0] square_result = {length_part[25:13], length_part[12] & (length_part[11:0] != 12'd0)};
     reg  [17:0] distance_low_19;
     reg         distance_low_zero_19;
 
     always @(posedge cycle_clock[19]) begin
-        distance_low_19      <= distance_part[33:16];
-        distance_low_zero_19 <= distance_part[15:0] == 16'd0;
+        distance_low_19      <= length_part[33:16];
+        distance_low_zero_19 <= length_part[15:0] == 16'd0;
     end
 
     // verilator lint_off UNUSEDSIGNAL
-    wire [33:0] distance_high = distance_sum + distance_carry + {16'd0, distance_low_19};
+    wire [34:0] distance_high = length_sum + length_carry + {17'd0, distance_low_19};
     // verilator lint_on UNUSEDSIGNAL
+    reg  [8:0]  fraction_20;
     reg         distance_tie_20;
 
     // A tie is applied to bit 0 of the fraction only, because clearing an
     // odd bit 0 leaves the interval unchanged.
     always @(posedge cycle_clock[20]) begin
-        distance_20     <= distance_high[31:16];
+        beyond_20       <= distance_high[31];
+        fraction_20     <= distance_high[24:16];
         distance_tie_20 <= distance_low_zero_19 & (distance_high[15:0] == 16'd0);
+        table_address   <= distance_high[30:25];
     end
 
     // =======================================================================
@@ -739,50 +649,48 @@ module mpt_geometry (
         if (!rst_n)
             table_enable <= 1'b0;
         else
-            table_enable <= age[21] & ~distance_20[15];
-    end
-
-    always @(posedge cycle_clock[21]) begin
-        table_address <= distance_20[14:9];
+            table_enable <= age[20] & ~distance_high[31];
     end
 
     // The first slope of each lane goes straight to its multiplier, so
     // those bits of the captured word are left unread and are removed.
     // verilator lint_off UNUSEDSIGNAL
-    reg [255:0] table_word_23;
+    reg [255:0] table_word_22;
     // verilator lint_on UNUSEDSIGNAL
-    reg [8:0]   fraction_23;
-    reg         beyond_23;
+    reg [8:0]   fraction_22;
+    reg         beyond_22;
 
     always @(posedge table_clock) begin
-        table_word_23 <= table_data;
+        table_word_22 <= table_data;
     end
 
     // An edge beyond the table multiplies zeros, so its results are zero.
-    always @(posedge cycle_clock[23]) begin
-        fraction_23 <= distance_20[15] ? 9'd0 : {distance_20[8:1], distance_20[0] & ~distance_tie_20};
-        beyond_23   <= distance_20[15];
+    always @(posedge cycle_clock[22]) begin
+        fraction_22 <= beyond_20 ? 9'd0 : {fraction_20[8:1], fraction_20[0] & ~distance_tie_20};
+        beyond_22   <= beyond_20;
     end
 
-    // Three multipliers take entries 0-2, 3-5 and 6-7 in turn.
+    // Two multipliers take entries 0-3 and 4-7 in turn.
     genvar lane;
+    genvar entry;
     generate
-        for (lane = 0; lane < 3; lane = lane + 1) begin : g_basis
-            localparam integer FIRST = 3 * lane;
-            localparam integer LAST = (lane == 2) ? 7 : FIRST + 2;
-            wire        operand_clock = (lane == 2) ? slope_last_clock : slope_clock;
-            wire        product_clock = (lane == 2) ? basis_last_clock : basis_clock;
-            wire        step_gated = (lane == 2) ? step_last_clock : step_clock;
+        for (lane = 0; lane < 2; lane = lane + 1) begin : g_basis
+            localparam integer FIRST = 4 * lane;
             reg  [15:0] slope;
-            wire [15:0] value = age[24] ? table_word_23[32*FIRST+15:32*FIRST] : (age[25] || lane == 2) ? table_word_23[32*FIRST+47:32*FIRST+32] : table_word_23[32*LAST+15:32*LAST];
+            wire [15:0] value = age[23] ? table_word_22[32*FIRST+15:32*FIRST]
+                              : age[24] ? table_word_22[32*FIRST+47:32*FIRST+32]
+                              : age[25] ? table_word_22[32*FIRST+79:32*FIRST+64]
+                              :           table_word_22[32*FIRST+111:32*FIRST+96];
 
-            always @(posedge operand_clock) begin
-                if (age[23])
+            always @(posedge slope_clock) begin
+                if (age[22])
                     slope <= table_data[32*FIRST+31:32*FIRST+16];
-                else if (age[24] || lane == 2)
-                    slope <= table_word_23[32*FIRST+63:32*FIRST+48];
+                else if (age[23])
+                    slope <= table_word_22[32*FIRST+63:32*FIRST+48];
+                else if (age[24])
+                    slope <= table_word_22[32*FIRST+95:32*FIRST+80];
                 else
-                    slope <= table_word_23[32*LAST+31:32*LAST+16];
+                    slope <= table_word_22[32*FIRST+127:32*FIRST+112];
             end
 
             wire [25:0] product_sum_next;
@@ -799,16 +707,16 @@ module mpt_geometry (
                 .WIDTH    (26)
             ) u_product (
                 .a      (slope),
-                .b      (fraction_23),
+                .b      (fraction_22),
                 .addend (26'd2048),
                 .sum    (product_sum_next),
                 .carry  (product_carry_next)
             );
 
-            always @(posedge product_clock) begin
+            always @(posedge basis_clock) begin
                 product_sum   <= product_sum_next;
                 product_carry <= product_carry_next;
-                value_product <= beyond_23 ? 16'd0 : value;
+                value_product <= beyond_22 ? 16'd0 : value;
             end
 
             // verilator lint_off UNUSEDSIGNAL
@@ -817,35 +725,22 @@ module mpt_geometry (
             reg  [13:0] step_value;
             reg  [15:0] value_step;
 
-            always @(posedge step_gated) begin
+            always @(posedge step_clock) begin
                 step_value <= {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
                 value_step <= value_product;
             end
 
             wire signed [16:0] sum = {value_step[15], value_step} + {{3{step_value[13]}}, step_value};
             wire        [15:0] result = (sum > 17'sd32767) ? 16'h7fff : (sum < -17'sd32768) ? 16'h8000 : sum[15:0];
-            reg         [15:0] basis_first;
-            reg         [15:0] basis_second;
 
-            always @(posedge cycle_clock[26]) begin
-                basis_first <= result;
-            end
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+                reg [15:0] basis;
 
-            always @(posedge cycle_clock[27]) begin
-                basis_second <= result;
-            end
-
-            assign out_basis[16*FIRST+15:16*FIRST] = basis_first;
-            assign out_basis[16*FIRST+31:16*FIRST+16] = basis_second;
-
-            if (lane < 2) begin : g_third
-                reg [15:0] basis_third;
-
-                always @(posedge cycle_clock[28]) begin
-                    basis_third <= result;
+                always @(posedge cycle_clock[25+entry]) begin
+                    basis <= result;
                 end
 
-                assign out_basis[16*FIRST+47:16*FIRST+32] = basis_third;
+                assign out_basis[16*(FIRST+entry) +: 16] = basis;
             end
         end
     endgenerate
@@ -854,173 +749,123 @@ module mpt_geometry (
     // Edge tensor
     // =======================================================================
 
-    // The diagonal multiplier forms xx, yy and zz, the cross multiplier
-    // xy, xz and yz, each in turn.
-    reg  [13:0] cross_first;
-    reg  [13:0] cross_second;
-    wire [13:0] diagonal_result;
-    wire [13:0] cross_result;
+    // The cross multiplier forms xy, xz and yz in turn and then the third
+    // of the trace. floor((2 * tr + 3) / 6) equals floor((tr + 1) / 3),
+    // formed as (tr + 1) * 10923 >> 15, which is exact below 2**14.
+    reg  [13:0] square_x_21;
+    reg  [13:0] square_y_22;
+    reg  [13:0] square_z_23;
+    reg  [13:0] trace_23;
+    reg  [14:0] cross_first;
+    reg  [14:0] cross_second;
+    reg         cross_round;
+    wire [28:0] cross_sum_next;
+    wire [28:0] cross_carry_next;
+    reg  [28:0] cross_sum;
+    reg  [28:0] cross_carry;
 
-    always @(posedge diagonal_clock) begin
-        if (age[22]) begin
-            cross_first  <= unit_y_20;
-            cross_second <= unit_z_21;
+    always @(posedge cross_operand_clock) begin
+        if (age[24]) begin
+            cross_first  <= {1'b0, trace_23 + square_z_23};
+            cross_second <= 15'd10923;
+            cross_round  <= 1'b0;
+        end else if (age[22]) begin
+            cross_first  <= {unit_y_20[13], unit_y_20};
+            cross_second <= {unit_z_21[13], unit_z_21};
+            cross_round  <= 1'b1;
         end else begin
-            cross_first  <= unit_x_19;
-            cross_second <= unit_next;
+            cross_first  <= {unit_x_19[13], unit_x_19};
+            cross_second <= {unit_next[13], unit_next};
+            cross_round  <= 1'b1;
         end
     end
 
-    genvar product;
-    generate
-        for (product = 0; product < 2; product = product + 1) begin : g_product
-            wire        product_clock = (product == 0) ? diagonal_clock : cross_clock;
-            wire [13:0] first = (product == 0) ? unit_latest : cross_first;
-            wire [13:0] second = (product == 0) ? unit_latest : cross_second;
-            wire [26:0] product_sum_next;
-            wire [26:0] product_carry_next;
-            reg  [26:0] product_sum;
-            reg  [26:0] product_carry;
+    mpt_geometry_multiplier #(
+        .A_WIDTH  (15),
+        .B_WIDTH  (15),
+        .A_SIGNED (1),
+        .B_SIGNED (1),
+        .WIDTH    (29)
+    ) u_cross (
+        .a      (cross_first),
+        .b      (cross_second),
+        .addend ({17'd0, cross_round, 11'd0}),
+        .sum    (cross_sum_next),
+        .carry  (cross_carry_next)
+    );
 
-            mpt_geometry_multiplier #(
-                .A_WIDTH  (14),
-                .B_WIDTH  (14),
-                .A_SIGNED (1),
-                .B_SIGNED (1),
-                .WIDTH    (27)
-            ) u_product (
-                .a      (first),
-                .b      (second),
-                .addend (27'd2048),
-                .sum    (product_sum_next),
-                .carry  (product_carry_next)
-            );
+    always @(posedge cross_clock) begin
+        cross_sum   <= cross_sum_next;
+        cross_carry <= cross_carry_next;
+    end
 
-            always @(posedge product_clock) begin
-                product_sum   <= product_sum_next;
-                product_carry <= product_carry_next;
-            end
+    // verilator lint_off UNUSEDSIGNAL
+    wire [28:0] cross_rounded = cross_sum + cross_carry;
+    // verilator lint_on UNUSEDSIGNAL
+    wire [13:0] cross_result = {cross_rounded[25:13], cross_rounded[12] & (cross_rounded[11:0] != 12'd0)};
 
-            // verilator lint_off UNUSEDSIGNAL
-            wire [26:0] rounded = product_sum + product_carry;
-            // verilator lint_on UNUSEDSIGNAL
-
-            if (product == 0) begin : g_diagonal
-                assign diagonal_result = {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
-            end else begin : g_cross
-                assign cross_result = {rounded[25:13], rounded[12] & (rounded[11:0] != 12'd0)};
-            end
-        end
-    endgenerate
-
-    reg [13:0] square_x_21;
-    reg [13:0] square_y_22;
-    reg [13:0] square_z_23;
     reg [13:0] product_xy_22;
     reg [13:0] product_xz_23;
     reg [13:0] product_yz_24;
-    reg [41:0] unit_22;
-    reg [13:0] trace_23;
-    reg [13:0] trace_24;
-    reg [27:0] square_24;
+    reg [13:0] square_x_24;
+    reg [41:0] unit_24;
+    reg [13:0] product_xy_25;
+    reg [12:0] third_26;
+    reg [13:0] product_xz_26;
+    reg [13:0] traceless_x_27;
+    reg [13:0] traceless_y_27;
 
     always @(posedge cycle_clock[21]) begin
-        square_x_21 <= diagonal_result;
+        square_x_21 <= square_result;
     end
 
     always @(posedge cycle_clock[22]) begin
-        square_y_22   <= diagonal_result;
+        square_y_22   <= square_result;
         product_xy_22 <= cross_result;
-        unit_22       <= {unit_z_21, unit_y_20, unit_x_19};
     end
 
     always @(posedge cycle_clock[23]) begin
-        square_z_23   <= diagonal_result;
+        square_z_23   <= square_result;
         product_xz_23 <= cross_result;
         trace_23      <= square_x_21 + square_y_22 + 14'd1;
     end
 
+    // The unit vector is kept as E3, E2 and E1.
     always @(posedge cycle_clock[24]) begin
         product_yz_24 <= cross_result;
-        trace_24      <= trace_23 + square_z_23;
-        square_24     <= {square_y_22, square_x_21};
+        square_x_24   <= square_x_21;
+        unit_24       <= {-unit_z_21, unit_y_20, -unit_x_19};
     end
-
-    // floor((2 * tr + 3) / 6) equals floor((tr + 1) / 3), formed as
-    // (tr + 1) * 10923 >> 15, which is exact below 2**14.
-    wire [27:0] third_sum_next;
-    wire [27:0] third_carry_next;
-    reg  [27:0] third_sum_25;
-    reg  [27:0] third_carry_25;
-    reg  [41:0] unit_25;
-    reg  [13:0] product_xy_25;
-
-    mpt_geometry_multiplier #(
-        .A_WIDTH  (14),
-        .B_WIDTH  (14),
-        .A_SIGNED (0),
-        .B_SIGNED (0),
-        .WIDTH    (28)
-    ) u_third (
-        .a      (trace_24),
-        .b      (14'd10923),
-        .addend (28'd0),
-        .sum    (third_sum_next),
-        .carry  (third_carry_next)
-    );
 
     always @(posedge cycle_clock[25]) begin
-        third_sum_25   <= third_sum_next;
-        third_carry_25 <= third_carry_next;
-        unit_25        <= unit_22;
-        product_xy_25  <= product_xy_22;
+        product_xy_25 <= product_xy_22;
     end
 
-    // verilator lint_off UNUSEDSIGNAL
-    wire [27:0] third_product = third_sum_25 + third_carry_25;
-    // verilator lint_on UNUSEDSIGNAL
-    reg  [12:0] third_26;
-    reg  [13:0] product_xz_26;
-
     always @(posedge cycle_clock[26]) begin
-        third_26      <= third_product[27:15];
+        third_26      <= cross_rounded[27:15];
         product_xz_26 <= product_xz_23;
     end
 
-    reg [13:0] traceless_x_27;
-    reg [13:0] traceless_y_27;
-    reg [13:0] product_yz_27;
-
     always @(posedge cycle_clock[27]) begin
-        traceless_x_27 <= square_24[13:0] - {1'b0, third_26};
-        traceless_y_27 <= square_24[27:14] - {1'b0, third_26};
-        product_yz_27  <= product_yz_24;
+        traceless_x_27 <= square_x_24 - {1'b0, third_26};
+        traceless_y_27 <= square_y_22 - {1'b0, third_26};
     end
 
     // =======================================================================
     // Output tensor
     // =======================================================================
 
-    wire signed [13:0] unit_x = unit_25[13:0];
-    wire signed [13:0] unit_y = unit_25[27:14];
-    wire signed [13:0] unit_z = unit_25[41:28];
-    wire signed [13:0] negative_x = -unit_x;
-    wire signed [13:0] negative_z = -unit_z;
-    reg         [127:0] edge_tensor;
-
-    always @(posedge cycle_clock[28]) begin
-        edge_tensor <= {
-            {{2{product_yz_27[13]}}, product_yz_27},
-            {{2{traceless_y_27[13]}}, traceless_y_27},
-            {{2{product_xz_26[13]}}, product_xz_26},
-            {{2{product_xy_25[13]}}, product_xy_25},
-            {{2{traceless_x_27[13]}}, traceless_x_27},
-            {{2{negative_x[13]}}, negative_x},
-            {{2{unit_y[13]}}, unit_y},
-            {{2{negative_z[13]}}, negative_z}
-        };
-    end
-
-    assign out_edge_tensor = {edge_tensor, 16'd4096};
+    // Every part is held through the cycle of out_valid.
+    assign out_edge_tensor = {
+        {{2{product_yz_24[13]}}, product_yz_24},
+        {{2{traceless_y_27[13]}}, traceless_y_27},
+        {{2{product_xz_26[13]}}, product_xz_26},
+        {{2{product_xy_25[13]}}, product_xy_25},
+        {{2{traceless_x_27[13]}}, traceless_x_27},
+        {{2{unit_24[13]}}, unit_24[13:0]},
+        {{2{unit_24[27]}}, unit_24[27:14]},
+        {{2{unit_24[41]}}, unit_24[41:28]},
+        16'd4096
+    };
 
 endmodule

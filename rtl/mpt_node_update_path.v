@@ -18,17 +18,16 @@ module mpt_node_update_path (
     input  wire [3:0]    sums_ready,
     input  wire [3:0]    taken,
 
-    // Tiles
-    output wire [1151:0] nu_tensor,
+    // Tiles, and the column registers that hold tensors and results
     input  wire [7:0]    res_valid,
-    input  wire [1151:0] res_tensor,
+    output wire [2:0]    tensor_load,
+    input  wire [1151:0] held_tensor,
 
     // Tensor store
     output reg  [2:0]    store_enable,
     output reg           store_write,
     output reg  [7:0]    store_address,
-    output wire [383:0]  store_data,
-    input  wire [383:0]  read_data
+    output wire [383:0]  store_data
 );
 
     localparam [2:0] STATE_IDLE    = 3'd0;
@@ -158,45 +157,21 @@ module mpt_node_update_path (
             results_held <= results_held | res_valid;
     end
 
-    // Tensor and result register
-    // Each group is one channel of the three values that share a slot, so a
-    // tensor read fills a slot across channels and a result fills a channel.
+    // Tensor reads load slot s of every tile's tensor B register in the
+    // columns, and the results replace it there.
+    assign tensor_load = arrive;
+
     wire [1151:0] slot_words;
 
     genvar tile;
     genvar part;
+    genvar value;
     generate
         for (tile = 0; tile < 8; tile = tile + 1) begin : g_tile
             for (part = 0; part < 3; part = part + 1) begin : g_slot
-                wire       group_clk;
-                reg [15:0] value_first;
-                reg [15:0] value_second;
-                reg [15:0] value_third;
-
-                mpt_clock_gate u_group_gate (
-                    .clk       (clk),
-                    .enable    (arrive[part] | res_valid[tile]),
-                    .scan_en   (scan_en),
-                    .gated_clk (group_clk)
-                );
-
-                // A tensor read and a result never arrive together
-                always @(posedge group_clk) begin
-                    value_first  <= ({16{arrive[part]}} & read_data[16*tile +: 16])
-                                  | ({16{res_valid[tile]}} & res_tensor[144*tile + 16*part +: 16]);
-                    value_second <= ({16{arrive[part]}} & read_data[128 + 16*tile +: 16])
-                                  | ({16{res_valid[tile]}} & res_tensor[144*tile + 16*(part + 3) +: 16]);
-                    value_third  <= ({16{arrive[part]}} & read_data[256 + 16*tile +: 16])
-                                  | ({16{res_valid[tile]}} & res_tensor[144*tile + 16*(part + 6) +: 16]);
+                for (value = 0; value < 3; value = value + 1) begin : g_value
+                    assign slot_words[384*part + 128*value + 16*tile +: 16] = held_tensor[144*tile + 16*(3*value + part) +: 16];
                 end
-
-                assign nu_tensor[144*tile + 16*part +: 16]       = value_first;
-                assign nu_tensor[144*tile + 16*(part + 3) +: 16] = value_second;
-                assign nu_tensor[144*tile + 16*(part + 6) +: 16] = value_third;
-
-                assign slot_words[384*part + 16*tile +: 16]       = value_first;
-                assign slot_words[384*part + 128 + 16*tile +: 16] = value_second;
-                assign slot_words[384*part + 256 + 16*tile +: 16] = value_third;
             end
         end
     endgenerate

@@ -239,14 +239,14 @@ module mpt_top (
 
     wire          neighbour_enable;
     wire [7:0]    neighbour_address;
+    wire [2:0]    neighbour_load;
+    wire [2:0]    own_load;
     wire [383:0]  tensor_word;
     wire          geometry_valid;
     wire [15:0]   geometry_dx;
     wire [15:0]   geometry_dy;
     wire [15:0]   geometry_dz;
-    wire [15:0]   geometry_tag;
     wire          geometry_out_valid;
-    wire [15:0]   geometry_out_tag;
     wire [127:0]  geometry_out_basis;
     wire [143:0]  geometry_out_edge_tensor;
     wire          feed_valid;
@@ -257,8 +257,6 @@ module mpt_top (
     wire [5:0]    feed_second;
     wire [127:0]  feed_basis;
     wire [143:0]  feed_edge_tensor;
-    wire [1151:0] feed_neighbour;
-    wire [1151:0] feed_own;
 
     mpt_feeder u_feeder (
         .clk                      (clk),
@@ -279,14 +277,13 @@ module mpt_top (
         .buffer_data              (edge_word),
         .store_enable             (neighbour_enable),
         .store_address            (neighbour_address),
-        .store_data               (tensor_word),
+        .neighbour_load           (neighbour_load),
+        .own_load                 (own_load),
         .geometry_valid           (geometry_valid),
         .geometry_dx              (geometry_dx),
         .geometry_dy              (geometry_dy),
         .geometry_dz              (geometry_dz),
-        .geometry_tag             (geometry_tag),
         .geometry_out_valid       (geometry_out_valid),
-        .geometry_out_tag         (geometry_out_tag),
         .geometry_out_basis       (geometry_out_basis),
         .geometry_out_edge_tensor (geometry_out_edge_tensor),
         .feed_valid               (feed_valid),
@@ -296,9 +293,7 @@ module mpt_top (
         .feed_first               (feed_first),
         .feed_second              (feed_second),
         .feed_basis               (feed_basis),
-        .feed_edge_tensor         (feed_edge_tensor),
-        .feed_neighbour           (feed_neighbour),
-        .feed_own                 (feed_own)
+        .feed_edge_tensor         (feed_edge_tensor)
     );
 
     wire         table_enable;
@@ -313,12 +308,10 @@ module mpt_top (
         .in_dx           (geometry_dx),
         .in_dy           (geometry_dy),
         .in_dz           (geometry_dz),
-        .in_tag          (geometry_tag),
         .table_enable    (table_enable),
         .table_address   (table_read_address),
         .table_data      (table_word),
         .out_valid       (geometry_out_valid),
-        .out_tag         (geometry_out_tag),
         .out_basis       (geometry_out_basis),
         .out_edge_tensor (geometry_out_edge_tensor)
     );
@@ -444,9 +437,10 @@ module mpt_top (
     wire          present;
     wire [3:0]    sums_ready;
     wire [3:0]    taken;
-    wire [1151:0] nu_tensor;
     wire [7:0]    res_valid;
     wire [1151:0] res_tensor;
+    wire [2:0]    node_load;
+    wire [1151:0] op_tensor_b;
 
     mpt_node_update_path u_node_update (
         .clk           (clk),
@@ -460,21 +454,23 @@ module mpt_top (
         .present       (present),
         .sums_ready    (sums_ready),
         .taken         (taken),
-        .nu_tensor     (nu_tensor),
         .res_valid     (res_valid),
-        .res_tensor    (res_tensor),
+        .tensor_load   (node_load),
+        .held_tensor   (op_tensor_b),
         .store_enable  (node_enable),
         .store_write   (node_write),
         .store_address (node_address),
-        .store_data    (node_data),
-        .read_data     (tensor_word)
+        .store_data    (node_data)
     );
 
     // =======================================================================
     // Columns
     // =======================================================================
 
-    // Column c serves u_tile_c as north and u_tile_(c+4) as south
+    // Column c serves u_tile_c as north and u_tile_(c+4) as south. Tensor
+    // store reads go straight into the column registers, channel c of each
+    // word to the north tile and channel c + 4 to the south tile.
+    wire [2:0] tensor_b_load = own_load | node_load;
     wire [3:0]    op_valid;
     wire [7:0]    op_kind;
     wire [3:0]    op_last;
@@ -482,7 +478,6 @@ module mpt_top (
     wire [23:0]   op_second;
     wire [511:0]  op_basis;
     wire [1151:0] op_tensor_a;
-    wire [1151:0] op_tensor_b;
     wire [7:0]    nu_valid;
     wire [7:0]    nu_ready;
     wire [3:0]    nu_embedding;
@@ -499,7 +494,6 @@ module mpt_top (
     wire [3:0]    sum_valid;
     wire [3:0]    sum_tile;
     wire [23:0]   sum_atom;
-    wire [719:0]  sum_data;
 
     mpt_feeder_column u_feeder_column_0 (
         .clk                  (clk),
@@ -513,10 +507,14 @@ module mpt_top (
         .feed_second          (feed_second),
         .feed_basis           (feed_basis),
         .feed_edge_tensor     (feed_edge_tensor),
-        .feed_north_neighbour (feed_neighbour[143:0]),
-        .feed_south_neighbour (feed_neighbour[719:576]),
-        .feed_north_own       (feed_own[143:0]),
-        .feed_south_own       (feed_own[719:576]),
+        .neighbour_load       (neighbour_load),
+        .tensor_b_load        (tensor_b_load),
+        .north_store          ({tensor_word[271:256], tensor_word[143:128], tensor_word[15:0]}),
+        .south_store          ({tensor_word[335:320], tensor_word[207:192], tensor_word[79:64]}),
+        .north_res_valid      (res_valid[0]),
+        .north_res_tensor     (res_tensor[143:0]),
+        .south_res_valid      (res_valid[4]),
+        .south_res_tensor     (res_tensor[719:576]),
         .op_valid             (op_valid[0]),
         .op_kind              (op_kind[1:0]),
         .op_last              (op_last[0]),
@@ -539,15 +537,12 @@ module mpt_top (
         .read_atom            (read_atom[5:0]),
         .sum_valid            (sum_valid[0]),
         .sum_tile             (sum_tile[0]),
-        .sum_data             (sum_data[179:0]),
         .north_nu_valid       (nu_valid[0]),
         .north_nu_ready       (nu_ready[0]),
         .south_nu_valid       (nu_valid[4]),
         .south_nu_ready       (nu_ready[4]),
         .nu_atom              (nu_atom[5:0]),
-        .nu_embedding         (nu_embedding[0]),
-        .north_nu_sum         (nu_sum[179:0]),
-        .south_nu_sum         (nu_sum[899:720])
+        .nu_embedding         (nu_embedding[0])
     );
 
     mpt_column u_column_0 (
@@ -569,7 +564,8 @@ module mpt_top (
         .sum_valid       (sum_valid[0]),
         .sum_tile        (sum_tile[0]),
         .sum_atom        (sum_atom[5:0]),
-        .sum_data        (sum_data[179:0]),
+        .north_nu_sum    (nu_sum[179:0]),
+        .south_nu_sum    (nu_sum[899:720]),
         .sweep           (column_sweep[0]),
         .idle            (column_idle[0])
     );
@@ -586,10 +582,14 @@ module mpt_top (
         .feed_second          (feed_second),
         .feed_basis           (feed_basis),
         .feed_edge_tensor     (feed_edge_tensor),
-        .feed_north_neighbour (feed_neighbour[287:144]),
-        .feed_south_neighbour (feed_neighbour[863:720]),
-        .feed_north_own       (feed_own[287:144]),
-        .feed_south_own       (feed_own[863:720]),
+        .neighbour_load       (neighbour_load),
+        .tensor_b_load        (tensor_b_load),
+        .north_store          ({tensor_word[287:272], tensor_word[159:144], tensor_word[31:16]}),
+        .south_store          ({tensor_word[351:336], tensor_word[223:208], tensor_word[95:80]}),
+        .north_res_valid      (res_valid[1]),
+        .north_res_tensor     (res_tensor[287:144]),
+        .south_res_valid      (res_valid[5]),
+        .south_res_tensor     (res_tensor[863:720]),
         .op_valid             (op_valid[1]),
         .op_kind              (op_kind[3:2]),
         .op_last              (op_last[1]),
@@ -612,15 +612,12 @@ module mpt_top (
         .read_atom            (read_atom[11:6]),
         .sum_valid            (sum_valid[1]),
         .sum_tile             (sum_tile[1]),
-        .sum_data             (sum_data[359:180]),
         .north_nu_valid       (nu_valid[1]),
         .north_nu_ready       (nu_ready[1]),
         .south_nu_valid       (nu_valid[5]),
         .south_nu_ready       (nu_ready[5]),
         .nu_atom              (nu_atom[11:6]),
-        .nu_embedding         (nu_embedding[1]),
-        .north_nu_sum         (nu_sum[359:180]),
-        .south_nu_sum         (nu_sum[1079:900])
+        .nu_embedding         (nu_embedding[1])
     );
 
     mpt_column u_column_1 (
@@ -642,7 +639,8 @@ module mpt_top (
         .sum_valid       (sum_valid[1]),
         .sum_tile        (sum_tile[1]),
         .sum_atom        (sum_atom[11:6]),
-        .sum_data        (sum_data[359:180]),
+        .north_nu_sum    (nu_sum[359:180]),
+        .south_nu_sum    (nu_sum[1079:900]),
         .sweep           (column_sweep[1]),
         .idle            (column_idle[1])
     );
@@ -659,10 +657,14 @@ module mpt_top (
         .feed_second          (feed_second),
         .feed_basis           (feed_basis),
         .feed_edge_tensor     (feed_edge_tensor),
-        .feed_north_neighbour (feed_neighbour[431:288]),
-        .feed_south_neighbour (feed_neighbour[1007:864]),
-        .feed_north_own       (feed_own[431:288]),
-        .feed_south_own       (feed_own[1007:864]),
+        .neighbour_load       (neighbour_load),
+        .tensor_b_load        (tensor_b_load),
+        .north_store          ({tensor_word[303:288], tensor_word[175:160], tensor_word[47:32]}),
+        .south_store          ({tensor_word[367:352], tensor_word[239:224], tensor_word[111:96]}),
+        .north_res_valid      (res_valid[2]),
+        .north_res_tensor     (res_tensor[431:288]),
+        .south_res_valid      (res_valid[6]),
+        .south_res_tensor     (res_tensor[1007:864]),
         .op_valid             (op_valid[2]),
         .op_kind              (op_kind[5:4]),
         .op_last              (op_last[2]),
@@ -685,15 +687,12 @@ module mpt_top (
         .read_atom            (read_atom[17:12]),
         .sum_valid            (sum_valid[2]),
         .sum_tile             (sum_tile[2]),
-        .sum_data             (sum_data[539:360]),
         .north_nu_valid       (nu_valid[2]),
         .north_nu_ready       (nu_ready[2]),
         .south_nu_valid       (nu_valid[6]),
         .south_nu_ready       (nu_ready[6]),
         .nu_atom              (nu_atom[17:12]),
-        .nu_embedding         (nu_embedding[2]),
-        .north_nu_sum         (nu_sum[539:360]),
-        .south_nu_sum         (nu_sum[1259:1080])
+        .nu_embedding         (nu_embedding[2])
     );
 
     mpt_column u_column_2 (
@@ -715,7 +714,8 @@ module mpt_top (
         .sum_valid       (sum_valid[2]),
         .sum_tile        (sum_tile[2]),
         .sum_atom        (sum_atom[17:12]),
-        .sum_data        (sum_data[539:360]),
+        .north_nu_sum    (nu_sum[539:360]),
+        .south_nu_sum    (nu_sum[1259:1080]),
         .sweep           (column_sweep[2]),
         .idle            (column_idle[2])
     );
@@ -732,10 +732,14 @@ module mpt_top (
         .feed_second          (feed_second),
         .feed_basis           (feed_basis),
         .feed_edge_tensor     (feed_edge_tensor),
-        .feed_north_neighbour (feed_neighbour[575:432]),
-        .feed_south_neighbour (feed_neighbour[1151:1008]),
-        .feed_north_own       (feed_own[575:432]),
-        .feed_south_own       (feed_own[1151:1008]),
+        .neighbour_load       (neighbour_load),
+        .tensor_b_load        (tensor_b_load),
+        .north_store          ({tensor_word[319:304], tensor_word[191:176], tensor_word[63:48]}),
+        .south_store          ({tensor_word[383:368], tensor_word[255:240], tensor_word[127:112]}),
+        .north_res_valid      (res_valid[3]),
+        .north_res_tensor     (res_tensor[575:432]),
+        .south_res_valid      (res_valid[7]),
+        .south_res_tensor     (res_tensor[1151:1008]),
         .op_valid             (op_valid[3]),
         .op_kind              (op_kind[7:6]),
         .op_last              (op_last[3]),
@@ -758,15 +762,12 @@ module mpt_top (
         .read_atom            (read_atom[23:18]),
         .sum_valid            (sum_valid[3]),
         .sum_tile             (sum_tile[3]),
-        .sum_data             (sum_data[719:540]),
         .north_nu_valid       (nu_valid[3]),
         .north_nu_ready       (nu_ready[3]),
         .south_nu_valid       (nu_valid[7]),
         .south_nu_ready       (nu_ready[7]),
         .nu_atom              (nu_atom[23:18]),
-        .nu_embedding         (nu_embedding[3]),
-        .north_nu_sum         (nu_sum[719:540]),
-        .south_nu_sum         (nu_sum[1439:1260])
+        .nu_embedding         (nu_embedding[3])
     );
 
     mpt_column u_column_3 (
@@ -788,7 +789,8 @@ module mpt_top (
         .sum_valid       (sum_valid[3]),
         .sum_tile        (sum_tile[3]),
         .sum_atom        (sum_atom[23:18]),
-        .sum_data        (sum_data[719:540]),
+        .north_nu_sum    (nu_sum[719:540]),
+        .south_nu_sum    (nu_sum[1439:1260]),
         .sweep           (column_sweep[3]),
         .idle            (column_idle[3])
     );
@@ -816,7 +818,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[0]),
         .nu_atom      (nu_atom[5:0]),
         .nu_sum       (nu_sum[179:0]),
-        .nu_tensor    (nu_tensor[143:0]),
+        .nu_tensor    (op_tensor_b[143:0]),
         .wt_write     (weight_write[0]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -850,7 +852,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[1]),
         .nu_atom      (nu_atom[11:6]),
         .nu_sum       (nu_sum[359:180]),
-        .nu_tensor    (nu_tensor[287:144]),
+        .nu_tensor    (op_tensor_b[287:144]),
         .wt_write     (weight_write[1]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -884,7 +886,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[2]),
         .nu_atom      (nu_atom[17:12]),
         .nu_sum       (nu_sum[539:360]),
-        .nu_tensor    (nu_tensor[431:288]),
+        .nu_tensor    (op_tensor_b[431:288]),
         .wt_write     (weight_write[2]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -918,7 +920,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[3]),
         .nu_atom      (nu_atom[23:18]),
         .nu_sum       (nu_sum[719:540]),
-        .nu_tensor    (nu_tensor[575:432]),
+        .nu_tensor    (op_tensor_b[575:432]),
         .wt_write     (weight_write[3]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -952,7 +954,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[0]),
         .nu_atom      (nu_atom[5:0]),
         .nu_sum       (nu_sum[899:720]),
-        .nu_tensor    (nu_tensor[719:576]),
+        .nu_tensor    (op_tensor_b[719:576]),
         .wt_write     (weight_write[4]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -986,7 +988,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[1]),
         .nu_atom      (nu_atom[11:6]),
         .nu_sum       (nu_sum[1079:900]),
-        .nu_tensor    (nu_tensor[863:720]),
+        .nu_tensor    (op_tensor_b[863:720]),
         .wt_write     (weight_write[5]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -1020,7 +1022,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[2]),
         .nu_atom      (nu_atom[17:12]),
         .nu_sum       (nu_sum[1259:1080]),
-        .nu_tensor    (nu_tensor[1007:864]),
+        .nu_tensor    (op_tensor_b[1007:864]),
         .wt_write     (weight_write[6]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),
@@ -1054,7 +1056,7 @@ module mpt_top (
         .nu_embedding (nu_embedding[3]),
         .nu_atom      (nu_atom[23:18]),
         .nu_sum       (nu_sum[1439:1260]),
-        .nu_tensor    (nu_tensor[1151:1008]),
+        .nu_tensor    (op_tensor_b[1151:1008]),
         .wt_write     (weight_write[7]),
         .wt_index     (weight_index),
         .wt_data      (weight_data),

@@ -23,7 +23,9 @@ module column_tb;
     wire         sum_valid;
     wire         sum_tile;
     wire [5:0]   sum_atom;
-    wire [179:0] sum_data;
+    wire [179:0] north_read_sum;
+    wire [179:0] south_read_sum;
+    wire [179:0] sum_data = sum_tile ? south_read_sum : north_read_sum;
     wire         sweep;
     wire         idle;
 
@@ -46,7 +48,8 @@ module column_tb;
         .sum_valid       (sum_valid),
         .sum_tile        (sum_tile),
         .sum_atom        (sum_atom),
-        .sum_data        (sum_data),
+        .north_nu_sum    (north_read_sum),
+        .south_nu_sum    (south_read_sum),
         .sweep           (sweep),
         .idle            (idle)
     );
@@ -269,28 +272,36 @@ module column_tb;
         read_all;
         read_all;
 
-        // Single tile at full rate
+        // Single tile, granted every other cycle
         atom_limit = 3;
         magnitude = 12;
         north_rate = 100;
         @(posedge clk);
         cycle = north_taken;
         repeat (200) @(posedge clk);
-        check(north_taken - cycle >= 199, "single tile throughput");
+        check(north_taken - cycle >= 99, "single tile throughput");
         north_rate = 0;
         wait_idle;
         read_all;
 
-        // Updates and reads together
+        // Bursts of updates, each followed by reads, as in a message pass
+        // and the node update after it. A read result lands in the input
+        // register of its tile, so reads never overlap updates.
         atom_limit = 64;
         magnitude = 16;
-        north_rate = 40;
-        south_rate = 40;
-        for (cycle = 0; cycle < 1500; cycle = cycle + 1)
-            read_word($urandom % 128);
-        north_rate = 0;
-        south_rate = 0;
-        wait_idle;
+        for (cycle = 0; cycle < 50; cycle = cycle + 1) begin
+            north_rate = 40;
+            south_rate = 40;
+            repeat (40) @(posedge clk);
+            north_rate = 0;
+            south_rate = 0;
+            while (north_valid | south_valid)
+                @(posedge clk);
+            wait_idle;
+            repeat (30)
+                read_word($urandom % 128);
+            repeat (4) @(posedge clk);
+        end
         read_all;
 
         // Reset in the middle of traffic

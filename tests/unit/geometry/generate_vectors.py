@@ -78,14 +78,14 @@ def main():
     with open(os.path.join(out, "input.hex"), "w") as inputs, \
             open(os.path.join(out, "expected.hex"), "w") as expected:
         for index, (dx, dy, dz) in enumerate(displacements(rng)):
-            gap = rng.choice((2, 2, 2, 2, 2, 3, 4, 5, 8))
-            tag = index & 0xFFFF
-            inputs.write("%02x%04x%04x%04x%04x\n" % (
-                gap, tag, unsigned(dz, 16), unsigned(dy, 16), unsigned(dx, 16)))
+            # the testbench raises a gap to the unit's minimum spacing
+            gap = rng.choice((0, 0, 0, 0, 0, 5, 6, 7, 10))
+            inputs.write("%02x%04x%04x%04x\n" % (
+                gap, unsigned(dz, 16), unsigned(dy, 16), unsigned(dx, 16)))
             _, _, idx, _, basis, tensor = geometry(dx, dy, dz, table)
             beyond += idx >= 64
-            word = tag << 272 | pack(tensor, 16) << 128 | pack(basis, 16)
-            expected.write("%072x\n" % word)
+            word = pack(tensor, 16) << 128 | pack(basis, 16)
+            expected.write("%068x\n" % word)
     print("vectors %d, beyond the table %d" % (index + 1, beyond))
 
 

@@ -6,7 +6,9 @@
 
 module geometry_tb;
 
+    // Edges enter at least five cycles apart
     localparam integer LATENCY = 29;
+    localparam integer MIN_GAP = 4;
     localparam integer MAX_VECTORS = 65536;
 
     reg          clk = 1'b0;
@@ -15,12 +17,10 @@ module geometry_tb;
     reg  [15:0]  in_dx = 16'd0;
     reg  [15:0]  in_dy = 16'd0;
     reg  [15:0]  in_dz = 16'd0;
-    reg  [15:0]  in_tag = 16'd0;
     wire         table_enable;
     wire [5:0]   table_address;
     reg  [255:0] table_data;
     wire         out_valid;
-    wire [15:0]  out_tag;
     wire [127:0] out_basis;
     wire [143:0] out_edge_tensor;
 
@@ -32,12 +32,10 @@ module geometry_tb;
         .in_dx           (in_dx),
         .in_dy           (in_dy),
         .in_dz           (in_dz),
-        .in_tag          (in_tag),
         .table_enable    (table_enable),
         .table_address   (table_address),
         .table_data      (table_data),
         .out_valid       (out_valid),
-        .out_tag         (out_tag),
         .out_basis       (out_basis),
         .out_edge_tensor (out_edge_tensor)
     );
@@ -55,8 +53,8 @@ module geometry_tb;
     end
 
     // Stimulus and checking
-    reg [71:0]  inputs [0:MAX_VECTORS-1];
-    reg [287:0] expected [0:MAX_VECTORS-1];
+    reg [55:0]  inputs [0:MAX_VECTORS-1];
+    reg [271:0] expected [0:MAX_VECTORS-1];
     integer     issue_cycle [0:MAX_VECTORS-1];
     integer     count;
     integer     sent;
@@ -96,17 +94,14 @@ module geometry_tb;
             reset_cycles <= reset_cycles + 1;
         end else begin
             rst_n <= 1'b1;
-            if (sent < count && gap >= inputs[sent][71:64]) begin
+            if (sent < count && gap >= inputs[sent][55:48] && gap >= MIN_GAP) begin
                 in_valid <= 1'b1;
-                {in_tag, in_dz, in_dy, in_dx} <= inputs[sent][63:0];
+                {in_dz, in_dy, in_dx} <= inputs[sent][47:0];
                 issue_cycle[sent] = cycle + 1;
                 sent = sent + 1;
                 gap = 0;
             end else begin
                 in_valid <= 1'b0;
-                in_dx    <= $random;
-                in_dy    <= $random;
-                in_dz    <= $random;
                 gap = gap + 1;
             end
         end
@@ -121,11 +116,11 @@ module geometry_tb;
             end else begin
                 if (cycle - issue_cycle[received] != LATENCY)
                     latency_errors = latency_errors + 1;
-                if ({out_tag, out_edge_tensor, out_basis} !== expected[received]) begin
+                if ({out_edge_tensor, out_basis} !== expected[received]) begin
                     errors = errors + 1;
                     if (errors <= 10)
-                        $display("vector %0d: got %h %h %h expected %h", received,
-                                 out_tag, out_edge_tensor, out_basis, expected[received]);
+                        $display("vector %0d: got %h %h expected %h", received,
+                                 out_edge_tensor, out_basis, expected[received]);
                 end
                 received = received + 1;
             end

@@ -12,6 +12,5 @@ lint_off -rule UNUSEDSIGNAL -file "*mpt_top.v" -match "*sum_atom*"
 lint_off -rule UNUSEDPARAM -file "*mpt_config.vh"
 lint_off -rule UNUSEDPARAM -file "*mpt_sram_1p.v"
 lint_off -rule DECLFILENAME -file "*icg_model.v"
-// Record flags and spare tag bits are not needed in replay
+// Record flags are not needed in replay
 lint_off -rule UNUSEDSIGNAL -file "*mpt_feeder.v" -match "*buffer_data*"
-lint_off -rule UNUSEDSIGNAL -file "*mpt_feeder.v" -match "*geometry_out_tag*"

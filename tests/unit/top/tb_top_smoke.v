@@ -270,9 +270,9 @@ module tb_top_smoke;
     always @(posedge clk) begin
         if (check_node & dut.nu_valid[6] & dut.nu_ready[6]) begin
             for (n = 0; n < 9; n = n + 1) begin
-                if (dut.nu_tensor[144*6 + 16*n +: 16] !== stored(dut.nu_atom[17:12], n, 6)) begin
+                if (dut.op_tensor_b[144*6 + 16*n +: 16] !== stored(dut.nu_atom[17:12], n, 6)) begin
                     $display("ERROR node update atom %0d value %0d tensor %h", dut.nu_atom[17:12], n,
-                             dut.nu_tensor[144*6 + 16*n +: 16]);
+                             dut.op_tensor_b[144*6 + 16*n +: 16]);
                     errors = errors + 1;
                 end
             end
