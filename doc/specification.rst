@@ -326,6 +326,10 @@ Embedding, 33 products (cycles an edge)   5      4      4      3
 Interaction, 42 products (cycles an edge) 6      5      5      4
 ========================================  =====  =====  =====  =====
 
+The geometry unit takes at most one edge every five cycles (section 5.2), so
+at seven to nine lanes the embedding pass would run at five cycles an edge.
+At the six lanes in use both intervals are five cycles or more.
+
 The top presents edge operands to all tiles in the same cycle and never more
 often than the interval of the pass. The tiles run in lockstep. A filter
 product is ready about four cycles after it is issued, so an edge's messages
