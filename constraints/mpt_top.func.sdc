@@ -11,5 +11,6 @@ set stream_budget    500
 set config_budget    4500
 set reset_budget     500
 set scan_budget      500
+set edge_load        4
 
 source [file join [file dirname [info script]] mpt_top.sdc]

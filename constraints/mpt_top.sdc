@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # Times in ps, capacitances in fF. The mode file sets the periods, the
-# scan_en value and the port budgets before sourcing this file.
+# scan_en value, the port budgets and the edge stream's load before
+# sourcing this file.
 
 # --------------------------------------------------------------------------
 # Clocks
@@ -29,8 +30,8 @@ set_case_analysis $scan_en_value [get_ports scan_en]
 # --------------------------------------------------------------------------
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 10 [all_outputs]
-set_load 4  [get_ports edge_ready]
+set_load 10          [all_outputs]
+set_load $edge_load [get_ports edge_ready]
 
 # --------------------------------------------------------------------------
 # Derates
@@ -114,11 +115,14 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 # cfg_clk synchronizers. One clk period bounds them as above.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [all_registers -clock cfg_clk]
 
-# The two clocks are asynchronous, so hold between them has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The two clocks are asynchronous, so hold between their registers has no
+# meaning. cfg_rdata keeps its hold check below.
+set_false_path -hold -from [get_clocks clk] -to [all_registers -clock cfg_clk]
 
 # cfg_rdata comes straight from the held read-data register on clk. It is
 # stable from two cfg_clk cycles before cfg_ack toggles, and the master
 # samples it only after it has seen the toggle, so the path has three
-# cfg_clk periods in place of the one that the waveforms give.
+# cfg_clk periods in place of the one that the waveforms give. Hold stays
+# at the launch edge.
 set_multicycle_path -setup 3 -end -from [get_clocks clk] -to [get_ports {cfg_rdata[*]}]
+set_multicycle_path -hold  2 -end -from [get_clocks clk] -to [get_ports {cfg_rdata[*]}]

@@ -12,5 +12,6 @@ set stream_budget    4000
 set config_budget    4000
 set reset_budget     4000
 set scan_budget      4000
+set edge_load        10
 
 source [file join [file dirname [info script]] mpt_top.sdc]

@@ -5,7 +5,7 @@
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MPT_ROOT     ?= $(abspath $(FLOW_ROOT)/..)
 FLOW_BUILD   ?= $(MPT_ROOT)/build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= $(or $(THREADS),8)
 RTL_DIR      ?= $(MPT_ROOT)/rtl
 
 SHELL := /bin/bash
@@ -23,12 +23,15 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Stage runner
 # --------------------------------------------------------------------------
 
-# A stage runs again only when the content of its inputs has changed. Its
-# stamp holds the hash of those inputs, and the next stage hashes the stamp.
+# A stage runs again only when the content of its inputs, or a setting
+# given on make's command line, has changed. Its stamp holds the hash of
+# those, and the next stage hashes the stamp.
 # $(1) level, $(2) stage, $(3) inputs, $(4) output, $(5) command
+STAGE_OVERRIDES = $(filter-out THREADS=% FLOW_THREADS=%,$(MAKEOVERRIDES))
+
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	@hash=$$(cat $(3) | sha256sum | cut -c1-64); \
+	@hash=$$( (echo '$(STAGE_OVERRIDES)'; cat $(3)) | sha256sum | cut -c1-64); \
 	stamp=$(FLOW_BUILD)/$(1)/$(2).stamp; \
 	if [ -f $$stamp ] && [ -f $(4) ] && [ "$$(cat $$stamp)" = "$$hash" ]; then \
 	  echo "$(1)-$(2): up to date"; \
@@ -67,7 +70,7 @@ TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard
 # --------------------------------------------------------------------------
 
 tile-synth:
-	$(call run_stage,tile,synth,$(FLOW_ROOT)/tile/config.mk $(MPT_ROOT)/constraints/mpt_tile.func.sdc $(RTL_FILES),$(TILE_BUILD)/1_synth.v,\
+	$(call run_stage,tile,synth,$(FLOW_ROOT)/tile/config.mk $(RTL_FILES),$(TILE_BUILD)/1_synth.v,\
 	  $(call orfs_synth,tile) clean_synth > /dev/null && \
 	  $(call orfs_synth,tile) $(call orfs_netlist,tile) > $(TILE_BUILD)/logs/synth.log 2>&1 && \
 	  cp $(call orfs_netlist,tile) $(TILE_BUILD)/1_synth.v)
@@ -97,6 +100,7 @@ tile-abstract: tile-place
 	  $(TILE_BUILD)/mpt_tile_fast.lib,\
 	  $(call openroad_stage,tile,abstract) && \
 	  $(call openroad_stage,tile,abstract) VIEW_CORNER=slow && \
+	  $(call openroad_stage,tile,abstract) VIEW_CORNER=typical && \
 	  $(call openroad_stage,tile,abstract) VIEW_CORNER=fast)
 
 tile-image: tile-place
@@ -112,7 +116,7 @@ flow-tile: tile-abstract tile-image
 TOP_VIEWS = $(TILE_BUILD)/abstract.stamp
 
 top-synth:
-	$(call run_stage,top,synth,$(FLOW_ROOT)/top/config.mk $(MPT_ROOT)/constraints/mpt_top.func.sdc $(RTL_FILES),$(TOP_BUILD)/1_synth.v,\
+	$(call run_stage,top,synth,$(FLOW_ROOT)/top/config.mk $(RTL_FILES),$(TOP_BUILD)/1_synth.v,\
 	  $(call orfs_synth,top) clean_synth > /dev/null && \
 	  $(call orfs_synth,top) $(call orfs_netlist,top) > $(TOP_BUILD)/logs/synth.log 2>&1 && \
 	  cp $(call orfs_netlist,top) $(TOP_BUILD)/1_synth.v)

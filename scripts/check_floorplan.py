@@ -132,13 +132,17 @@ def check_layers(block, settings, limits):
         allowed.append(settings["CLOCK_PIN_LAYER"])
     for layer in allowed:
         check(layer_number(layer) <= layer_number(top_layer), f"routing: pin layer {layer} is above {top_layer}")
+    misplaced = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 layer = box.getTechLayer().getName()
-                check(layer in allowed, f"pins: {bterm.getName()} is on {layer}, not on {' '.join(allowed)}")
+                if layer not in allowed:
+                    misplaced.setdefault(layer, []).append(bterm.getName())
+    for layer, names in misplaced.items():
+        check(False, f"pins: {len(names)} pins on {layer}, not on {' '.join(allowed)} ({', '.join(sorted(names)[:3])} ...)")
 
 
 def check_utilization(block, settings):
@@ -161,12 +165,13 @@ def check_tile_pins(block, settings):
     die = block.getDieArea()
     edge = settings.get("PIN_GROUPS", "bottom *").split()[0]
     check(edge == "bottom", f"pins: PIN_GROUPS puts the pins on the {edge} edge, not the band edge")
+    off_edge = []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        for pin in bterm.getBPins():
-            box = pin.getBBox()
-            check(box.yMin() == die.yMin(), f"pins: {bterm.getName()} is off the band edge")
+        if any(pin.getBBox().yMin() != die.yMin() for pin in bterm.getBPins()):
+            off_edge.append(bterm.getName())
+    check(not off_edge, f"pins: {len(off_edge)} pins off the band edge ({', '.join(sorted(off_edge)[:3])} ...)")
     clock = block.findBTerm("clk").getBPins()[0].getBBox()
     middle = microns(block, (clock.xMin() + clock.xMax()) / 2 - (die.xMin() + die.xMax()) / 2)
     check(abs(middle) <= CLOCK_PIN_TOLERANCE_UM, f"pins: clk is {middle:.2f} um from the middle of the edge")

@@ -49,10 +49,12 @@ step signoff_top_bench   verdict "$logs/top_bench.txt"  signoff run signoff/mpt_
 step signoff_tile_bench  verdict "$logs/tile_bench.txt" signoff run signoff/mpt_tile.toml -j 8 --only lock,design,bench --out build/signoff/ci_tile_bench
 step signoff_top_mutants verdict "$logs/top_mutants.txt" signoff run signoff/mpt_top.toml -j 8 --only mutants --out build/signoff/ci_top_mutants
 
-# Tile flow through global placement, with its own checks
+# Tile flow through global placement, with the floorplan check on good and bad settings
 step flow_tile_gplace  make -s flow-ci
-step floorplan_check   make -s flow-check
 step early_tile        verdict "$logs/early_tile.txt" signoff run signoff/mpt_tile.toml -j 8 --early build/flow/tile/3_gplace.odb --out build/signoff/ci_early_tile
+
+# Top synthesis with the tile's views, then the top's constraints
+step tile_views        make -s tile-abstract
 step top_synth         make -s top-synth
 step early_top         verdict "$logs/early_top.txt"  signoff run signoff/mpt_top.toml -j 8 --early build/flow/top/1_synth.v --out build/signoff/ci_early_top
 

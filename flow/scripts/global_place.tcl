@@ -1,5 +1,5 @@
 # ==========================================================================
-# global_place.tcl  Global placement, pins and scan chains
+# global_place.tcl  Global placement, scan chains and pins
 # ==========================================================================
 
 source $::env(FLOW_ROOT)/scripts/common.tcl
@@ -12,26 +12,24 @@ read_constraints
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
-# Placement
+# Placement and scan chains
 # --------------------------------------------------------------------------
 
-# Pins follow the first placement, then the cells follow the pins.
+# Chains are stitched by location on a first placement without pins. The
+# pins then follow the cells and chain ends, and the cells follow the pins.
 global_placement -skip_io -density $::env(PLACE_DENSITY)
-place_level_pins
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-# Timing-driven placement buffers nets, and new cells need their supplies.
-global_connect
-
-# --------------------------------------------------------------------------
-# Scan chains
-# --------------------------------------------------------------------------
 
 set chains [stitch_chains]
 set channel [open $level_build/reports/scan_chains.txt w]
 puts $channel [join $chains \n]
 close $channel
 puts [join $chains \n]
+
+place_level_pins
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Timing-driven placement buffers nets, and new cells need their supplies.
+global_connect
 
 # --------------------------------------------------------------------------
 # Checks

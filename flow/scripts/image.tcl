@@ -14,4 +14,6 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -width 1600 $level_build/${design}_[string range $stage 2 end].png
+# Twelve pixels a micron, so that standard cells are drawn.
+set width [expr {min(7200, round(12 * ([lindex $area 2] - [lindex $area 0])))}]
+save_image -area $area -width $width $level_build/${design}_[string range $stage 2 end].png

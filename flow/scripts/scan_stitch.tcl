@@ -63,7 +63,7 @@ proc driving_flop {iterm} {
 # A synchronizer's first stage takes its D from a flop of another clock,
 # or sits in an mpt_sync module as stage_1. A chain must not end there.
 proc first_sync_stage {inst clock} {
-  if {[regexp {(^|[./])(u_)?sync[^./]*[./]stage_1} [$inst getName]]} {
+  if {[regexp {sync[^./]*[./]stage_1} [$inst getName]]} {
     return 1
   }
   set source [driving_flop [$inst findITerm D]]
@@ -114,13 +114,26 @@ proc drive_port {bterm iterm} {
   $bterm connect $net
 }
 
-# Flops of one clock are ordered along a serpentine of horizontal bands,
-# then cut into equal runs, so each chain stays in one region of the
-# block. SCAN_CHAINS lists {clock first_bit last_bit}.
+# The edge of the die that holds a port.
+proc port_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    return left
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return right
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return bottom
+  }
+  return top
+}
+
+# Flops of one clock are cut into strips that run away from the scan
+# ports' edge, one strip a chain. Each chain runs out along the near half
+# of its strip and back along the far half, so that both of its ends lie
+# at the ports. SCAN_CHAINS lists {clock first_bit last_bit}.
 proc stitch_chains {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set band [expr {int(5.4 * $dbu)}]
 
   set flops {}
   foreach inst [$block getInsts] {
@@ -138,21 +151,24 @@ proc stitch_chains {} {
     if {![dict exists $flops $clock]} {
       error "no scan flops on clock $clock"
     }
-    set ordered {}
+    set edge [port_edge [$block findBTerm "scan_in\[$first\]"]]
+    set across [expr {$edge in {left right} ? 1 : 0}]
+    set outward [expr {$edge in {left bottom} ? 1 : -1}]
+    set located {}
     foreach inst [dict get $flops $clock] {
-      lassign [$inst getLocation] x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend ordered [list $row $key $inst]
+      set location [$inst getLocation]
+      lappend located [list [lindex $location $across] [expr {$outward * [lindex $location [expr {1 - $across}]]}] $inst]
     }
-    set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $item 2}]
+    set located [lsort -integer -index 0 $located]
 
     set count [expr {$last - $first + 1}]
-    set total [llength $ordered]
+    set total [llength $located]
     for {set chain 0} {$chain < $count} {incr chain} {
-      set start [expr {$chain * $total / $count}]
-      set end   [expr {($chain + 1) * $total / $count - 1}]
-      set members [lrange $ordered $start $end]
+      set strip [lrange $located [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+      set half [expr {[llength $strip] / 2}]
+      set out  [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+      set back [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+      set members [lmap item [concat $out $back] {lindex $item 2}]
 
       set guard [llength $members]
       while {$guard > 1 && [first_sync_stage [lindex $members end] $clock]} {

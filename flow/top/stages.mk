@@ -6,10 +6,9 @@
 # Views
 # --------------------------------------------------------------------------
 
-export TILE_DESIGN     = mpt_tile
-TILE_VIEWS             = $(FLOW_BUILD)/tile/$(TILE_DESIGN)
-
-export ADDITIONAL_LEFS += $(TILE_VIEWS).lef
+export TILE_DESIGN           = mpt_tile
+TILE_VIEWS                   = $(FLOW_BUILD)/tile/$(TILE_DESIGN)
+export ADDITIONAL_LEFS      += $(TILE_VIEWS).lef
 
 # --------------------------------------------------------------------------
 # Corners
@@ -17,9 +16,9 @@ export ADDITIONAL_LEFS += $(TILE_VIEWS).lef
 
 # The SRAMs ship one typical view, used at both corners under the SDC's
 # 10% derate.
-export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_slow.lib
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_fast.lib
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_slow.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_fast.lib
 
 # --------------------------------------------------------------------------
 # Floorplan

@@ -2,9 +2,8 @@
 # stages.mk  Tile settings that break the floorplan and scan plan
 # ==========================================================================
 
-# Each value below breaks one rule of the floorplan check against a placed
-# tile: the routing limit, the pin edge and layers, the utilization target
-# and the chain length.
+# Against a placed tile these settings break the routing limit, the pin
+# edge and layers, the utilization target and the chain length.
 export TILE_UTILIZATION      = 75
 export TILE_GROWTH_PCT       = 12
 export TILE_ASPECT           = 1.5
