@@ -505,14 +505,19 @@ While both resets are asserted, the request level is cleared and the
 7 Floorplan
 ===========
 
-The tile's outline follows from its first synthesis, at about 0.11 um2 a cell
-after scan, clock tree and repair and 60% utilization, as a 3:2 rectangle
-with its long edge facing the band. All tile pins lie on that edge, on M3 and
-M5. North tiles are placed R0 and south tiles MX. The die is four tiles wide
-with channels of at most 10 um between them, and the band between the rows
-clears the 84 um SRAMs with rows and halos. Macros are placed R0 or MY so
-that their pins, all on one side on M4, face the logic that they serve. The
-columns are arranged as follows.
+The tile's outline follows from its first synthesis at six lanes: 40,927
+cells of 5,367 um2 with scan flops, plus 12% for the clock tree and repair,
+at 60% utilization, as a 3:2 rectangle of 130.032 x 87.210 um with its long
+edge facing the band. All tile pins lie on that edge, on M3 and M5, with the
+clock pin at its middle. North tiles are placed R0 and south tiles MX.
+
+The die is four tiles wide with channels of 8.64 um between them and margins
+of 4.32 um, 554.688 um in all. The band between the rows is 101.52 um high,
+which clears the 84 um SRAMs by 8.64 um on each side, so the die is
+554.688 x 287.280 um. Macros are placed R0 or MY so that their pins, all on
+one side on M4, face the logic that they serve. The edge stream, register
+port and scan pins are on the west edge, the AXI4-Streams on the east edge,
+and ``clk`` at the southwest corner. The columns are arranged as follows.
 
 ==========  ======================  ==============================================================
 Column      Tiles                   Band contents
@@ -540,8 +545,9 @@ gates, so that no flop sits behind two gates in series and at least 90% of
 flops are gated. Lane, column-path and bank-adder operands are held while
 idle.
 
-The block has one supply pair. A tile has M1 rails and straps on M4 and M5,
-with its supply pins on M5. The top has M8 and M9 meshes over the whole die,
+The block has one supply pair. A tile has M1 and M2 rails, M5 straps and a
+ring on M4 and M5, with its supply pins on M5. M4 straps across the rows were
+not used, because they block the vias from M2 to M5. The top has M8 and M9 meshes over the whole die,
 a lower mesh in the band, and stacked vias down to the tiles' M5 straps. The
 3% static IR budget is shared as 2.5% at the top and 0.5% in a tile. In the
 top's analysis each tile instance draws its own measured full-load power at

@@ -46,8 +46,10 @@ export CLOCK_PIN_LAYER       = M6
 
 # Chains as {clock first_port_bit last_port_bit}. Bits 0 to 63 belong to
 # the tiles and are wired in the RTL.
+# The eight clk chains hold about 1,170 flops each, a little over the
+# planned 1,000, because the ports give the top eight clk chains.
 export SCAN_CHAINS           = clk 64 71 cfg_clk 72 72
-export SCAN_CHAIN_MAX        = 1000
+export SCAN_CHAIN_MAX        = 1200
 
 # --------------------------------------------------------------------------
 # Placement
