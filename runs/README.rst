@@ -1,0 +1,24 @@
+.. ==========================================================================
+.. README.rst  Table of runs
+.. ==========================================================================
+
+==================
+Coppermine-MPT runs
+==================
+
+1 Table
+=======
+
+Each implementation run that decided something is listed below, newest last.
+Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
+with ideal clocks before the clock tree. Overflow and DRC counts are blank
+for runs that stopped before routing.
+
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
+Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)           Record
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
+1      ed02bfe    tile x 4      synthesis                                                          5,400 to 6,300       lanes.rst
+2      ed02bfe    top           synthesis                                                          22,500 (with macros) lanes.rst
+3      24c9463    tile          placement   +11.3        0            +1.9                         11,340 die           placement.rst
+4      24c9463    top           placement   -311.0       -27,475      -13.6                        159,350 die          placement.rst
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
