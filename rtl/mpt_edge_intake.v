@@ -5,6 +5,7 @@
 module mpt_edge_intake (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         scan_en,
 
     // Edge stream
@@ -97,9 +98,19 @@ module mpt_edge_intake (
     wire [2:0] fill      = count + {2'd0, record_valid} + {2'd0, accept};
     wire       ready_now = active & ~(accept & edge_data[60]) & ~start;
 
+    // The pin's reset clears the ready from the first cycle, and it stays
+    // low until the unit's own registered reset has ended.
+    always @(posedge clk) begin
+        if (!port_rst_n | !rst_n)
+            edge_ready <= 1'b0;
+        else if (start)
+            edge_ready <= 1'b1;
+        else
+            edge_ready <= ready_now & (fill <= 3'd1);
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            edge_ready    <= 1'b0;
             record_valid  <= 1'b0;
             active        <= 1'b0;
             write_pointer <= 2'd0;
@@ -108,7 +119,6 @@ module mpt_edge_intake (
             edge_count    <= 11'd0;
             overflow_set  <= 1'b0;
         end else if (start) begin
-            edge_ready    <= 1'b1;
             record_valid  <= 1'b0;
             active        <= 1'b1;
             write_pointer <= 2'd0;
@@ -117,7 +127,6 @@ module mpt_edge_intake (
             edge_count    <= 11'd0;
             overflow_set  <= 1'b0;
         end else begin
-            edge_ready   <= ready_now & (fill <= 3'd1);
             record_valid <= accept;
             overflow_set <= record_valid & carries_edge & ~room_left;
             if (accept & edge_data[60])

@@ -5,6 +5,7 @@
 module mpt_tensor_input (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         scan_en,
 
     // AXI4-Stream
@@ -46,9 +47,20 @@ module mpt_tensor_input (
         store_address <= {atom, slot};
     end
 
+    // Port ready
+    // The pin's reset clears it from the first cycle, and it stays low
+    // until the unit's own registered reset has ended.
+    always @(posedge clk) begin
+        if (!port_rst_n | !rst_n)
+            s_axis_tready <= 1'b0;
+        else if (start)
+            s_axis_tready <= 1'b1;
+        else
+            s_axis_tready <= active & ~(accept & final_beat);
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            s_axis_tready   <= 1'b0;
             active          <= 1'b0;
             atom            <= 6'd0;
             bank            <= 2'd0;
@@ -57,7 +69,6 @@ module mpt_tensor_input (
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
         end else if (start) begin
-            s_axis_tready   <= 1'b1;
             active          <= 1'b1;
             atom            <= 6'd0;
             bank            <= 2'd0;
@@ -66,7 +77,6 @@ module mpt_tensor_input (
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
         end else begin
-            s_axis_tready   <= active & ~(accept & final_beat);
             store_enable    <= {3{accept}} & (3'b001 << bank);
             done            <= accept & final_beat;
             tlast_error_set <= accept & (s_axis_tlast != final_beat);

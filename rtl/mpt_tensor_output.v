@@ -5,6 +5,7 @@
 module mpt_tensor_output (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         port_rst_n,
     input  wire         scan_en,
 
     // AXI4-Stream
@@ -163,8 +164,11 @@ module mpt_tensor_output (
             m_axis_tlast <= head[128];
     end
 
+    // Port valid
+    // The pin's reset clears it from the first cycle, and it stays low
+    // until the unit's own registered reset has ended.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n | !rst_n) begin
             m_axis_tvalid <= 1'b0;
             done          <= 1'b0;
         end else begin

@@ -165,6 +165,22 @@ module mpt_tile (
     wire unused_inputs = ^{scan_in, op_kind[1]};
 
     // =======================================================================
+    // Reset
+    // =======================================================================
+
+    // The reset pin drives this one flop, so the spread to every control
+    // register and both weight sets gets a full cycle. The release comes a
+    // cycle after the pin's. Nothing reaches the tile that early, because
+    // ops and node updates follow a command, which the top holds for its
+    // 128-cycle bank sweep, and weight writes follow a register transfer,
+    // which waits for the core to be seen out of reset on cfg_clk.
+    reg tile_rst_n;
+
+    always @(posedge clk) begin
+        tile_rst_n <= rst_n;
+    end
+
+    // =======================================================================
     // Filter weights
     // =======================================================================
 
@@ -173,7 +189,7 @@ module mpt_tile (
     reg weight_set;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!tile_rst_n)
             weight_set <= 1'b0;
         else if (wt_swap)
             weight_set <= !weight_set;
@@ -194,13 +210,13 @@ module mpt_tile (
 
                 mpt_clock_gate u_gate (
                     .clk       (clk),
-                    .enable    (!rst_n || (wt_write && (wt_index == word) && (write_set == set))),
+                    .enable    (!tile_rst_n || (wt_write && (wt_index == word) && (write_set == set))),
                     .scan_en   (scan_en),
                     .gated_clk (word_clk)
                 );
 
                 always @(posedge word_clk) begin
-                    if (!rst_n)
+                    if (!tile_rst_n)
                         pair <= 32'd0;
                     else
                         pair <= wt_data;
@@ -258,7 +274,7 @@ module mpt_tile (
     wire       advance   = op_valid || (frame_end && draining);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!tile_rst_n) begin
             kind      <= 1'b0;
             frame_run <= 1'b0;
             phase     <= 3'd0;
@@ -445,7 +461,7 @@ module mpt_tile (
 
                 mpt_tile_filter_multiplier u_multiplier (
                     .clk             (clk),
-                    .rst_n           (rst_n),
+                    .rst_n           (tile_rst_n),
                     .scan_en         (scan_en),
                     .enable          (enable_chain[MAX_INTERVAL]),
                     .weight          (a_chain[MAX_INTERVAL][15:0]),
@@ -477,7 +493,7 @@ module mpt_tile (
 
                 mpt_tile_lane u_lane (
                     .clk             (clk),
-                    .rst_n           (rst_n),
+                    .rst_n           (tile_rst_n),
                     .scan_en         (scan_en),
                     .enable          (lane_enable),
                     .round           (lane_round),
@@ -501,7 +517,7 @@ module mpt_tile (
     reg [1:0] tag_delay [0:2];
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!tile_rst_n) begin
             filter_delay  <= 3'd0;
             message_delay <= 3'd0;
         end else begin
@@ -735,7 +751,7 @@ module mpt_tile (
     wire flush_push = flush_event && have_previous && (commit_first != previous_first);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!tile_rst_n) begin
             flush_event   <= 1'b0;
             commit_event  <= 1'b0;
             final_event   <= 1'b0;
@@ -806,7 +822,7 @@ module mpt_tile (
         .WIDTH (186)
     ) u_update_fifo (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (tile_rst_n),
         .scan_en    (scan_en),
         .push       (push),
         .push_data  (push_data),
@@ -839,7 +855,7 @@ module mpt_tile (
 
     mpt_tile_node u_node (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (tile_rst_n),
         .scan_en      (scan_en),
         .nu_valid     (nu_valid),
         .nu_ready     (nu_ready),
@@ -866,7 +882,7 @@ module mpt_tile (
     reg busy_reg;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!tile_rst_n)
             busy_reg <= 1'b0;
         else
             busy_reg <= op_valid || a_valid || b_valid || c_valid || frame_run

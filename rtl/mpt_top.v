@@ -40,6 +40,43 @@ module mpt_top (
 );
 
     // =======================================================================
+    // Core reset
+    // =======================================================================
+
+    // rst_n is registered here for the top's units and again for each
+    // column, whose feeder column, column and two tiles share the copy. The
+    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid and the
+    // clk side of the register port, which must follow it from its first
+    // cycle.
+    //
+    // A release reaches the top's units one cycle after the pin, the columns
+    // after two and the tile logic after three, and nothing can start in
+    // between. A column holds its sweep active while in reset, so the
+    // sequencer holds any command until every column has swept all 128
+    // words from its own release. Ops, node updates and weight swaps follow
+    // a command, and a register transfer waits tens of cycles for the core
+    // to be seen out of reset on cfg_clk.
+    reg core_rst_n;
+
+    always @(posedge clk) begin
+        core_rst_n <= rst_n;
+    end
+
+    // Synthesis would merge these four identical flops into one, so each
+    // is kept.
+    reg [3:0] column_rst_n;
+
+    genvar reset_column;
+    generate
+        for (reset_column = 0; reset_column < 4; reset_column = reset_column + 1) begin : g_column_reset
+            (* keep *)
+            always @(posedge clk) begin
+                column_rst_n[reset_column] <= core_rst_n;
+            end
+        end
+    endgenerate
+
+    // =======================================================================
     // Register port
     // =======================================================================
 
@@ -116,7 +153,7 @@ module mpt_top (
 
     mpt_cfg_registers u_registers (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (core_rst_n),
         .scan_en           (scan_en),
         .access            (access),
         .access_write      (access_write),
@@ -159,7 +196,7 @@ module mpt_top (
 
     mpt_sequencer u_sequencer (
         .clk               (clk),
-        .rst_n             (rst_n),
+        .rst_n             (core_rst_n),
         .command_valid     (command_valid),
         .command_code      (command_code),
         .weights_ready     (weights_ready),
@@ -197,7 +234,8 @@ module mpt_top (
 
     mpt_edge_intake u_edge_intake (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (core_rst_n),
+        .port_rst_n     (rst_n),
         .scan_en        (scan_en),
         .edge_valid     (edge_valid),
         .edge_ready     (edge_ready),
@@ -260,7 +298,7 @@ module mpt_top (
 
     mpt_feeder u_feeder (
         .clk                      (clk),
-        .rst_n                    (rst_n),
+        .rst_n                    (core_rst_n),
         .scan_en                  (scan_en),
         .pass_code                (pass_code),
         .start                    (feed_start),
@@ -302,7 +340,7 @@ module mpt_top (
 
     mpt_geometry u_geometry (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (core_rst_n),
         .scan_en         (scan_en),
         .in_valid        (geometry_valid),
         .in_dx           (geometry_dx),
@@ -348,7 +386,8 @@ module mpt_top (
 
     mpt_tensor_input u_tensor_input (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (core_rst_n),
+        .port_rst_n      (rst_n),
         .scan_en         (scan_en),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tready   (s_axis_tready),
@@ -364,7 +403,8 @@ module mpt_top (
 
     mpt_tensor_output u_tensor_output (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
+        .port_rst_n    (rst_n),
         .scan_en       (scan_en),
         .m_axis_tvalid (m_axis_tvalid),
         .m_axis_tready (m_axis_tready),
@@ -444,7 +484,7 @@ module mpt_top (
 
     mpt_node_update_path u_node_update (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (core_rst_n),
         .scan_en       (scan_en),
         .start         (pass_start & ((pass_code == 3'd5) | (pass_code == 3'd6))),
         .embedding     (pass_code == 3'd5),
@@ -497,7 +537,7 @@ module mpt_top (
 
     mpt_feeder_column u_feeder_column_0 (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (column_rst_n[0]),
         .scan_en              (scan_en),
         .feed_valid           (feed_valid),
         .feed_kind            (feed_kind),
@@ -547,7 +587,7 @@ module mpt_top (
 
     mpt_column u_column_0 (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (column_rst_n[0]),
         .scan_en         (scan_en),
         .north_upd_valid (upd_valid[0]),
         .north_upd_ready (upd_ready[0]),
@@ -572,7 +612,7 @@ module mpt_top (
 
     mpt_feeder_column u_feeder_column_1 (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (column_rst_n[1]),
         .scan_en              (scan_en),
         .feed_valid           (feed_valid),
         .feed_kind            (feed_kind),
@@ -622,7 +662,7 @@ module mpt_top (
 
     mpt_column u_column_1 (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (column_rst_n[1]),
         .scan_en         (scan_en),
         .north_upd_valid (upd_valid[1]),
         .north_upd_ready (upd_ready[1]),
@@ -647,7 +687,7 @@ module mpt_top (
 
     mpt_feeder_column u_feeder_column_2 (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (column_rst_n[2]),
         .scan_en              (scan_en),
         .feed_valid           (feed_valid),
         .feed_kind            (feed_kind),
@@ -697,7 +737,7 @@ module mpt_top (
 
     mpt_column u_column_2 (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (column_rst_n[2]),
         .scan_en         (scan_en),
         .north_upd_valid (upd_valid[2]),
         .north_upd_ready (upd_ready[2]),
@@ -722,7 +762,7 @@ module mpt_top (
 
     mpt_feeder_column u_feeder_column_3 (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (column_rst_n[3]),
         .scan_en              (scan_en),
         .feed_valid           (feed_valid),
         .feed_kind            (feed_kind),
@@ -772,7 +812,7 @@ module mpt_top (
 
     mpt_column u_column_3 (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (column_rst_n[3]),
         .scan_en         (scan_en),
         .north_upd_valid (upd_valid[3]),
         .north_upd_ready (upd_ready[3]),
@@ -801,7 +841,7 @@ module mpt_top (
 
     mpt_tile u_tile_0 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[0]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[7:0]),
         .scan_out     (scan_out[7:0]),
@@ -835,7 +875,7 @@ module mpt_top (
 
     mpt_tile u_tile_1 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[1]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[15:8]),
         .scan_out     (scan_out[15:8]),
@@ -869,7 +909,7 @@ module mpt_top (
 
     mpt_tile u_tile_2 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[2]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[23:16]),
         .scan_out     (scan_out[23:16]),
@@ -903,7 +943,7 @@ module mpt_top (
 
     mpt_tile u_tile_3 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[3]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[31:24]),
         .scan_out     (scan_out[31:24]),
@@ -937,7 +977,7 @@ module mpt_top (
 
     mpt_tile u_tile_4 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[0]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[39:32]),
         .scan_out     (scan_out[39:32]),
@@ -971,7 +1011,7 @@ module mpt_top (
 
     mpt_tile u_tile_5 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[1]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[47:40]),
         .scan_out     (scan_out[47:40]),
@@ -1005,7 +1045,7 @@ module mpt_top (
 
     mpt_tile u_tile_6 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[2]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[55:48]),
         .scan_out     (scan_out[55:48]),
@@ -1039,7 +1079,7 @@ module mpt_top (
 
     mpt_tile u_tile_7 (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (column_rst_n[3]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[63:56]),
         .scan_out     (scan_out[63:56]),
