@@ -25,14 +25,28 @@ module mpt_tensor_input (
 );
 
     // Beat position: value 3k + s of atom a
+    // The position after the current one, and whether the current one is
+    // the last, are kept in registers, so that the late s_axis_tvalid only
+    // selects between held values on its way to the counters.
     reg  [5:0] atom;
     reg  [1:0] bank;
     reg  [1:0] slot;
+    reg  [5:0] next_atom;
+    reg  [1:0] next_bank;
+    reg  [1:0] next_slot;
+    reg        final_beat;
     reg        active;
 
-    wire accept     = s_axis_tvalid & s_axis_tready;
-    wire final_beat = (atom == 6'd63) & (bank == 2'd2) & (slot == 2'd2);
+    wire accept = s_axis_tvalid & s_axis_tready;
     wire data_clk;
+
+    // Position two beats ahead, from the held next position
+    wire       next_slot_wraps = (next_slot == 2'd2);
+    wire       next_bank_wraps = (next_bank == 2'd2);
+    wire [1:0] after_slot      = next_slot_wraps ? 2'd0 : next_slot + 2'd1;
+    wire [1:0] after_bank      = next_slot_wraps ? (next_bank_wraps ? 2'd0 : next_bank + 2'd1) : next_bank;
+    wire [5:0] after_atom      = (next_slot_wraps & next_bank_wraps) ? next_atom + 6'd1 : next_atom;
+    wire       next_is_final   = (next_atom == 6'd63) & next_bank_wraps & next_slot_wraps;
 
     // Beat register, written to the store in the following cycle
     mpt_clock_gate u_data_gate (
@@ -65,6 +79,10 @@ module mpt_tensor_input (
             atom            <= 6'd0;
             bank            <= 2'd0;
             slot            <= 2'd0;
+            next_atom       <= 6'd0;
+            next_bank       <= 2'd0;
+            next_slot       <= 2'd1;
+            final_beat      <= 1'b0;
             store_enable    <= 3'd0;
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
@@ -73,6 +91,10 @@ module mpt_tensor_input (
             atom            <= 6'd0;
             bank            <= 2'd0;
             slot            <= 2'd0;
+            next_atom       <= 6'd0;
+            next_bank       <= 2'd0;
+            next_slot       <= 2'd1;
+            final_beat      <= 1'b0;
             store_enable    <= 3'd0;
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
@@ -83,17 +105,13 @@ module mpt_tensor_input (
             if (accept & final_beat)
                 active <= 1'b0;
             if (accept) begin
-                if (slot != 2'd2) begin
-                    slot <= slot + 2'd1;
-                end else begin
-                    slot <= 2'd0;
-                    if (bank != 2'd2) begin
-                        bank <= bank + 2'd1;
-                    end else begin
-                        bank <= 2'd0;
-                        atom <= atom + 6'd1;
-                    end
-                end
+                atom       <= next_atom;
+                bank       <= next_bank;
+                slot       <= next_slot;
+                next_atom  <= after_atom;
+                next_bank  <= after_bank;
+                next_slot  <= after_slot;
+                final_beat <= next_is_final;
             end
         end
     end
