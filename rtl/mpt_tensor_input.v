@@ -24,10 +24,8 @@ module mpt_tensor_input (
     output reg  [127:0] store_data
 );
 
-    // Beat position: value 3k + s of atom a
-    // The position after the current one, and whether the current one is
-    // the last, are kept in registers, so that the late s_axis_tvalid only
-    // selects between held values on its way to the counters.
+    // Beat position: value 3k + s of atom a, the position after it, and
+    // whether it is the last
     reg  [5:0] atom;
     reg  [1:0] bank;
     reg  [1:0] slot;
@@ -73,28 +71,46 @@ module mpt_tensor_input (
             s_axis_tready <= active & ~(accept & final_beat);
     end
 
+    // Beat position, on a clock gated by the accept itself, so that the
+    // late s_axis_tvalid reaches the gate's enable and never the counters'
+    // data inputs, where synthesis would fold it into the increment.
+    wire position_clk;
+
+    mpt_clock_gate u_position_gate (
+        .clk       (clk),
+        .enable    (accept | start | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+    );
+
+    always @(posedge position_clk) begin
+        if (!rst_n | start) begin
+            atom       <= 6'd0;
+            bank       <= 2'd0;
+            slot       <= 2'd0;
+            next_atom  <= 6'd0;
+            next_bank  <= 2'd0;
+            next_slot  <= 2'd1;
+            final_beat <= 1'b0;
+        end else begin
+            atom       <= next_atom;
+            bank       <= next_bank;
+            slot       <= next_slot;
+            next_atom  <= after_atom;
+            next_bank  <= after_bank;
+            next_slot  <= after_slot;
+            final_beat <= next_is_final;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             active          <= 1'b0;
-            atom            <= 6'd0;
-            bank            <= 2'd0;
-            slot            <= 2'd0;
-            next_atom       <= 6'd0;
-            next_bank       <= 2'd0;
-            next_slot       <= 2'd1;
-            final_beat      <= 1'b0;
             store_enable    <= 3'd0;
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
         end else if (start) begin
             active          <= 1'b1;
-            atom            <= 6'd0;
-            bank            <= 2'd0;
-            slot            <= 2'd0;
-            next_atom       <= 6'd0;
-            next_bank       <= 2'd0;
-            next_slot       <= 2'd1;
-            final_beat      <= 1'b0;
             store_enable    <= 3'd0;
             done            <= 1'b0;
             tlast_error_set <= 1'b0;
@@ -104,15 +120,6 @@ module mpt_tensor_input (
             tlast_error_set <= accept & (s_axis_tlast != final_beat);
             if (accept & final_beat)
                 active <= 1'b0;
-            if (accept) begin
-                atom       <= next_atom;
-                bank       <= next_bank;
-                slot       <= next_slot;
-                next_atom  <= after_atom;
-                next_bank  <= after_bank;
-                next_slot  <= after_slot;
-                final_beat <= next_is_final;
-            end
         end
     end
 

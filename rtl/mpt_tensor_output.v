@@ -41,14 +41,19 @@ module mpt_tensor_output (
     wire [129*DEPTH-1:0] entries;
     reg [1:0]   write_pointer;
     reg [1:0]   read_pointer;
-    reg [2:0]   count;
+    reg [3:0]   filled;
 
     wire final_beat  = (atom == 6'd63) & (bank == 2'd2) & (slot == 2'd2);
     wire requesting  = (store_enable != 3'd0);
     wire output_free = ~m_axis_tvalid | m_axis_tready;
-    wire pop         = output_free & (count != 3'd0);
-    wire [2:0] held  = count + {2'd0, requesting} + {2'd0, arrive};
-    wire launch      = reading & (held < 3'd4);
+    wire pop         = output_free & filled[0];
+
+    // Queue room for a new read: the held entries plus the reads in flight
+    // must stay under four
+    wire [1:0] in_flight = {1'b0, requesting} + {1'b0, arrive};
+    wire room        = (in_flight == 2'd0) ? ~filled[3] :
+                       (in_flight == 2'd1) ? ~filled[2] : ~filled[1];
+    wire launch      = reading & room;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -131,18 +136,37 @@ module mpt_tensor_output (
         end
     endgenerate
 
+    // Queue fill as a thermometer code, so that the late m_axis_tready only
+    // selects a shift and is never folded into an adder
     always @(posedge clk) begin
         if (!rst_n | start) begin
             write_pointer <= 2'd0;
-            read_pointer  <= 2'd0;
-            count         <= 3'd0;
+            filled        <= 4'd0;
         end else begin
             if (arrive)
                 write_pointer <= write_pointer + 2'd1;
-            if (pop)
-                read_pointer <= read_pointer + 2'd1;
-            count <= count + {2'd0, arrive} - {2'd0, pop};
+            if (arrive & ~pop)
+                filled <= {filled[2:0], 1'b1};
+            else if (pop & ~arrive)
+                filled <= {1'b0, filled[3:1]};
         end
+    end
+
+    // Read pointer, on a clock gated by the pop itself for the same reason
+    wire pointer_clk;
+
+    mpt_clock_gate u_pointer_gate (
+        .clk       (clk),
+        .enable    (pop | start | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (pointer_clk)
+    );
+
+    always @(posedge pointer_clk) begin
+        if (!rst_n | start)
+            read_pointer <= 2'd0;
+        else
+            read_pointer <= read_pointer + 2'd1;
     end
 
     // Output register
