@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test bench mutants early ci signoff clean-signoff
+.PHONY: all cases model-test unit-test reset-x bench mutants early ci signoff
 
 all: bench
 
@@ -22,10 +22,16 @@ cases:
 model-test:
 	$(PYTHON) model/selftest.py
 	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
-	diff -r --exclude='unit_*' --exclude=README.rst build/cases tests/cases
+	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=README.rst build/cases tests/cases
 
 unit-test:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+
+# Four-state reset check, which must pass on the RTL and fail on a copy
+# with one control register's reset removed
+reset-x:
+	bash scripts/reset_x_check.sh
+	! bash scripts/reset_x_check.sh --fault --out build/reset_x_fault
 
 # --------------------------------------------------------------------------
 # Sign-off checks on the sources

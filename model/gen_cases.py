@@ -7,6 +7,7 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -24,12 +25,30 @@ OP_LOAD = 0x05
 OP_STORE = 0x06
 OP_IDLE = 0x07
 OP_FIGURE = 0x08
+OP_CYCLES = 0x09
 OP_END = 0xFF
+
+
+# Products of an edge in the embedding and the interaction passes
+EMBED_PRODUCTS = 33
+INTER_PRODUCTS = 42
+
+
+def schedule_intervals():
+    """Embedding and interaction edge intervals at the lane count of the RTL."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "rtl", "mpt_config.vh")
+    with open(path) as handle:
+        lanes = int(re.search(r"localparam\s+integer\s+LANES\s*=\s*(\d+)", handle.read()).group(1))
+    return -(-EMBED_PRODUCTS // (lanes + 2)), -(-INTER_PRODUCTS // (lanes + 2))
+
+
+EMBED_INTERVAL, INTER_INTERVAL = schedule_intervals()
+
+# Pipeline allowance of PASS_CYCLES beyond the edge intervals
+PASS_LATENCY_MAX = 80
 
 # Cycle estimates
 TRANSFER_CYCLES = 40
-EMBED_INTERVAL = 4
-INTER_INTERVAL = 5
 NODE_UPDATE_CYCLES = 1000
 PASS_DRAIN_CYCLES = 40
 POLL_CYCLES = 80
@@ -52,6 +71,7 @@ class Case:
         self.cycles = 0
         self.pass_work = 0
         self.pass_start = 0
+        self.pass_shape = None
 
     def note(self, text):
         self.lines.append("// " + text)
@@ -118,8 +138,11 @@ class Case:
             self.pass_work = 0
         elif block.running == mpt.EMBED_REPLAY:
             self.pass_work = block.edge_count * EMBED_INTERVAL + PASS_DRAIN_CYCLES
+            self.pass_shape = (block.edge_count, EMBED_INTERVAL, EMBED_INTERVAL, block.edge_count, 0)
         elif block.running == mpt.INTERACTION:
             self.pass_work = block.edge_count * INTER_INTERVAL + PASS_DRAIN_CYCLES
+            self.pass_shape = (block.edge_count, INTER_INTERVAL, INTER_INTERVAL, block.edge_count,
+                               run_starts(block.edge_buffer[:block.edge_count]))
         elif block.running in (mpt.UPDATE_EMBED, mpt.UPDATE_INTERACTION):
             self.pass_work = NODE_UPDATE_CYCLES
         else:
@@ -128,15 +151,35 @@ class Case:
     def wait_idle(self):
         remaining = max(0, self.pass_work - (self.cycles - self.pass_start))
         timeout = 4 * max(self.pass_work, 1000) + 10000
+        ended = self.block.running
         self.block.wait_idle()
         self.operation(OP_WAIT_IDLE, timeout)
         self.spend(remaining + POLL_CYCLES)
         self.pass_work = 0
+        if ended in mpt.MESSAGE_PASSES:
+            self.check_pass_cycles()
+
+    def check_pass_cycles(self):
+        if self.pass_shape is None:
+            raise RuntimeError("message pass of unknown shape in case %s" % self.name)
+        edges, interval, spacing, records, extra = self.pass_shape
+        if edges == 0:
+            shortest = longest = 0
+        else:
+            shortest = (edges - 1) * spacing + interval
+            longest = min(records * spacing + extra + PASS_LATENCY_MAX, 0xFFFFFFFF)
+        self.operation(OP_CYCLES, longest << 32 | shortest)
+        self.spend(TRANSFER_CYCLES)
+        self.pass_shape = None
 
     def edges(self, records, gap=0):
         first = len(self.records)
         self.records.extend(records)
+        if self.pass_shape is not None:
+            raise RuntimeError("stream pass sent in more than one part in case %s" % self.name)
         self.block.edges(records)
+        spacing = max(EMBED_INTERVAL, gap + 1)
+        self.pass_shape = (self.block.edge_count, EMBED_INTERVAL, spacing, len(records), 0)
         self.operation(OP_EDGES, gap << 64 | len(records) << 32 | first)
         self.spend(len(records) * max(gap + 1, EMBED_INTERVAL))
         self.pass_start = self.cycles
@@ -286,6 +329,81 @@ def half_list(rng, count, shortest=1.0, longest=2.0):
             for first, second in pairs]
 
 
+def run_starts(records):
+    """Edges whose first atom differs from that of the edge before."""
+    firsts = [word & 63 for word in records]
+    return sum(1 for index, first in enumerate(firsts) if index == 0 or first != firsts[index - 1])
+
+
+def displacement_sweep(rng, per_octave=3):
+    """Edges whose squared lengths fill every octave from 1 LSB to beyond the table.
+
+    Inside the table each length is drawn until it falls in one of a few
+    entries, so that the sweep writes few of them.
+    """
+    entries = {0, 1, 2, 4, 6, 16, 24, 40, 56} | set(range(8, 17))
+    records = []
+    for octave in range(32):
+        for _ in range(per_octave):
+            while True:
+                d = [rng.gauss(0.0, 1.0) for _ in range(3)]
+                norm = math.sqrt(sum(x * x for x in d))
+                length = 2.0 ** ((octave + rng.random()) / 2)
+                d = [mpt.clamp(int(round(x / norm * length)), -32768, 32767) for x in d]
+                r = mpt.unit_and_distance(*d)[1]
+                if r >> 9 >= mpt.TABLE_ENTRIES or r >> 9 in entries:
+                    break
+            first = rng.randrange(mpt.ATOMS)
+            second = rng.choice([atom for atom in range(mpt.ATOMS) if atom != first])
+            records.append(mpt.edge_record(first, second, *d))
+    return records
+
+
+def update_divisor(tensor, sums):
+    """D of the node update in pass 6 for one atom and channel."""
+    x = mpt.matrix(tensor)
+    m = mpt.matrix(sums)
+    y = [sum(mpt.rne(x[p][k] * m[k][q], 12) + mpt.rne(m[p][k] * x[k][q], 12) for k in range(3))
+         for p in range(3) for q in range(3)]
+    shift = 0
+    while any(not -(1 << 16) <= (value >> shift) < (1 << 16) for value in y):
+        shift += 1
+    power = sum((value >> shift) * (value >> shift) for value in y)
+    return (1 << 24) + (power << (2 * shift))
+
+
+# Signs of a tensor and of its neighbour whose node update has the largest
+# norm that full-scale operands allow, |Y|**2 = 1204 * 2**20 (about 2**30.23)
+LARGEST_PAIR = ((-1, -1, -1, -1, 1, 1, 1, 1, -1), (-1, 1, 1, 1, 1, 1, 1, 1, -1))
+
+
+def norm_pair(channel, exponent, gain):
+    """Tensors of an edge's two atoms whose node update has D just above 2**exponent.
+
+    The own tensor is at full scale and the neighbour's is scaled until D
+    lies in [2**exponent, 2**exponent + 2**(exponent - 3)), so the three bits
+    below the leading one of D are clear. The sums are gain times the other
+    atom's tensor.
+    """
+    own_signs, neighbour_signs = LARGEST_PAIR
+    if channel & 4:
+        own_signs, neighbour_signs = neighbour_signs, own_signs
+    own = [(32767 if sign > 0 else -32768) * (-1 if channel & 1 else 1) for sign in own_signs]
+    own = [mpt.sat16(value) for value in own]
+    low = 1 << exponent
+    high = low + (1 << (exponent - 3))
+    target = low + (1 << (exponent - 4)) - (1 << 24)
+    scale = 1.0
+    for _ in range(50):
+        neighbour = [mpt.sat16(int(round(sign * scale * 32768)) * (-1 if channel & 2 else 1))
+                     for sign in neighbour_signs]
+        divisor = update_divisor(own, [gain * value for value in neighbour])
+        if low <= divisor < high:
+            return own, neighbour
+        scale *= math.sqrt(target / (divisor - (1 << 24)))
+    raise RuntimeError("no tensor pair gives D in [2**%d, 2**%d + 2**%d)" % (exponent, exponent, exponent - 3))
+
+
 def close_list(records):
     records = list(records)
     records[-1] |= mpt.END_BIT
@@ -424,8 +542,18 @@ def case_framing():
 
     full = half_list(rng, mpt.MAX_EDGES, 1.0, 2.0)
     over = close_list(half_list(rng, mpt.MAX_EDGES + 6, 1.0, 2.0))
+    sweep_rng = random.Random(1014)
+    sweep = close_list(displacement_sweep(sweep_rng))
 
-    case.write_table(table, used_entries(small + full + over))
+    case.write_table(table, used_entries(small + full + over + sweep))
+
+    case.note("displacements over the full range")
+    case.write_weights(random_weights(sweep_rng), sparse_words(2))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(sweep)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
 
     case.note("unsorted list, zero length, beyond the table, then replayed")
     case.write_weights(random_weights(rng), sparse_words(0))
@@ -530,6 +658,66 @@ def case_node_large():
     case.run_load(tensor_beats(tensors))
     case.write_weights(interaction)
     case.ready()
+    case.run(mpt.INTERACTION)
+    case.run(mpt.UPDATE_INTERACTION)
+    case.run_store()
+
+    # Entry 12 has basis 0 at 4.0 and the others at zero, so weights of 4.0 on
+    # basis 0 give filters of exactly 16.0 and each sum is 16 times a tensor.
+    # Entry 13 has basis 0 at 7.99976 for filters of 32 that saturate messages.
+    gain = 16
+    pairs = [(atom, atom + 32) for atom in range(16)]
+    saturating = [(atom, atom + 32) for atom in range(16, 32)]
+    records = []
+    for index, (first, second) in enumerate(pairs + saturating):
+        idx = 12 if index < len(pairs) else 13
+        while True:
+            d = displacement(rng, idx / 8.0, (idx + 1) / 8.0)
+            if mpt.unit_and_distance(*d)[1] >> 9 == idx:
+                break
+        records.append(mpt.edge_record(first, second, *d))
+    records = close_list(records)
+
+    # The pair of edge p in channel c has D just above 2**(54 - (p + c) % 8).
+    # At 2**54 only the largest norms reach, and there the results are below
+    # one LSB, so an error in the leading one of D shows only where the bits
+    # below it are clear.
+    tensors = random_tensors(rng, 0.25)
+    for index, (first, second) in enumerate(pairs):
+        for channel in range(mpt.CHANNELS):
+            exponent = 54 - (index + channel) % 8
+            own, neighbour = norm_pair(channel, exponent, gain)
+            for n in range(mpt.VALUES):
+                tensors[first][n][channel] = own[n]
+                tensors[second][n][channel] = neighbour[n]
+
+    # Saturated messages of both signs on every value, to the first atom on the
+    # first eight edges and to the second atom on the others. The atom that
+    # takes them has a small tensor, so that its results stay well above 1 LSB.
+    for index, (first, second) in enumerate(saturating):
+        large, small = (second, first) if index < 8 else (first, second)
+        for n in range(mpt.VALUES):
+            for channel in range(mpt.CHANNELS):
+                sign = -1 if (index + n + channel) % 2 else 1
+                tensors[large][n][channel] = mpt.sat16(sign * q12(rng.uniform(4.5, 8.0)))
+                tensors[small][n][channel] = q12(rng.gauss(0.0, 0.05))
+
+    filters = [[0] * mpt.WEIGHTS for _ in range(mpt.CHANNELS)]
+    for channel in range(mpt.CHANNELS):
+        for group in range(mpt.FILTERS):
+            filters[channel][8 * group] = gain * ONE // 4
+
+    case.note("D of 2**47 to 2**54 in every tile, near-maximum tensors and sums, saturated messages")
+    case.write_entry(12, [(4 * ONE, 0)] + [(0, 0)] * 7)
+    case.write_entry(13, [(32767, 0)] + [(0, 0)] * 7)
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.run(mpt.UPDATE_EMBED)
+    case.write_weights(filters, [{0, 4, 8}] * mpt.CHANNELS)
+    case.ready()
+    case.run_load(tensor_beats(tensors))
     case.run(mpt.INTERACTION)
     case.run(mpt.UPDATE_INTERACTION)
     case.run_store()

@@ -43,6 +43,7 @@ step cases_regenerate  make -s model-test
 
 # Unit tests
 step unit_tests        make -s unit-test
+step reset_x           make -s reset-x
 
 # Sources against sign-off
 step signoff_top_bench   verdict "$logs/top_bench.txt"  signoff run signoff/mpt_top.toml -j 8 --only lock,design,bench --out build/signoff/ci_top_bench

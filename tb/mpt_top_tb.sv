@@ -38,6 +38,7 @@ module mpt_top_tb;
     localparam logic [7:0] OP_STORE     = 8'h06;
     localparam logic [7:0] OP_IDLE      = 8'h07;
     localparam logic [7:0] OP_FIGURE    = 8'h08;
+    localparam logic [7:0] OP_CYCLES    = 8'h09;
     localparam logic [7:0] OP_END       = 8'hFF;
 
     // Case file depths
@@ -682,6 +683,15 @@ module mpt_top_tb;
         end
     endtask
 
+    task automatic check_pass_cycles(input logic [31:0] shortest, input logic [31:0] longest);
+        logic [31:0] pass_cycles;
+        register_read(REG_PASS_CYCLES, pass_cycles);
+        $display("pass cycles %0d, expected %0d to %0d", pass_cycles, shortest, longest);
+        if ($isunknown(pass_cycles) || pass_cycles < shortest || pass_cycles > longest) begin
+            fail($sformatf("PASS_CYCLES %0d outside %0d to %0d", pass_cycles, shortest, longest));
+        end
+    endtask
+
     task automatic run_case(input string name);
         logic [127:0] word;
         int           step;
@@ -742,6 +752,9 @@ module mpt_top_tb;
                 end
                 OP_FIGURE: begin
                     print_figure();
+                end
+                OP_CYCLES: begin
+                    check_pass_cycles(word[31:0], word[63:32]);
                 end
                 OP_END: begin
                     break;
