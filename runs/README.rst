@@ -21,4 +21,8 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 2      ed02bfe    top           synthesis                                                          22,500 (with macros) lanes.rst
 3      24c9463    tile          placement   +11.3        0            +1.9                         11,340 die           placement.rst
 4      24c9463    top           placement   -311.0       -27,475      -13.6                        159,350 die          placement.rst
+5      de6ded4    tile          placement   +26.3        0            +2.4                         11,340 die           placement.rst
+6      de6ded4    top           placement   -87.3        -235.5       -14.2                        159,350 die          placement.rst
+7      4268f42    top           placement   -145.3       -880.0       -13.9                        159,350 die          placement.rst
+8      72ea829    top           placement   +15.0        0            -14.2                        159,350 die          placement.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============

@@ -44,9 +44,45 @@ than twice the planned 1,000 flops because its own logic held 17,868 flops.
 =====================
 
 The top's own logic was cut from 59,489 to 46,025 cells and from 17,918 to
-9,423 flops (commit 298aafa), which brings its eight ``clk`` chains to about
-1,170 flops each. The core reset is registered at the tile edge and per
-column (in progress).
+9,423 flops (commit 298aafa), which brings its eight ``clk`` chains to 1,174
+flops each. The core reset was then registered near the west pin, once per
+column and once at each tile's edge (commit de6ded4). Placed again, the tile
+reached +26.3 ps and the top -87.3 ps, TNS -235.5 ps, with every failing
+path now on the AXI4-Stream handshakes:
+
+::
+
+   500.0  500.0 ^ input external delay
+     8.0  508.0 ^ s_axis_tvalid (in)
+    ...
+    92.5  754.5 ^ _40772_/Y (AND2x2_ASAP7_75t_R)
+    55.4  828.2 v _66641_/Y (OR3x1_ASAP7_75t_R)
+    56.4  884.6 v _66642_/Y (OR3x1_ASAP7_75t_R)
+    56.5  941.1 v _66643_/Y (OR3x1_ASAP7_75t_R)
+    56.5  997.6 v _66644_/Y (OR3x1_ASAP7_75t_R)
+    ...
+  -145.3   slack (VIOLATED)  u_tensor_input.final_beat
+
+Holding the next beat position in registers alone (commit 4268f42) made it
+worse, because synthesis folds an enable that selects between ``x + 1`` and
+``x`` into the adder's carry input, so the late ``s_axis_tvalid`` ran down
+the increment's carry chain. The beat position and the output queue's read
+pointer were then put on clocks gated by the accept and the pop, and the
+queue's fill became a thermometer code (commit 72ea829).
+
+==========================  ============  ============  ============
+Run                         5 (tile)      6 (top)       8 (top)
+==========================  ============  ============  ============
+WNS                         +26.3 ps      -87.3 ps      +15.0 ps
+TNS                         0             -235.5 ps     0
+Hold WNS (before the tree)  +2.4 ps       -14.2 ps      -14.2 ps
+Utilization                 53.8%         73%           73%
+Scan chains                 8 of 702-703  8 of 1,174    8 of 1,174
+                                          and 1 of 50   and 1 of 50
+==========================  ============  ============  ============
+
+Both levels now meet setup at SS after placement with ideal clocks. Hold is
+repaired after the clock tree.
 
 4 Not checked
 =============
