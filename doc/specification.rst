@@ -555,3 +555,15 @@ its M5 supply pins, beside the SRAMs' powers of 5 mW (256x256), 3 mW
 (256x128), 2.5 mW (64x256) and 1.5 mW (128x64). An analysis in which any tile
 draws no current fails, because the drop in the mesh over the tiles would
 then go unmeasured.
+
+9 Test
+======
+
+Every flop is replaced by the kit's scan flop after synthesis, and the chains
+are stitched by location after global placement, one set for each clock
+domain. The tile has eight chains of 702 or 703 flops, brought out through
+the top as chains 0 to 63. The top's own ``clk`` flops form chains 64 to 71
+of 1,174 flops each, a little over the planned 1,000 because the ports give
+the top eight ``clk`` chains, and its 50 ``cfg_clk`` flops form chain 72. No
+chain ends on a synchronizer's first stage. In ``shift`` the clock gates pass
+the clock through their test enable, which ``scan_en`` drives.

@@ -9,7 +9,7 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 1.0 GHz as eight hardened tiles (`mpt_tile`, one channel each) and a top level
 (`mpt_top`) with 17 SRAM macros.
 
-![Placed tile](runs/images/mpt_tile_place.png)
+![Placed top level: eight tiles in two rows around the SRAM band](runs/images/mpt_top_place.png)
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -18,24 +18,31 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off. It has RTL, a bit-exact model, a passing
-self-checking testbench and both levels placed; clock trees, routing, GDS and
-the full sign-off run are not done yet. Targets against measured results:
+self-checking testbench, and both levels placed with setup met at SS. Clock
+trees, routing, GDS and the full sign-off run are not done yet. Targets
+against measured results:
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Interaction pass, cycles an edge | 5.1 (goal) | 6.06 at six lanes (pending, see below) | `make bench`, commit 24c9463 |
-| Testbench runs | all pass | 11 of 11 at both levels | `make bench`, commit 24c9463 |
-| Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst |
-| Top size | 18,000 cells planned | 74,843 | runs/lanes.rst |
-| Setup at SS, placed, tile | WNS no worse than -50 ps | see runs/README.rst | |
-| Setup at SS, placed, top | WNS no worse than -50 ps | see runs/README.rst | |
+| Testbench runs | all pass | 11 of 11 at both levels | `make bench`, 72ea829 |
+| Interaction pass, cycles an edge | 5.1 (goal) | 6.05 at six lanes, pending (below) | `make bench`, 72ea829 |
+| Mutants caught | 85% and 70% | 29 of 30, 19 of 20 | runs/mutants.rst, d99bf46 |
+| Tile size | 26,000 cells planned | 40,578 at six lanes (first synthesis) | runs/lanes.rst, ed02bfe |
+| Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
+| Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
+| Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
+| Scan chains | about 1,000 flops | tile 702-703, top 1,174 | runs/placement.rst |
 | Clock insertion and skew | 595 ps, 100 ps | not measured (no tree yet) | |
 | Idle and quarter-rate power | 15%, 40% of full load | not measured | |
 | Gated flops | at least 90% | not measured on a netlist | |
-| SLVT share | at most 25% | not measured | |
+| SLVT share | at most 25% | 6.8% tile, 14.4% top after the first placement | runs/placement.rst, runs 3 and 4 |
 | Static IR drop | 3% (2.5% top, 0.5% tile) | not measured | |
 
 Open items are listed in `signoff/pending` with their figures and causes.
+The interaction pass takes six cycles an edge because the size rule of the
+specification sets six lanes (every lane count gave a tile above the planned
+26,000 cells), and the requirements accept six cycles at six lanes; eight
+lanes measured 5.06.
 
 ## Layout of the repository
 
@@ -60,7 +67,7 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case regeneration, unit tests, `signoff` design and bench at both levels, mutants, the tile flow through global placement with its floorplan check, `signoff --early` at both levels |
+| `make ci` | the test command: model self-test, case regeneration, unit tests, the four-state reset check, `signoff` design and bench at both levels, mutants, the tile flow through global placement with its floorplan check, `signoff --early` at both levels |
 | `make bench` | `signoff` lock, design and bench checks at both levels |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
