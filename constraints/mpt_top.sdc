@@ -123,6 +123,6 @@ set_false_path -hold -from [get_clocks clk] -to [all_registers -clock cfg_clk]
 # stable from two cfg_clk cycles before cfg_ack toggles, and the master
 # samples it only after it has seen the toggle, so the path has three
 # cfg_clk periods in place of the one that the waveforms give. Hold stays
-# at the launch edge.
+# at the launch edge. The testbench asserts this stability in every run.
 set_multicycle_path -setup 3 -end -from [get_clocks clk] -to [get_ports {cfg_rdata[*]}]
 set_multicycle_path -hold  2 -end -from [get_clocks clk] -to [get_ports {cfg_rdata[*]}]

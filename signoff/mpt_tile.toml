@@ -5,10 +5,16 @@
 include = "signoff/mpt_tile.limits.toml"
 design  = "designs/mpt_tile.json"
 
+# The flow's build folder and the stage judged; an earlier stage is given
+# with -D stage=3_place while the layout is not routed
+[vars]
+flow  = "build/flow"
+stage = "6_final"
+
 [files]
-synth = "build/flow/tile/1_synth.v"
-odb   = "build/flow/tile/6_final.odb"
-gds   = "build/flow/tile/6_final.gds"
+synth = "$flow/tile/1_synth.v"
+odb   = "$flow/tile/$stage.odb"
+gds   = "$flow/tile/6_final.gds"
 
 # Modes
 [[mode]]
