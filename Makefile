@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test reset-x bench mutants early ci signoff
+.PHONY: all cases model-test unit-test reset-x check-cells bench mutants early ci signoff
 
 all: bench
 
@@ -32,6 +32,14 @@ unit-test:
 reset-x:
 	bash scripts/reset_x_check.sh
 	! bash scripts/reset_x_check.sh --fault --out build/reset_x_fault
+
+# Gated-flop and SLVT shares of both synthesized netlists, and a bad input
+# that must fail
+CELLS_NETLISTS ?= build/flow/tile/1_synth.v build/flow/top/1_synth.v
+
+check-cells:
+	for netlist in $(CELLS_NETLISTS); do $(PYTHON) scripts/check_cells.py $$netlist || exit 1; done
+	! $(PYTHON) scripts/check_cells.py tests/cases/cells_bad/netlist.v
 
 # --------------------------------------------------------------------------
 # Sign-off checks on the sources

@@ -63,6 +63,13 @@ there (162 unknown samples). Each message pass in the cases is followed by a
 CYCLES operation that bounds PASS_CYCLES from the pass's edge count and
 interval.
 
+``scripts/check_cells.py`` reads a flat netlist and reports the share of
+flops whose clock comes from a clock gate through buffers and inverters (at
+least 90%) and the share of SLVT cells (at most 25%). On the synthesized
+netlists of commit 72ea829 it gives 97.1% and 15.6% for the tile and 95.9%
+and 19.4% for the top. It fails on ``tests/cases/cells_bad``. On the final
+netlist it is still to be run.
+
 4 Checks still to run
 =====================
 

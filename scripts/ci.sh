@@ -57,6 +57,7 @@ step early_tile        verdict "$logs/early_tile.txt" signoff run signoff/mpt_ti
 # Top synthesis with the tile's views, then the top's constraints
 step tile_views        make -s tile-abstract
 step top_synth         make -s top-synth
+step cell_shares       make -s check-cells
 step early_top         verdict "$logs/early_top.txt"  signoff run signoff/mpt_top.toml -j 8 --early build/flow/top/1_synth.v --out build/signoff/ci_early_top
 
 echo "ci: $passed passed, $failed failed"
