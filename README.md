@@ -34,8 +34,8 @@ against measured results:
 | Scan chains | about 1,000 flops | tile 702-703, top 1,174 | runs/placement.rst |
 | Clock insertion and skew | 595 ps, 100 ps | not measured (no tree yet) | |
 | Idle and quarter-rate power | 15%, 40% of full load | not measured | |
-| Gated flops | at least 90% | not measured on a netlist | |
-| SLVT share | at most 25% | 6.8% tile, 14.4% top after the first placement | runs/placement.rst, runs 3 and 4 |
+| Gated flops | at least 90% | 97.1% tile, 95.9% top (synthesized netlists) | `make check-cells`, 72ea829 |
+| SLVT share | at most 25% | 15.6% tile, 19.4% top (synthesized netlists) | `make check-cells`, 72ea829 |
 | Static IR drop | 3% (2.5% top, 0.5% tile) | not measured | |
 
 Open items are listed in `signoff/pending` with their figures and causes.
