@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test reset-x check-cells bench mutants early ci signoff
+.PHONY: all cases model-test unit-test reset-x check-cells scan-shift bench mutants early ci signoff
 
 all: bench
 
@@ -22,7 +22,7 @@ cases:
 model-test:
 	$(PYTHON) model/selftest.py
 	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
-	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=README.rst build/cases tests/cases
+	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=README.rst build/cases tests/cases
 
 unit-test:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
@@ -40,6 +40,13 @@ CELLS_NETLISTS ?= build/flow/tile/1_synth.v build/flow/top/1_synth.v
 check-cells:
 	for netlist in $(CELLS_NETLISTS); do $(PYTHON) scripts/check_cells.py $$netlist || exit 1; done
 	! $(PYTHON) scripts/check_cells.py tests/cases/cells_bad/netlist.v
+
+# Scan shift through every chain of both placed levels, and a broken chain
+# that must fail
+scan-shift:
+	bash scripts/scan_shift.sh --level tile --database $(FLOW_BUILD)/tile/3_place.odb
+	bash scripts/scan_shift.sh --level top --database $(FLOW_BUILD)/top/3_place.odb
+	! bash scripts/scan_shift.sh --level tile --database $(FLOW_BUILD)/tile/3_place.odb --fault
 
 # --------------------------------------------------------------------------
 # Sign-off checks on the sources

@@ -70,6 +70,16 @@ netlists of commit 72ea829 it gives 97.1% and 15.6% for the tile and 95.9%
 and 19.4% for the top. It fails on ``tests/cases/cells_bad``. On the final
 netlist it is still to be run.
 
+``scripts/scan_shift.sh`` writes a level's netlist from its database, traces
+every chain from ``scan_in`` to ``scan_out``, and shifts a pseudo-random
+pattern through all chains at once in Icarus with the kit's cell models. It
+fails on a chain of the wrong length, a wrong or unknown bit, or a tool
+error. On the placed databases of commit 72ea829 every chain of the tile
+(eight of 702 or 703 flops) and of the top (eight of 1,174, one of 50, and
+chains 0 to 63 through the tiles' pins) passes. With ``--fault`` it ties one
+flop's scan input in chain 3 low and fails there. It is still to be run on
+the final netlists.
+
 4 Checks still to run
 =====================
 
@@ -79,6 +89,5 @@ The checks below need the routed design and are not run yet.
   and macro clock pin, at every corner, against 595 ps and 100 ps (R6).
 * The top's IR analysis with each tile drawing its measured full-load power,
   failing if any tile draws no current (N5).
-* A shift through every scan chain on the final netlist.
 * Standard-cell power at idle, quarter rate and full load from the runs
   above, the share of gated flops and the SLVT share.

@@ -52,6 +52,8 @@ step signoff_top_mutants verdict "$logs/top_mutants.txt" signoff run signoff/mpt
 
 # Tile flow through global placement, with the floorplan check on good and bad settings
 step flow_tile_gplace  make -s flow-ci
+step scan_shift_tile   bash scripts/scan_shift.sh --level tile --database build/flow/tile/3_gplace.odb
+step scan_shift_fault  bash -c '! bash scripts/scan_shift.sh --level tile --database build/flow/tile/3_gplace.odb --fault'
 step early_tile        verdict "$logs/early_tile.txt" signoff run signoff/mpt_tile.toml -j 8 --early build/flow/tile/3_gplace.odb --out build/signoff/ci_early_tile
 
 # Top synthesis with the tile's views, then the top's constraints
