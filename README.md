@@ -31,7 +31,7 @@ against measured results:
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops | tile 702-703, top 1,174 | runs/placement.rst |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift | `make scan-shift` on the placed databases, 72ea829 |
 | Clock insertion and skew | 595 ps, 100 ps | not measured (no tree yet) | |
 | Idle and quarter-rate power | 15%, 40% of full load | not measured | |
 | Gated flops | at least 90% | 97.1% tile, 95.9% top (synthesized netlists) | `make check-cells`, 72ea829 |
@@ -69,6 +69,7 @@ Python 3.
 |---|---|
 | `make ci` | the test command: model self-test, case regeneration, unit tests, the four-state reset check, `signoff` design and bench at both levels, mutants, the tile flow through global placement with its floorplan check, `signoff --early` at both levels |
 | `make bench` | `signoff` lock, design and bench checks at both levels |
+| `make reset-x`, `make check-cells`, `make scan-shift` | the project's own checks: four-state reset, gated-flop and SLVT shares, scan shift through every chain |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
 | `make signoff` | the full sign-off of both levels |
