@@ -62,6 +62,7 @@ TILE_INPUTS   = $(FLOW_ROOT)/tile/config.mk $(FLOW_ROOT)/tile/stages.mk $(wildca
 TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_top*.sdc) $(COMMON_INPUTS)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-abstract tile-image
+.PHONY: tile-cts tile-groute tile-droute tile-fill tile-final tile-views tile-route-image
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-image
 .PHONY: flow-tile flow-top flow-ci flow-check
 
@@ -95,19 +96,55 @@ tile-place: tile-gplace
 	$(call run_stage,tile,place,$(TILE_INPUTS) $(TILE_BUILD)/gplace.stamp $(FLOW_SCRIPTS)/detail_place.tcl,\
 	  $(TILE_BUILD)/3_place.odb,$(call openroad_stage,tile,detail_place))
 
+# The views come from the final database while its stamp is newer than
+# the placement's, and from the placement otherwise, so that the top can
+# start before the tile is routed.
+TILE_VIEW_INPUTS = $(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/abstract.tcl
+define tile_views
+	$(call run_stage,tile,abstract,$(1),$(TILE_BUILD)/mpt_tile_fast.lib,\
+	  source=3_place; [ $(TILE_BUILD)/final.stamp -nt $(TILE_BUILD)/place.stamp ] && source=6_final; \
+	  echo "tile-abstract: views from $$source.odb" && \
+	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source && \
+	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source VIEW_CORNER=slow && \
+	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source VIEW_CORNER=typical && \
+	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source VIEW_CORNER=fast)
+endef
+
 tile-abstract: tile-place
-	$(call run_stage,tile,abstract,$(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/abstract.tcl,\
-	  $(TILE_BUILD)/mpt_tile_fast.lib,\
-	  $(call openroad_stage,tile,abstract) && \
-	  $(call openroad_stage,tile,abstract) VIEW_CORNER=slow && \
-	  $(call openroad_stage,tile,abstract) VIEW_CORNER=typical && \
-	  $(call openroad_stage,tile,abstract) VIEW_CORNER=fast)
+	$(call tile_views,$(TILE_VIEW_INPUTS) $(wildcard $(TILE_BUILD)/final.stamp))
 
 tile-image: tile-place
 	$(call run_stage,tile,image,$(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/image.tcl,\
 	  $(TILE_BUILD)/mpt_tile_place.png,$(call openroad_stage,tile,image) OPENROAD_FLAGS=-gui)
 
-flow-tile: tile-abstract tile-image
+tile-cts: tile-place
+	$(call run_stage,tile,cts,$(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clone_gates.tcl,\
+	  $(TILE_BUILD)/4_cts.odb,$(call openroad_stage,tile,cts))
+
+tile-groute: tile-cts
+	$(call run_stage,tile,groute,$(TILE_INPUTS) $(TILE_BUILD)/cts.stamp $(FLOW_SCRIPTS)/groute.tcl,\
+	  $(TILE_BUILD)/5_groute.odb,$(call openroad_stage,tile,groute))
+
+tile-droute: tile-groute
+	$(call run_stage,tile,droute,$(TILE_INPUTS) $(TILE_BUILD)/groute.stamp $(FLOW_SCRIPTS)/droute.tcl,\
+	  $(TILE_BUILD)/5_route.odb,$(call openroad_stage,tile,droute))
+
+tile-fill: tile-droute
+	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+	  $(TILE_BUILD)/5_fill.odb,$(call openroad_stage,tile,fill))
+
+tile-final: tile-fill
+	$(call run_stage,tile,final,$(TILE_INPUTS) $(TILE_BUILD)/fill.stamp $(FLOW_SCRIPTS)/final.tcl,\
+	  $(TILE_BUILD)/6_final.gds,$(call openroad_stage,tile,final))
+
+tile-views: tile-final
+	$(call tile_views,$(TILE_VIEW_INPUTS) $(TILE_BUILD)/final.stamp)
+
+tile-route-image: tile-final
+	$(call run_stage,tile,route_image,$(TILE_BUILD)/final.stamp $(FLOW_SCRIPTS)/route_image.tcl,\
+	  $(TILE_BUILD)/mpt_tile_route.png,$(call openroad_stage,tile,route_image) OPENROAD_FLAGS=-gui)
+
+flow-tile: tile-views tile-image tile-route-image
 
 # --------------------------------------------------------------------------
 # Top

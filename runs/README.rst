@@ -2,9 +2,9 @@
 .. README.rst  Table of runs
 .. ==========================================================================
 
-==================
+===================
 Coppermine-MPT runs
-==================
+===================
 
 1 Table
 =======
@@ -14,15 +14,17 @@ Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 with ideal clocks before the clock tree. Overflow and DRC counts are blank
 for runs that stopped before routing.
 
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
-Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)           Record
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
-1      ed02bfe    tile x 4      synthesis                                                          5,400 to 6,300       lanes.rst
-2      ed02bfe    top           synthesis                                                          22,500 (with macros) lanes.rst
-3      24c9463    tile          placement   +11.3        0            +1.9                         11,340 die           placement.rst
-4      24c9463    top           placement   -311.0       -27,475      -13.6                        159,350 die          placement.rst
-5      de6ded4    tile          placement   +26.3        0            +2.4                         11,340 die           placement.rst
-6      de6ded4    top           placement   -87.3        -235.5       -14.2                        159,350 die          placement.rst
-7      4268f42    top           placement   -145.3       -880.0       -13.9                        159,350 die          placement.rst
-8      72ea829    top           placement   +15.0        0            -14.2                        159,350 die          placement.rst
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ===================  ============
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
+Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
+1      ed02bfe    tile x 4      synthesis                                                          5,400 to 6,300        lanes.rst
+2      ed02bfe    top           synthesis                                                          22,500 (with macros)  lanes.rst
+3      24c9463    tile          placement   +11.3        0            +1.9                         11,340 die            placement.rst
+4      24c9463    top           placement   -311.0       -27,475      -13.6                        159,350 die           placement.rst
+5      de6ded4    tile          placement   +26.3        0            +2.4                         11,340 die            placement.rst
+6      de6ded4    top           placement   -87.3        -235.5       -14.2                        159,350 die           placement.rst
+7      4268f42    top           placement   -145.3       -880.0       -13.9                        159,350 die           placement.rst
+8      72ea829    top           placement   +15.0        0            -14.2                        159,350 die           placement.rst
+9      72ea829    tile          route       -159.0       -14,519      -20.2       363       15.2k  11,340 die            tile_route.rst
+10     920de38    tile          clock tree  +0.3         0            +9.1                         11,340 die            tile_route.rst
+=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -4,26 +4,40 @@
 
 source $::env(FLOW_ROOT)/scripts/common.tcl
 
+# VIEW_STAGE names the database, 3_place before the tile is routed.
+set stage 3_place
+if {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne ""} {
+  set stage $::env(VIEW_STAGE)
+}
+set routed [expr {$stage ne "3_place"}]
+
 # Without VIEW_CORNER the session writes the LEF. With it, the Liberty view
 # of that corner alone, since with several corners loaded every view takes
 # the slow clock-to-output.
 if {![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) eq ""} {
-  read_stage 3_place
+  read_stage $stage
   write_abstract_lef -bloat_occupied_layers $level_build/$design.lef
   exit
 }
 
 set corner $::env(VIEW_CORNER)
 read_libraries $corner
-read_stage 3_place
+read_stage $stage
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # SDC's drivers are dropped here. scan_en is left free, so that one view
 # serves both modes.
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
+set ::clock_tree_built $routed
 read_constraints
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $level_build/${design}_$corner.lib

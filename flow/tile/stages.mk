@@ -50,6 +50,48 @@ export PDN_PIN_LAYER         = M5
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M5
-export PLACE_DENSITY         = 0.68
+# The placed tile fills 54% of its core. At a target density of 0.68 the
+# placer packed the cells towards the pin edge and left the far 15% of
+# the core empty, and the bottom 10 um were 95% full after the tree, so
+# the target sits just above the fill.
+export PLACE_DENSITY         = 0.60
 export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L
 export MACRO_ORIENTATIONS    = R0 MY
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# The wrapper's ICGx1 (RVT) is slow into the root buffer of its branch,
+# so every clock gate is swapped for CTS_CLOCK_GATE ahead of the tree.
+# Times in ps, distances in um.
+export CTS_CLOCK_GATE        = ICGx4_ASAP7_75t_SL
+# Gates with more clock sinks than this are split into local copies
+# (clone_gates.tcl).
+export CTS_GATE_MAX_SINKS    = 32
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS           = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE      = 30
+export CTS_CLUSTER_DIAMETER  = 30
+export CTS_BUFFER_DISTANCE   = 100
+export SETUP_SLACK_MARGIN    = 5
+export HOLD_SLACK_MARGIN     = 10
+export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Pairs of layer and the share of its tracks held back in global routing.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1
+export DROUTE_END_ITERATION  = 64
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+# Fillers must match the threshold voltage of their neighbours.
+export TILE_FILL_CELLS       = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                               FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

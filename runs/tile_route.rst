@@ -1,0 +1,80 @@
+.. ==========================================================================
+.. tile_route.rst  Tile clock tree and routing trials
+.. ==========================================================================
+
+=========================
+Tile clock tree and route
+=========================
+
+1 Routing trial (run 9)
+=======================
+
+The tile was taken from placement through the clock tree, global and
+detailed routing and GDS with the stages in flow/scripts (cts, groute,
+droute, fill, final), on the RTL of 72ea829, with the pins five tracks
+apart. It did not close. Figures from that run, at SS with 5% OCV:
+
+==========================  ===================================
+Step                        Result
+==========================  ===================================
+After the tree              setup +2.9 ps, hold +17.3 ps (FF +8.0)
+Insertion delay             105.8 to 267.4 ps, skew 161.5 ps
+Global route                363 overflow, WNS -152.6 ps
+Detailed route              15,294 violations after 4 iterations
+signoff routing             15,204 markers, 3,867 shorts
+signoff slack               SS -159 ps, FF hold -20.2 ps
+signoff electrical          43 slew pins
+signoff power, ir           8.09 mW, 0.17% (both pass)
+==========================  ===================================
+
+The cause is density at the pin edge. All 1,170 pins lie on the bottom
+edge. At a placement density of 0.68 the placer packed the cells towards
+them and left the far 15% of the core empty, and after the tree the bottom
+10 um of the core were 95% full. Most of the 3,177 hold buffers went there,
+because the input registers are clocked late. They sit behind the widest
+clock gates (287 and 330 flops), whose own trees add two or three buffer
+levels.
+
+2 Fixes in the flow
+===================
+
+The following changes went into the flow after that trial:
+
+* Pins are placed five tracks apart (place_level_pins). At two tracks the
+  global route after the tree had 30,778 overflow, at five 638.
+* The placement density is 0.60, just above the placed fill of 54%.
+* Clock gates with more than 32 sinks are split into local copies before
+  the tree (clone_gates.tcl). 37 gates gave 145 copies.
+* Hold is repaired with scan_en held at 0 and then at 1, not with it free.
+
+3 Clock tree with the fixes (run 10)
+====================================
+
+The tree stage on the RTL of 920de38 gave:
+
+==========================  ==============  ==============
+Figure                      Run 9           Run 10
+==========================  ==============  ==============
+Insertion delay (ps)        105.8 - 267.4   103.6 - 219.4
+Skew (ps)                   161.5           115.8
+Hold buffers                3,177           3,260
+Setup WNS after repair      +2.9            +0.3
+Hold WNS after repair       +17.3           +9.1
+Bottom 10 um fill           95%             91%
+Utilization                 60%             61%
+==========================  ==============  ==============
+
+The gate copies cut the latest arrival by 48 ps, but the number of hold
+buffers did not fall. Before repair, 3,376 endpoints missed hold by up to
+27.7 ps, and the shift-mode pass found none, so they are functional paths
+from the input ports (a_tensor_a and a_tensor_b first). The inputs' minimum
+delay counts from the registers' mean arrival, and the input registers are
+still clocked after it. 1,509 of the hold buffers lie in the bottom 10 um.
+
+4 Open
+======
+
+Run 10 stopped at the tree, so the routing of the fixed flow has not been
+tried. The next steps are to clock the input registers at or before the
+mean arrival (a gate of their own near the pin edge, or useful skew), and
+then to route. The insertion delay is still over the tile's 200 ps budget.
