@@ -18,8 +18,10 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is not signed off. It has RTL, a bit-exact model, a passing
-self-checking testbench, and both levels placed with setup met at SS. Clock
-trees, routing, GDS and the full sign-off run are not done yet. Targets
+self-checking testbench, and both levels placed with setup met at SS. The
+tile's clock tree and routing stages exist, but its routing does not close
+yet (runs/tile_route.rst). The top's tree and routing, GDS and the full
+sign-off run are not done yet. Targets
 against measured results:
 
 | Target | Limit | Measured | Run and commit |
@@ -32,7 +34,7 @@ against measured results:
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
 | Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift | `make scan-shift` on the placed databases, 72ea829 |
-| Clock insertion and skew | 595 ps, 100 ps | not measured (no tree yet) | |
+| Clock insertion and skew | 595 ps, 100 ps | flat: not measured; tile alone 103.6-219.4 ps, skew 115.8 ps at SS (tile budget 200 ps) | runs/tile_route.rst, run 10 |
 | Idle and quarter-rate power | 15%, 40% of full load | not measured | |
 | Gated flops | at least 90% | 97.1% tile, 95.9% top (synthesized netlists) | `make check-cells`, 72ea829 |
 | SLVT share | at most 25% | 15.6% tile, 19.4% top (synthesized netlists) | `make check-cells`, 72ea829 |
@@ -72,6 +74,7 @@ Python 3.
 | `make reset-x`, `make check-cells`, `make scan-shift` | the project's own checks: four-state reset, gated-flop and SLVT shares, scan shift through every chain |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
+| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-final`, `tile-views` | the tile's clock tree, routing, GDS and views from the routed database |
 | `make signoff` | the full sign-off of both levels |
 
 Build results go to `build/`, which is best made a link to a scratch folder.
