@@ -71,10 +71,27 @@ from the input ports (a_tensor_a and a_tensor_b first). The inputs' minimum
 delay counts from the registers' mean arrival, and the input registers are
 still clocked after it. 1,509 of the hold buffers lie in the bottom 10 um.
 
-4 Open
+4 Global route with the fixes (run 11)
+======================================
+
+Global routing of run 10's tree (make tile-groute) left no overflow on any
+layer, against 363 in run 9, and its repair closed most of the setup miss:
+
+==========================  ==============  ==============
+Figure                      Run 9           Run 11
+==========================  ==============  ==============
+Overflow                    363             0
+WNS after repair (ps)       -152.6          -6.2
+TNS after repair (ps)       -7,355.5        -6.2
+Hold WNS (ps)               -20.3           +7.9
+Usage M2 / M3 / M4 / M5     not kept        59 / 44 / 32 / 9%
+==========================  ==============  ==============
+
+5 Open
 ======
 
-Run 10 stopped at the tree, so the routing of the fixed flow has not been
-tried. The next steps are to clock the input registers at or before the
+Detailed routing of run 11 was started but had not finished when this
+record was written, so the routed tile and its sign-off are still to come.
+The setup miss of 6.2 ps is left to repair after routing. The next steps are to clock the input registers at or before the
 mean arrival (a gate of their own near the pin edge, or useful skew), and
 then to route. The insertion delay is still over the tile's 200 ps budget.

@@ -19,8 +19,9 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 The design is not signed off. It has RTL, a bit-exact model, a passing
 self-checking testbench, and both levels placed with setup met at SS. The
-tile's clock tree and routing stages exist, but its routing does not close
-yet (runs/tile_route.rst). The top's tree and routing, GDS and the full
+tile's clock tree and routing stages exist. Its global route has no overflow
+and misses setup by 6.2 ps at SS, and its detailed route is not finished
+yet (runs/tile_route.rst, run 11). The top's tree and routing, GDS and the full
 sign-off run are not done yet. Targets
 against measured results:
 
