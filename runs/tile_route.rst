@@ -90,8 +90,24 @@ Usage M2 / M3 / M4 / M5     not kept        59 / 44 / 32 / 9%
 5 Open
 ======
 
-Detailed routing of run 11 was started but had not finished when this
+Detailed routing of run 11 was converging but had not finished when this
 record was written, so the routed tile and its sign-off are still to come.
+Violations after each iteration, against run 9:
+
+==========  ========  ========
+Iteration   Run 9     Run 11
+==========  ========  ========
+0           40,388    25,327
+1           21,759    8,631
+2           21,701    7,357
+3           15,294    2,169
+4           stopped   1,423
+5                     1,194
+6                     1,044
+7                     909
+8                     744
+==========  ========  ========
+
 The setup miss of 6.2 ps is left to repair after routing. The next steps are to clock the input registers at or before the
 mean arrival (a gate of their own near the pin edge, or useful skew), and
 then to route. The insertion delay is still over the tile's 200 ps budget.
