@@ -52,7 +52,8 @@
       "+test=streams",
       "+test=regport",
       "+test=reset_core",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=basis_limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,9 +49,35 @@ reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in th
                 first cycle after it, then a full small domain
 reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in         R4, N2
                 mid-transfer, an access in the first cycle after it
+basis_limits    table entries whose slopes carry both basis values past full scale,
+                high and low, so that the basis saturation is exercised
 ==============  ==================================================================  =============
 
-3 Own checks
+3 Coverage
+==========
+
+The sign-off coverage check measures the testbench's line and branch
+coverage of the RTL at each level. With the runs above it gave the figures
+below (``signoff run ... --only coverage`` on the RTL of commit 72ea829
+and this testbench), against 90% for both.
+
+=======  ========================  ====================
+Level    Lines                     Branches
+=======  ========================  ====================
+top      99.30% (1,409 of 1,419)   98.31% (583 of 593)
+tile     98.91% (543 of 549)       96.75% (238 of 246)
+=======  ========================  ====================
+
+What stays uncovered cannot be reached from the ports. It is the default
+arms of three state machines whose unused codes are never assigned, two
+arms in the tile that need an edge to pass two stages before its filters
+finish (edges are launched at least five cycles apart), two in the node
+path that need an atom to wait for the sequencer (the next atom is
+presented only after the last one's results are written), and the
+saturation of ``saturate_16`` in the node path, whose result is at most
+0.5 in magnitude. No exclusion is listed for them. Both checks run in CI.
+
+4 Own checks
 ============
 
 ``scripts/reset_x_check.sh`` runs a four-state simulation (Icarus) of the
@@ -80,7 +106,7 @@ chains 0 to 63 through the tiles' pins) passes. With ``--fault`` it ties one
 flop's scan input in chain 3 low and fails there. It is still to be run on
 the final netlists.
 
-4 Checks still to run
+5 Checks still to run
 =====================
 
 The checks below need the routed design and are not run yet.

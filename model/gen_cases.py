@@ -916,8 +916,61 @@ def case_regport():
     return case
 
 
+def entry_displacement(rng, idx):
+    """Displacement whose distance falls in table entry idx, at a random fraction."""
+    while True:
+        d = displacement(rng, idx / 8.0, (idx + 1) / 8.0)
+        if mpt.unit_and_distance(*d)[1] >> 9 == idx:
+            return d
+
+
+def case_basis_limits():
+    rng = random.Random(1011)
+    case = Case("basis_limits")
+
+    # Values near full scale with slopes that carry the interpolation past it.
+    # Entry 12 saturates high and low in both halves of the entry, entry 13
+    # swings across the range without saturating on its first four bases, and
+    # entry 20 mixes large values and slopes at random.
+    table = [None] * mpt.TABLE_ENTRIES
+    table[12] = [(32000, 32767), (-32000, -32768), (29000, 32767), (-29000, -32768),
+                 (32767, 1), (-32768, -1), (31000, 30000), (-31000, -30000)]
+    table[13] = [(32767, -32768), (-32768, 32767), (-31500, -32768), (31500, 32767),
+                 (30500, 32767), (-30500, -32768), (32767, 32767), (-32768, -32768)]
+    table[20] = [(rng.choice((-1, 1)) * rng.randint(28000, 32767), rng.randint(-32768, 32767))
+                 for _ in range(mpt.BASES)]
+
+    pairs = sorted((first, rng.randint(first + 1, mpt.ATOMS - 1))
+                   for first in (rng.randint(0, mpt.ATOMS - 2) for _ in range(72)))
+    records = [mpt.edge_record(first, second, *entry_displacement(rng, (12, 13, 20)[index % 3]))
+               for index, (first, second) in enumerate(pairs)]
+    records = close_list(records)
+    if used_entries(records) != {12, 13, 20}:
+        raise RuntimeError("basis_limits domain must use entries 12, 13 and 20")
+
+    case.note("embedding with saturated basis values")
+    case.write_table(table, used_entries(records))
+    case.write_weights(random_weights(rng, 0.125))
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(records)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store()
+
+    case.note("interaction on the same edges")
+    case.run_load(tensor_beats(random_tensors(rng)))
+    case.write_weights(random_weights(rng, 0.125))
+    case.ready()
+    case.run(mpt.INTERACTION)
+    case.run(mpt.UPDATE_INTERACTION)
+    case.run_store()
+    return case
+
+
 CASES = (case_workload, case_quarter, case_idle, case_framing, case_node_large, case_groups,
-         case_runs, case_streams, case_smoke, case_regport)
+         case_runs, case_streams, case_smoke, case_regport, case_basis_limits)
 
 
 def main():

@@ -49,6 +49,8 @@ step reset_x           make -s reset-x
 step signoff_top_bench   verdict "$logs/top_bench.txt"  signoff run signoff/mpt_top.toml -j 8 --only lock,design,bench --out build/signoff/ci_top_bench
 step signoff_tile_bench  verdict "$logs/tile_bench.txt" signoff run signoff/mpt_tile.toml -j 8 --only lock,design,bench --out build/signoff/ci_tile_bench
 step signoff_top_mutants verdict "$logs/top_mutants.txt" signoff run signoff/mpt_top.toml -j 8 --only mutants --out build/signoff/ci_top_mutants
+step signoff_top_coverage  verdict "$logs/top_coverage.txt"  signoff run signoff/mpt_top.toml -j 8 --only coverage --out build/signoff/ci_top_coverage
+step signoff_tile_coverage verdict "$logs/tile_coverage.txt" signoff run signoff/mpt_tile.toml -j 8 --only coverage --out build/signoff/ci_tile_coverage
 
 # Tile flow through global placement, with the floorplan check on good and bad settings
 step flow_tile_gplace  make -s flow-ci
