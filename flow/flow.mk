@@ -62,8 +62,9 @@ TILE_INPUTS   = $(FLOW_ROOT)/tile/config.mk $(FLOW_ROOT)/tile/stages.mk $(wildca
 TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_top*.sdc) $(COMMON_INPUTS)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-abstract tile-image
-.PHONY: tile-cts tile-groute tile-droute tile-fill tile-final tile-views tile-route-image
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-fill tile-final tile-views tile-route-image
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-image
+.PHONY: top-cts top-groute top-droute top-eco top-fill top-final top-route-image
 .PHONY: flow-tile flow-top flow-ci flow-check
 
 # --------------------------------------------------------------------------
@@ -129,8 +130,14 @@ tile-droute: tile-groute
 	$(call run_stage,tile,droute,$(TILE_INPUTS) $(TILE_BUILD)/groute.stamp $(FLOW_SCRIPTS)/droute.tcl,\
 	  $(TILE_BUILD)/5_route.odb,$(call openroad_stage,tile,droute))
 
-tile-fill: tile-droute
-	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+# Setup and hold misses left after routing are repaired on the routed
+# database, and only the nets of changed cells are routed again.
+tile-eco: tile-droute
+	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/eco.tcl,\
+	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,eco))
+
+tile-fill: tile-eco
+	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\
 	  $(TILE_BUILD)/5_fill.odb,$(call openroad_stage,tile,fill))
 
 tile-final: tile-fill
@@ -182,7 +189,38 @@ top-image: top-place
 	$(call run_stage,top,image,$(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/image.tcl,\
 	  $(TOP_BUILD)/mpt_top_place.png,$(call openroad_stage,top,image) OPENROAD_FLAGS=-gui)
 
-flow-top: top-place top-image
+top-cts: top-place
+	$(call run_stage,top,cts,$(TOP_INPUTS) $(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/clone_gates.tcl,\
+	  $(TOP_BUILD)/4_cts.odb,$(call openroad_stage,top,cts_top))
+
+top-groute: top-cts
+	$(call run_stage,top,groute,$(TOP_INPUTS) $(TOP_BUILD)/cts.stamp $(FLOW_SCRIPTS)/groute.tcl,\
+	  $(TOP_BUILD)/5_groute.odb,$(call openroad_stage,top,groute))
+
+top-droute: top-groute
+	$(call run_stage,top,droute,$(TOP_INPUTS) $(TOP_BUILD)/groute.stamp $(FLOW_SCRIPTS)/droute.tcl,\
+	  $(TOP_BUILD)/5_route.odb,$(call openroad_stage,top,droute))
+
+# Setup and hold misses left after routing are repaired on the routed
+# database, and only the nets of changed cells are routed again.
+top-eco: top-droute
+	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/eco.tcl,\
+	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,eco))
+
+top-fill: top-eco
+	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+	  $(TOP_BUILD)/5_fill.odb,$(call openroad_stage,top,fill))
+
+# The tile's GDS is merged into the top's.
+top-final: top-fill tile-final
+	$(call run_stage,top,final,$(TOP_INPUTS) $(TOP_BUILD)/fill.stamp $(TILE_BUILD)/final.stamp $(FLOW_SCRIPTS)/final.tcl,\
+	  $(TOP_BUILD)/6_final.gds,$(call openroad_stage,top,final))
+
+top-route-image: top-final
+	$(call run_stage,top,route_image,$(TOP_BUILD)/final.stamp $(FLOW_SCRIPTS)/route_image.tcl,\
+	  $(TOP_BUILD)/mpt_top_route.png,$(call openroad_stage,top,route_image) OPENROAD_FLAGS=-gui)
+
+flow-top: top-place top-image top-route-image
 
 # --------------------------------------------------------------------------
 # Checks

@@ -43,10 +43,11 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# Hardened tile, from the views of its placed database
+# Hardened tile, from the views of its final database
 [[macro]]
 name = "mpt_tile"
 lef  = "$flow/tile/mpt_tile.lef"
+gds  = "$flow/tile/6_final.gds"
 lib  = { slow = "$flow/tile/mpt_tile_slow.lib", typical = "$flow/tile/mpt_tile_typical.lib", fast = "$flow/tile/mpt_tile_fast.lib" }
 
 # Clock-domain crossings of the register port

@@ -4,11 +4,11 @@
 
 source $::env(FLOW_ROOT)/scripts/common.tcl
 
-read_stage 5_route
+read_stage 5_eco
 
 # Decap cells carry M1 shapes that could touch the routed wires, so only
 # plain fillers go in after routing.
-filler_placement $::env(TILE_FILL_CELLS)
+filler_placement $::env([string toupper $::env(LEVEL)]_FILL_CELLS)
 global_connect
 check_placement -verbose
 

@@ -15,7 +15,7 @@ read_stage 5_fill
 # patches from the database.
 write_stage 6_final
 write_def $level_build/6_final.def
-write_verilog -remove_cells $::env(TILE_FILL_CELLS) $level_build/6_final.v
+write_verilog -remove_cells $::env([string toupper $::env(LEVEL)]_FILL_CELLS) $level_build/6_final.v
 
 # The .lyt names its LEFs relative to the DEF, so it is written beside
 # the DEF. From anywhere else the GDS loses its vias with only a warning.

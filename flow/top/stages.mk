@@ -59,3 +59,42 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.62
 export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L
+
+# --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# As in the tile, in ps and um. The band is 555 um long, so the trunk
+# buffers stand further apart.
+export CTS_CLOCK_GATE        = ICGx4_ASAP7_75t_SL
+export CTS_GATE_MAX_SINKS    = 32
+export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS           = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Clusters of 16 within 30 um left -5.7 ns of TNS after repair, against
+# -11.8 ns with 30 within 40 um.
+export CTS_CLUSTER_SIZE      = 16
+export CTS_CLUSTER_DIAMETER  = 30
+export CTS_BUFFER_DISTANCE   = 120
+export SETUP_SLACK_MARGIN    = 5
+export HOLD_SLACK_MARGIN     = 10
+export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+export MIN_CLOCK_ROUTING_LAYER = M4
+export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+export DROUTE_END_ITERATION  = 64
+
+# --------------------------------------------------------------------------
+# Fill and GDS
+# --------------------------------------------------------------------------
+
+export TOP_FILL_CELLS        = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                               FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+                               FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+# The kit's SRAMs are abstracts with no layout, so their cells stay empty
+# in the GDS.
+export ADDITIONAL_GDS        = $(FLOW_BUILD)/tile/6_final.gds
+export GDS_ALLOW_EMPTY       = fake.*
