@@ -28,4 +28,5 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 9      72ea829    tile          route       -159.0       -14,519      -20.2       363       15.2k  11,340 die            tile_route.rst
 10     920de38    tile          clock tree  +0.3         0            +9.1                         11,340 die            tile_route.rst
 11     920de38    tile          gl. route   -6.2         -6.2         +7.9        0                11,340 die            tile_route.rst
+12     72ea829    top           clock tree  -227.7       -5,665       +9.2                         159,350 die           top_clock.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

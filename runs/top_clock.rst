@@ -1,0 +1,57 @@
+.. ==========================================================================
+.. top_clock.rst  Top clock tree trials
+.. ==========================================================================
+
+=====================
+Top clock tree trials
+=====================
+
+1 Trials (run 12)
+=================
+
+The top's tree was tried on a top placed with tile views written from the
+tile's clock-tree database (4_cts), before the routed tile existed. The
+views of the placed tile could not serve. Their clock pin drives every
+flop of the tile directly, so they give it 291 fF and a clock-tree path of
+985 ps, and the tree builder delayed the whole top by that much. The views
+from the tree database give 11 fF and 143 to 221 ps.
+
+The tree stage (flow/scripts/cts_top.tcl) takes the 29 SRAM clock pins and
+the eight tile clock pins off the clock net before the tree is built. The
+SRAMs are hung afterwards on the nearest leaf net of ungated flops, and the
+tiles get a balanced tree of seven buffers of their own from the clock
+port. A second run of the tree builder for the tiles alone stopped in its
+characterization (CTS-0065), so that tree is built by hand.
+
+Each trial below was judged at the tree stage, with placement parasitics
+at SS. Arrivals are the spread over the top's own registers and SRAM clock
+pins.
+
+=====  ==============================================  ============  =========  ==========  =============
+Trial  Tree builder settings                           Arrivals      Setup      TNS         Hold buffers
+                                                       (ps)          (ps)       (ns)
+=====  ==============================================  ============  =========  ==========  =============
+A      tiles on the tree, gates clustered 30 in 40 um  384 - 875     -925.5     not run     not run
+E      tiles and SRAMs off, defaults                   307 - 750     -236.9     -92.4       53 (-110.3 left)
+H      as E, without insertion delays                  237 - 659     -242.9     -11.8       4,091
+J      as H, registers clustered 16 in 30 um           243 - 646     -227.7     -5.7        6,222
+=====  ==============================================  ============  =========  ==========  =============
+
+Setup in trial A is before repair. The flow takes trial J.
+
+2 Cause
+=======
+
+The tree builder treats the 400 clock gates (142 gates and their 258
+local copies) as macro sinks and gives them a tree of their own. With
+insertion delays counted, it then delays the register tree by a chain of up
+to 20 buffers (330 ps) to match the gates' subtrees. Without them, the
+gated flops at the east end of the band are clocked up to 420 ps after the
+ungated flops at the west end, because the clock enters at the southwest
+corner and the gates' leaf nets carry up to 37 gates and 220 fF.
+
+The worst paths after repair are SRAM writes in column 3, whose write
+clock hangs on such a leaf, the tiles' scan outputs, and the sequencer's
+cycle counter. The tree must be rebuilt as a trunk from the corner pin to
+the band's centre and a balanced distribution from there, with the gates
+placed on its taps, before the top can meet setup.
