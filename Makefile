@@ -6,7 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test reset-x check-cells scan-shift bench mutants early ci signoff
+.PHONY: all cases model-test unit-test reset-x check-cells scan-shift flat-timing utilization final-checks
+.PHONY: bench mutants early ci signoff
 
 all: bench
 
@@ -22,7 +23,7 @@ cases:
 model-test:
 	$(PYTHON) model/selftest.py
 	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
-	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=README.rst build/cases tests/cases
+	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=flat_bad --exclude=utilization_bad --exclude=power_bad --exclude=README.rst build/cases tests/cases
 
 unit-test:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
@@ -48,6 +49,35 @@ scan-shift:
 	bash scripts/scan_shift.sh --level top --database $(FLOW_BUILD)/top/3_place.odb
 	! bash scripts/scan_shift.sh --level tile --database $(FLOW_BUILD)/tile/3_place.odb --fault
 
+# Flat timing, insertion delay and skew over both levels, and a two-tile
+# case that must fail
+FLAT_BAD = tests/cases/flat_bad
+
+flat-timing:
+	bash scripts/flat_timing.sh
+	! bash scripts/flat_timing.sh --top-netlist $(FLAT_BAD)/top.v --tile-netlist $(FLAT_BAD)/tile.v \
+	  --top-spef $(FLAT_BAD)/top.spef --tile-spef $(FLAT_BAD)/tile.spef --mode func=$(FLAT_BAD)/func.sdc \
+	  --tiles 2 --corners slow --out build/flat_timing_bad
+
+# Tile utilization against its 60% target, and an overfilled core that
+# must fail
+CHECK_UTILIZATION = openroad -exit -no_init -no_splash -python scripts/check_utilization.py
+
+utilization:
+	$(CHECK_UTILIZATION) --database $(FLOW_BUILD)/tile/6_final.odb
+	! $(CHECK_UTILIZATION) --def tests/cases/utilization_bad/tile.def
+
+# Own checks on the final layouts of both levels
+FINAL_CELLS = $(FLOW_BUILD)/tile/6_final.v $(FLOW_BUILD)/top/6_final.v
+
+final-checks:
+	bash scripts/scan_shift.sh --level tile --database $(FLOW_BUILD)/tile/6_final.odb
+	bash scripts/scan_shift.sh --level top --database $(FLOW_BUILD)/top/6_final.odb
+	$(MAKE) -s check-cells CELLS_NETLISTS="$(FINAL_CELLS)"
+	$(MAKE) -s utilization
+	$(MAKE) -s flat-timing
+	$(MAKE) -s power-modes
+
 # --------------------------------------------------------------------------
 # Sign-off checks on the sources
 # --------------------------------------------------------------------------
@@ -66,6 +96,7 @@ early: tile-gplace top-synth
 ci:
 	bash scripts/ci.sh
 
+# Both levels from their sources to GDS, the whole sign-off of each, and
+# the own checks on the final layouts
 signoff:
-	signoff run signoff/mpt_tile.toml -j $(THREADS)
-	signoff run signoff/mpt_top.toml -j $(THREADS)
+	THREADS=$(THREADS) bash scripts/signoff_all.sh

@@ -102,19 +102,27 @@ if {$setup < 0 || $hold < 0} {
   puts "ECO nets rerouted: [dict size $touched]"
 
   global_route -end_incremental
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route \
-    -output_drc $level_build/reports/eco_drc.rpt \
-    -droute_end_iter $::env(DROUTE_END_ITERATION) \
-    -verbose 1
-
-  extract_and_read 5_eco
-  puts "After the ECO, extracted:"
-  eco_slacks
 } else {
-  puts "No ECO needed"
+  puts "No timing ECO needed"
 }
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# The router runs again in every case, since the main route stops at a
+# fixed number of iterations and may leave a few violations. Routed nets
+# are kept, and only the markers and the nets without wires are worked on.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc $level_build/reports/eco_drc.rpt \
+  -droute_end_iter $::env(DROUTE_END_ITERATION) \
+  -verbose 1
+
+extract_and_read 5_eco
+puts "After the ECO, extracted:"
+eco_slacks
 
 check_antennas -report_file $level_build/reports/eco_antennas.txt
 write_stage 5_eco

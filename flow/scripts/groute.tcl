@@ -29,8 +29,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# A level may bound the rounds of both routes and accept what overflow
+# is left, which the detailed router then resolves or reports.
+set route_options {-congestion_iterations 100}
+set reroute_options {-congestion_iterations 50 -allow_congestion}
+if {[info exists ::env(GROUTE_ITERATIONS)]} {
+  set route_options [list -congestion_iterations $::env(GROUTE_ITERATIONS) -allow_congestion]
+  set reroute_options $route_options
+}
 pin_access
-global_route -congestion_iterations 100 \
+global_route {*}$route_options \
   -congestion_report_file $level_build/reports/groute_congestion.rpt -verbose
 
 # --------------------------------------------------------------------------
@@ -58,7 +66,7 @@ detailed_placement
 # of them had not ended after 15 minutes, so the block is routed again.
 # That route kept 268 of overflow after 100 rounds (0.02% of the tracks,
 # within 10 um of the pins), which is left to the detailed router.
-global_route -congestion_iterations 50 -allow_congestion \
+global_route {*}$reroute_options \
   -congestion_report_file $level_build/reports/groute_congestion.rpt -verbose
 
 # --------------------------------------------------------------------------

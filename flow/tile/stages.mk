@@ -85,7 +85,10 @@ export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
 # Pairs of layer and the share of its tracks held back in global routing.
 export MIN_CLOCK_ROUTING_LAYER = M4
 export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1
-export DROUTE_END_ITERATION  = 64
+# The tile's route had 9 violations left after 29 iterations, and 6 after
+# 43, but each iteration after the 40th took 13 minutes, so the router
+# stops at 29 and the ECO stage routes again.
+export DROUTE_END_ITERATION  = 29
 
 # --------------------------------------------------------------------------
 # Fill

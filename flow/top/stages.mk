@@ -85,7 +85,10 @@ export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
 
 export MIN_CLOCK_ROUTING_LAYER = M4
 export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
-export DROUTE_END_ITERATION  = 64
+# The first global route of the band still had overflow after 24 rounds of
+# a minute each, so each route stops after 30 rounds.
+export GROUTE_ITERATIONS     = 30
+export DROUTE_END_ITERATION  = 29
 
 # --------------------------------------------------------------------------
 # Fill and GDS
