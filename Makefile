@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test reset-x check-cells scan-shift flat-timing utilization final-checks
+.PHONY: all cases model-test unit-test reset-x check-cells scan-shift flat-timing utilization power-modes final-checks
 .PHONY: bench mutants early ci signoff
 
 all: bench
@@ -66,6 +66,15 @@ CHECK_UTILIZATION = openroad -exit -no_init -no_splash -python scripts/check_uti
 utilization:
 	$(CHECK_UTILIZATION) --database $(FLOW_BUILD)/tile/6_final.odb
 	! $(CHECK_UTILIZATION) --def tests/cases/utilization_bad/tile.def
+
+# Standard-cell power at idle, quarter rate and full load, and a busy idle
+# run that must fail
+POWER_STAGE ?= 6_final
+
+power-modes:
+	bash scripts/power_modes.sh --stage $(POWER_STAGE) --flow $(FLOW_BUILD) --out build/power_modes
+	! bash scripts/power_modes.sh --stage $(POWER_STAGE) --flow $(FLOW_BUILD) --out build/power_modes_bad \
+	  --cases tests/cases/power_bad --loads idle --reference build/power_modes
 
 # Own checks on the final layouts of both levels
 FINAL_CELLS = $(FLOW_BUILD)/tile/6_final.v $(FLOW_BUILD)/top/6_final.v

@@ -106,14 +106,63 @@ chains 0 to 63 through the tiles' pins) passes. With ``--fault`` it ties one
 flop's scan input in chain 3 low and fails there. It is still to be run on
 the final netlists.
 
+``scripts/flat_timing.sh`` times both levels flat in OpenSTA. The top's
+final netlist is linked with the tile's, so that all eight tile instances
+are expanded, and the tile's SPEF is read under each instance beside the
+top's. Each mode is timed at SS, FF and TT in a session of its own, with its
+SDC as sign-off reads it and clocks propagated. In ``shift`` the clock gates'
+test enables are held at 0 for timing, because with them at 1 the kit's
+gate model passes no rising edge in sta, although the cell passes the
+clock. A session fails on negative setup or hold slack, on a net left
+without parasitics, on a black box with connections, on a message from the
+SDC, on a finding of ``check_setup`` other than unconstrained endpoints and
+on any error of the tool. The same session measures the arrival of the
+rising ``clk`` edge at the clock pin of every register and SRAM macro of
+both levels. Insertion delay (the latest arrival) must be at most 595 ps and
+skew (latest less earliest) at most 100 ps at every corner. The check fails
+on ``tests/cases/flat_bad`` (setup -2,000 ps, skew 708 ps). It has not run on
+final databases yet.
+
+``scripts/check_utilization.py`` divides the area of a level's standard
+cells, fill left out, by its core area less macros, their halos and
+placement blockages, and fails more than 5 points from the tile's 60%
+target. The tile gives 61.2% after global route (run 13). It fails on
+``tests/cases/utilization_bad`` (67.5%).
+
+``scripts/power_modes.sh`` measures standard-cell power at idle, quarter
+rate and full load. Verilator runs the testbench on the netlists of both
+levels, written from the stage's databases, with cell models written from
+the kit's typical Liberty functions, because the kit's Verilog models clock
+their flops through timing-check signals that Verilator leaves undriven. A
+VCD covers one window of each run: 2,500 cycles from 200 cycles after the
+ports fall quiet in the idle run, 4,000 cycles from the 20th record of the
+quarter run, and 4,000 cycles from the 100th record of the workload's
+full-rate embedding stream. OpenSTA reads the typical Liberty, the
+functional SDC and each level's SPEF. Standard-cell power is the
+sequential, combinational and clock groups, so the 17 SRAMs are left out.
+The check fails if idle exceeds 15% or quarter rate 40% of full load, if a
+window is empty or its edge rate is wrong, if fewer than 95% of pins get
+activity, or if a file or tool fails. It fails on ``tests/cases/power_bad``,
+where an embedding replay runs behind quiet ports (50.3%). Before routing it
+gave the figures below, without parasitics and without the top's clock
+tree.
+
+=============================  ========  =========  =========  ===========  =============
+Netlists                       Idle      Quarter    Full       Idle share   Quarter share
+=============================  ========  =========  =========  ===========  =============
+tile and top placed            3.32 mW   25.48 mW   92.01 mW   3.6%         27.7%
+tile after global route        16.63 mW  43.56 mW   124.23 mW  13.4%        35.1%
+=============================  ========  =========  =========  ===========  =============
+
+In the second row 13.7 mW of the idle power is the tiles' clock trees, which
+switch above the closed clock gates. Full load is the embedding stream,
+and the interaction pass is not measured.
+
 5 Checks still to run
 =====================
 
-The checks below need the routed design and are not run yet.
-
-* Flat clock insertion delay and skew from the corner pin to every register
-  and macro clock pin, at every corner, against 595 ps and 100 ps (R6).
-* The top's IR analysis with each tile drawing its measured full-load power,
-  failing if any tile draws no current (N5).
-* Standard-cell power at idle, quarter rate and full load from the runs
-  above, the share of gated flops and the SLVT share.
+The checks below need the final layouts of both levels and have not run
+yet: the flat timing, insertion delay and skew, the power check at
+``6_final`` with the SPEFs, the utilization of the final tile, the scan
+shift and the gated-flop and SLVT shares on the final netlists, and the
+top's IR analysis with each tile drawing its measured full-load power (N5).

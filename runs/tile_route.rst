@@ -87,27 +87,26 @@ Hold WNS (ps)               -20.3           +7.9
 Usage M2 / M3 / M4 / M5     not kept        59 / 44 / 32 / 9%
 ==========================  ==============  ==============
 
-5 Open
+5 Detailed route to the end (run 13)
+====================================
+
+Run 11 was repeated from the same commit on a new build folder, and the
+tree and global route came out exactly as before (setup +0.3 ps and hold
++9.1 ps after the tree, 3,260 hold buffers, -6.2 ps and +7.9 ps after global
+route). Its detailed route went on past run 11's record. After the count
+of 744 the router reported these violation counts, in order: 700, 443, 324,
+205, 153, 125, 120, 119, 119, 69, 52, 46, 46, 49, 19, 16, 16, 16, 11, 9, 9,
+9 and 17, then 7 for several iterations, and 6.
+
+The counts down to the first 9 took about two hours at eight threads. With
+six violations left, each iteration took 13 minutes, so the run was stopped
+in its forties, which also lost its database. The router now stops after
+29 iterations (DROUTE_END_ITERATION), where 9 were left, and the ECO stage
+(flow/scripts/eco.tcl) routes once more, repairs any setup or hold miss on
+the extracted layout and reroutes the nets of the changed cells.
+
+6 Open
 ======
 
-Detailed routing of run 11 was converging but had not finished when this
-record was written, so the routed tile and its sign-off are still to come.
-Violations after each iteration, against run 9:
-
-==========  ========  ========
-Iteration   Run 9     Run 11
-==========  ========  ========
-0           40,388    25,327
-1           21,759    8,631
-2           21,701    7,357
-3           15,294    2,169
-4           stopped   1,423
-5                     1,194
-6                     1,044
-7                     909
-8                     744
-==========  ========  ========
-
-The setup miss of 6.2 ps is left to repair after routing. The next steps are to clock the input registers at or before the
-mean arrival (a gate of their own near the pin edge, or useful skew), and
-then to route. The insertion delay is still over the tile's 200 ps budget.
+The input registers still take most of the 3,260 hold buffers, and the
+tile's insertion delay (219.4 ps at SS) is over its 200 ps budget.
