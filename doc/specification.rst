@@ -567,3 +567,12 @@ of 1,174 flops each, a little over the planned 1,000 because the ports give
 the top eight ``clk`` chains, and its 50 ``cfg_clk`` flops form chain 72. No
 chain ends on a synchronizer's first stage. In ``shift`` the clock gates pass
 the clock through their test enable, which ``scan_en`` drives.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit 72ea829, the last change to ``rtl/``. The
+testbench passes every run on it, and its line and branch coverage is above
+90% at both levels (Coppermine-MPT verification, section 3). A later change to the RTL
+needs a reason from a report, a review finding or a failing test, which its
+commit message gives.

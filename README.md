@@ -17,17 +17,27 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. It has RTL, a bit-exact model, a passing
-self-checking testbench, and both levels placed with setup met at SS. The
-tile's clock tree and routing stages exist. Its global route has no overflow
-and misses setup by 6.2 ps at SS, and its detailed route is not finished
-yet (runs/tile_route.rst, run 11). The top's tree and routing, GDS and the full
-sign-off run are not done yet. Targets
+The design is not signed off, and neither level has been through a whole
+sign-off run yet. The RTL is frozen at 72ea829 (specification, section 10).
+It has a bit-exact model, a passing self-checking testbench with 12 runs and
+line and branch coverage above 98% at both levels, and both levels placed
+with setup met at SS.
+
+The tile's tree and global route are repeatable (runs 10, 11 and 13 agree)
+and its global route has no overflow and misses setup by 6.2 ps at SS. Its
+detailed route converged to 9 violations in 29 iterations and 6 later
+(runs/tile_route.rst, run 13), and now stops at 29, with the ECO stage
+routing once more and repairing timing on the extracted layout. No routed
+tile database or GDS was kept from this work yet. The top's clock tree is
+built, but the gated flops at the band's east end are clocked up to 400 ps
+after the ungated ones at its west end, and setup misses by 227.7 ps after
+repair (runs/top_clock.rst, run 12). The top is not routed. Targets
 against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Testbench runs | all pass | 11 of 11 at both levels | `make bench`, 72ea829 |
+| Testbench runs | all pass | 12 of 12 at the top, 11 of 11 at the tile | `make bench`, 5467ee1 |
+| Coverage, lines and branches | 90% | top 99.30% and 98.31%, tile 98.91% and 96.75% | `signoff --only coverage`, 5467ee1 |
 | Interaction pass, cycles an edge | 5.1 (goal) | 6.05 at six lanes, pending (below) | `make bench`, 72ea829 |
 | Mutants caught | 85% and 70% | 29 of 30, 19 of 20 | runs/mutants.rst, d99bf46 |
 | Tile size | 26,000 cells planned | 40,578 at six lanes (first synthesis) | runs/lanes.rst, ed02bfe |
@@ -35,8 +45,9 @@ against measured results:
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
 | Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift | `make scan-shift` on the placed databases, 72ea829 |
-| Clock insertion and skew | 595 ps, 100 ps | flat: not measured; tile alone 103.6-219.4 ps, skew 115.8 ps at SS (tile budget 200 ps) | runs/tile_route.rst, run 10 |
-| Idle and quarter-rate power | 15%, 40% of full load | not measured | |
+| Clock insertion and skew | 595 ps, 100 ps | flat: not measured (`make flat-timing` needs the final layouts); tile alone 103.6-219.4 ps, skew 115.8 ps at SS (tile budget 200 ps); top registers 243-646 ps before routing | runs/tile_route.rst, run 10; runs/top_clock.rst, run 12 |
+| Idle and quarter-rate power | 15%, 40% of full load | 13.4% and 35.1% (tile after global route, top placed, no parasitics); final layouts not measured | `make power-modes` at those stages, doc/verification.rst |
+| Tile utilization | 60% +- 5 | 61.2% after global route | `make utilization` on 5_groute, run 13 |
 | Gated flops | at least 90% | 97.1% tile, 95.9% top (synthesized netlists) | `make check-cells`, 72ea829 |
 | SLVT share | at most 25% | 15.6% tile, 19.4% top (synthesized netlists) | `make check-cells`, 72ea829 |
 | Static IR drop | 3% (2.5% top, 0.5% tile) | not measured | |
@@ -70,12 +81,16 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, case regeneration, unit tests, the four-state reset check, `signoff` design and bench at both levels, mutants, the tile flow through global placement with its floorplan check, `signoff --early` at both levels |
+| `make ci` | the test command: model self-test, case regeneration, unit tests, the four-state reset check, `signoff` design, bench, mutants and coverage at both levels, the tile flow through global placement with its floorplan check and scan shift, `signoff --early` at both levels |
 | `make bench` | `signoff` lock, design and bench checks at both levels |
 | `make reset-x`, `make check-cells`, `make scan-shift` | the project's own checks: four-state reset, gated-flop and SLVT shares, scan shift through every chain |
+| `make flat-timing`, `make utilization`, `make power-modes` | the project's own checks on the final layouts: flat timing, insertion delay and skew over both levels in sta, tile utilization, standard-cell power at idle, quarter rate and full load |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
-| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-final`, `tile-views` | the tile's clock tree, routing, GDS and views from the routed database |
-| `make signoff` | the full sign-off of both levels |
+| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout, GDS and views from the routed database |
+| `make top-cts` to `top-final` | the same stages at the top, which merges the tile's GDS |
+| `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each, and the own checks on the final layouts (`scripts/signoff_all.sh`) |
+
+Only a `SIGNOFF PASS` verdict of the `signoff` command counts as signed off.
 
 Build results go to `build/`, which is best made a link to a scratch folder.
