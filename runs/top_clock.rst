@@ -35,9 +35,13 @@ A      tiles on the tree, gates clustered 30 in 40 um  384 - 875     -925.5     
 E      tiles and SRAMs off, defaults                   307 - 750     -236.9     -92.4       53 (-110.3 left)
 H      as E, without insertion delays                  237 - 659     -242.9     -11.8       4,091
 J      as H, registers clustered 16 in 30 um           243 - 646     -227.7     -5.7        6,222
+K      as E, with a four-buffer trunk to the band's    276 - 740     -675.7     not run     not run
+       centre ahead of the tree builder
 =====  ==============================================  ============  =========  ==========  =============
 
-Setup in trial A is before repair. The flow takes trial J.
+Setup in trials A and K is before repair. The flow takes trial J. Moving
+the tree's root to the band's centre (trial K) did not narrow the spread,
+so the distance from the corner pin is not its cause.
 
 2 Cause
 =======
