@@ -31,8 +31,10 @@ routing once more and repairing timing on the extracted layout. No routed
 tile database or GDS was kept from this work yet. The top's clock tree is
 built, but the gated flops at the band's east end are clocked up to 400 ps
 after the ungated ones at its west end, and setup misses by 227.7 ps after
-repair (runs/top_clock.rst, run 12). The top is not routed. Targets
-against measured results:
+repair (runs/top_clock.rst, run 12). The top's first global route has no
+overflow, but its timing repair stopped with a segmentation fault
+(runs/top_route.rst, run 14), so the top is not routed. `make signoff` has not
+yet been run from a clean checkout. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
