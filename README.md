@@ -20,7 +20,7 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 The design is not signed off, and neither level has been through a whole
 sign-off run yet. The RTL is frozen at 72ea829 (specification, section 10).
 It has a bit-exact model, a passing self-checking testbench with 12 runs and
-line and branch coverage above 98% at both levels, and both levels placed
+line and branch coverage above 96% at both levels, and both levels placed
 with setup met at SS.
 
 The tile's tree and global route are repeatable (runs 10, 11 and 13 agree)
