@@ -32,8 +32,19 @@ restored from the route (GRT-0304 on over 1,000 nets), and timing repair
 stopped at once with a segmentation fault (signal 11). The stage wrote no
 database.
 
-2 Open
+2 Repair on placement parasitics
+================================
+
+A copy of the stage in which timing repair reads placement parasitics in
+place of the global route's ran through repair. It left setup at
+-242.3 ps (TNS -1,528.7 ps at the registers and -6,134.1 ps at the ports,
+worst at ``scan_out[62]``), and repaired hold at 4,366 endpoints, worst
+-73.9 ps, with 3,711 buffers. Its second global route had not ended when
+this record was written. The stage in flow/scripts is unchanged, because the
+tile's global route, which works, reads the same script.
+
+3 Open
 ======
 
-A copy of the stage that repairs timing on placement parasitics instead is
-being tried. The top's detailed route, GDS and sign-off are still to come.
+The top's detailed route, GDS and sign-off are still to come. Setup at the
+top is bound by the clock tree (runs/top_clock.rst).
