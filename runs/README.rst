@@ -12,8 +12,8 @@ Coppermine-MPT runs
 Each implementation run that decided something is listed below, newest last.
 Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 with ideal clocks before the clock tree. Overflow and DRC counts are blank
-for runs that stopped before routing. Run 13's slacks are from its global
-route, and its DRC count is the detailed router's when the run was stopped.
+for runs that stopped before routing. Run 13's slacks are from the
+extracted route before the ECO, and its DRC count is the detailed router's.
 Run 14's slacks are before repair, where the stage failed.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
@@ -31,6 +31,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 10     920de38    tile          clock tree  +0.3         0            +9.1                         11,340 die            tile_route.rst
 11     920de38    tile          gl. route   -6.2         -6.2         +7.9        0                11,340 die            tile_route.rst
 12     72ea829    top           clock tree  -227.7       -5,665       +9.2                         159,350 die           top_clock.rst
-13     72ea829    tile          det. route  -6.2         -6.2         +7.9        0         6      11,340 die            tile_route.rst
+13     72ea829    tile          det. route  -20.6        -1,810       +7.1        0         9      11,340 die            tile_route.rst
 14     72ea829    top           gl. route   -574.5       not kept     -351.2      0                159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -105,7 +105,31 @@ in its forties, which also lost its database. The router now stops after
 (flow/scripts/eco.tcl) routes once more, repairs any setup or hold miss on
 the extracted layout and reroutes the nets of the changed cells.
 
-6 Open
+6 Route at 29 iterations
+========================
+
+With the cap, the same run was repeated from the global route (make
+tile-droute, 7,707 s at eight threads on a loaded machine). The router left
+9 violations after 29 iterations, as before, and no antenna violation or
+unrouted net:
+
+==================  ====  ====  ====
+Violation           M2    M3    M4
+==================  ====  ====  ====
+Metal spacing       0     5     0
+Short               2     0     2
+==================  ====  ====  ====
+
+On the extracted layout, setup at SS missed by 20.6 ps at 68 endpoints
+(TNS -1,454.7 ps at registers and -355.5 ps at ports, worst at
+``filter_c[2][16]``), against -6.2 ps at global route. Hold was met in both
+modes (+7.1 ps in func, +10.6 ps in shift). The first ECO stage stopped at
+once, because timing repair built its buffer trees from the routes and
+failed on a clock gate's enable net (RSZ-0074). It now builds them from
+placement parasitics, and the tile's ECO, fill, GDS and views were running
+when this record was written.
+
+7 Open
 ======
 
 The input registers still take most of the 3,260 hold buffers, and the

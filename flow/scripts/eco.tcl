@@ -56,7 +56,11 @@ proc instance_states {} {
 if {$setup < 0 || $hold < 0} {
   set before [instance_states]
 
+  # Repair builds its buffer trees from placement parasitics, because
+  # on the tile it stopped at once when it built them from the routes
+  # (RSZ-0074 on a clock gate's enable net).
   global_route -start_incremental
+  estimate_parasitics -placement
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   }
