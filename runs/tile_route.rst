@@ -126,8 +126,11 @@ On the extracted layout, setup at SS missed by 20.6 ps at 68 endpoints
 modes (+7.1 ps in func, +10.6 ps in shift). The first ECO stage stopped at
 once, because timing repair built its buffer trees from the routes and
 failed on a clock gate's enable net (RSZ-0074). It now builds them from
-placement parasitics, and the tile's ECO, fill, GDS and views were running
-when this record was written.
+placement parasitics. On those, the repair found no setup miss and added
+102 hold buffers, and 317 nets lost their wires to be routed again. The
+detailed router then stopped with a connectivity error on ``res_atom[0]``
+(checkConnectivity break) and a segmentation fault, so there is still no
+tile GDS. The ECO's route is the next step to mend.
 
 7 Open
 ======

@@ -27,9 +27,10 @@ The tile's tree and global route are repeatable (runs 10, 11 and 13 agree)
 and its global route has no overflow and misses setup by 6.2 ps at SS. Its
 detailed route stops after 29 iterations with 9 violations, no antenna
 violation and no unrouted net, and on the extracted layout it misses setup
-by 20.6 ps at SS and meets hold (runs/tile_route.rst, run 13). The ECO stage
-that routes once more and repairs timing on the extracted layout has not
-finished yet, so there is no tile GDS yet. The top's clock tree is
+by 20.6 ps at SS and meets hold (runs/tile_route.rst, run 13). The ECO stage,
+which repairs timing on the routed layout and routes once more, stopped in
+its detailed route with a connectivity error and a segmentation fault, so
+there is no tile GDS yet. The top's clock tree is
 built, but the gated flops at the band's east end are clocked up to 400 ps
 after the ungated ones at its west end, and setup misses by 227.7 ps after
 repair (runs/top_clock.rst, run 12). The top's first global route has no
