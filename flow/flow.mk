@@ -97,13 +97,14 @@ tile-place: tile-gplace
 	$(call run_stage,tile,place,$(TILE_INPUTS) $(TILE_BUILD)/gplace.stamp $(FLOW_SCRIPTS)/detail_place.tcl,\
 	  $(TILE_BUILD)/3_place.odb,$(call openroad_stage,tile,detail_place))
 
-# The views come from the final database while its stamp is newer than
-# the placement's, and from the placement otherwise, so that the top can
-# start before the tile is routed.
+# The views come from the newest of the final database, the routed one
+# and the placement, so that the top can start before the tile is routed,
+# or before its ECO and fill.
 TILE_VIEW_INPUTS = $(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/abstract.tcl
 define tile_views
 	$(call run_stage,tile,abstract,$(1),$(TILE_BUILD)/mpt_tile_fast.lib,\
-	  source=3_place; [ $(TILE_BUILD)/final.stamp -nt $(TILE_BUILD)/place.stamp ] && source=6_final; \
+	  source=3_place; [ $(TILE_BUILD)/droute.stamp -nt $(TILE_BUILD)/place.stamp ] && source=5_route; \
+	  [ $(TILE_BUILD)/final.stamp -nt $(TILE_BUILD)/place.stamp ] && source=6_final; \
 	  echo "tile-abstract: views from $$source.odb" && \
 	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source && \
 	  $(call openroad_stage,tile,abstract) VIEW_STAGE=$$source VIEW_CORNER=slow && \
@@ -112,7 +113,7 @@ define tile_views
 endef
 
 tile-abstract: tile-place
-	$(call tile_views,$(TILE_VIEW_INPUTS) $(wildcard $(TILE_BUILD)/final.stamp))
+	$(call tile_views,$(TILE_VIEW_INPUTS) $(wildcard $(TILE_BUILD)/droute.stamp $(TILE_BUILD)/final.stamp))
 
 tile-image: tile-place
 	$(call run_stage,tile,image,$(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/image.tcl,\
@@ -133,8 +134,8 @@ tile-droute: tile-groute
 # Setup and hold misses left after routing are repaired on the routed
 # database, and only the nets of changed cells are routed again.
 tile-eco: tile-droute
-	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/eco.tcl,\
-	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,eco))
+	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
+	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,tile,eco))
 
 tile-fill: tile-eco
 	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\
@@ -194,8 +195,8 @@ top-cts: top-place
 	  $(TOP_BUILD)/4_cts.odb,$(call openroad_stage,top,cts_top))
 
 top-groute: top-cts
-	$(call run_stage,top,groute,$(TOP_INPUTS) $(TOP_BUILD)/cts.stamp $(FLOW_SCRIPTS)/groute.tcl,\
-	  $(TOP_BUILD)/5_groute.odb,$(call openroad_stage,top,groute))
+	$(call run_stage,top,groute,$(TOP_INPUTS) $(TOP_BUILD)/cts.stamp $(FLOW_SCRIPTS)/groute.tcl $(FLOW_SCRIPTS)/groute_top.tcl,\
+	  $(TOP_BUILD)/5_groute.odb,$(call openroad_stage,top,groute_top))
 
 top-droute: top-groute
 	$(call run_stage,top,droute,$(TOP_INPUTS) $(TOP_BUILD)/groute.stamp $(FLOW_SCRIPTS)/droute.tcl,\
@@ -204,8 +205,8 @@ top-droute: top-groute
 # Setup and hold misses left after routing are repaired on the routed
 # database, and only the nets of changed cells are routed again.
 top-eco: top-droute
-	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/eco.tcl,\
-	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,eco))
+	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
+	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
 top-fill: top-eco
 	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\

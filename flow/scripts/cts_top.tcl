@@ -60,14 +60,104 @@ foreach inst [$block getInsts] {
 puts "Clock pins taken off the tree: [llength $sram_pins] SRAM, [llength $tile_pins] tile"
 
 # --------------------------------------------------------------------------
-# Clock tree
+# Trunk and taps
 # --------------------------------------------------------------------------
 
-# The builder puts the 400 clock gates on a tree of their own and, with
-# insertion delays counted, delays the register tree by up to 330 ps to
-# match it. Without them the worst setup after repair was -243 ps against
-# -237 ps, but TNS fell from -92 ns to -12 ns.
+# The tree builder put the clock gates on a macro tree of their own, and
+# the gated flops at the band's east end were clocked up to 420 ps after
+# the ungated flops at its west end. The trunk is therefore built here: a
+# buffer where the clock enters the band, one halfway, one at the band's
+# centre, and a balanced binary split to CTS_TOP_TAPS taps spread evenly
+# along the band. Each tap serves the sinks within its share of the band,
+# and the tree builder then builds only the local trees below the taps
+# and below the clock gates. The tiles hang on the trunk's column level.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set band_x0 1e30
+set band_x1 -1e30
+set rows_y {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band_x0 [expr {min($band_x0, [$box xMin])}]
+  set band_x1 [expr {max($band_x1, [$box xMax])}]
+  lappend rows_y [$box yMin]
+}
+set rows_y [lsort -integer $rows_y]
+set band_y [expr {([lindex $rows_y 0] + [lindex $rows_y end]) / 2}]
+set band_length [expr {$band_x1 - $band_x0}]
+
+proc clock_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Sinks of the clock net as they stand, before the trunk takes it over.
+set clk_net [$block findNet clk]
+set band_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend band_sinks $iterm
+  }
+}
+
+# Trunk: level 0 is the band's entry, and level k has 2^(k-1) nodes
+# at the centres of equal shares of the band.
+set taps $::env(CTS_TOP_TAPS)
+set levels [expr {round(log($taps) / log(2))}]
+if {(1 << $levels) != $taps} {
+  error "CTS_TOP_TAPS must be a power of two, not $taps"
+}
+# The corner pin lies below the tile row, where there are no rows, so the
+# entry buffer stands on the band's lowest row, as near to the pin as
+# placement allows.
+set entry [clock_buffer clkbuf_trunk_entry $band_x0 [lindex $rows_y 0] $clk_net]
+set half  [clock_buffer clkbuf_trunk_half [expr {$band_x0 + $band_length / 4}] $band_y $entry]
+set nodes [list [clock_buffer clkbuf_trunk_l1_0 [expr {$band_x0 + $band_length / 2}] $band_y $half]]
+set trunk_levels [list $nodes]
+for {set level 2} {$level <= $levels + 1} {incr level} {
+  set count [expr {1 << ($level - 1)}]
+  set next {}
+  for {set i 0} {$i < $count} {incr i} {
+    set x [expr {$band_x0 + ($i + 0.5) * $band_length / $count}]
+    lappend next [clock_buffer clkbuf_trunk_l${level}_$i $x $band_y [lindex $nodes [expr {$i / 2}]]]
+  }
+  set nodes $next
+  lappend trunk_levels $nodes
+}
+set tap_nets $nodes
+puts "Clock trunk: [llength $trunk_levels] levels below the entry, [llength $tap_nets] taps"
+
+foreach iterm $band_sinks {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set index [expr {int(floor(($x - $band_x0) * $taps / double($band_length)))}]
+  set index [expr {max(0, min($taps - 1, $index))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $index]
+}
+
+# --------------------------------------------------------------------------
+# Local trees
+# --------------------------------------------------------------------------
+
+# Below the taps, the clock gates and the configuration clock's port.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend tree_nets [$net getName]
+  }
+}
+lappend tree_nets cfg_clk
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
   -no_insertion_delay \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
@@ -81,7 +171,7 @@ clock_tree_synthesis \
 # directly, found by walking the tree from the clock port through
 # buffers and inverters only.
 set leaf_nets {}
-set queue [list [$block findNet clk]]
+set queue [list $clk_net]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -131,26 +221,15 @@ foreach iterm $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# Tile tree, built by hand because a second run of the tree builder stops
-# in its characterization (CTS-0065). One buffer where the clock enters
-# the band drives a balanced tree over the four columns, and each column's
-# buffer drives the pins of its north and south tile.
-set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-set rows_y [lsort -integer [lmap row [$block getRows] {[$row getBBox] yMin}]]
-set band_y [expr {([lindex $rows_y 0] + [lindex $rows_y end]) / 2}]
+# --------------------------------------------------------------------------
+# Tiles
+# --------------------------------------------------------------------------
 
-proc clock_buffer {name x y input_net} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
-  set net [odb::dbNet_create $::block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $net
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
+# Each tile column's pins hang on one buffer, driven by the trunk node
+# of level CTS_TOP_TILE_LEVEL nearest to the column. The tile's own tree
+# is about 180 ps deep, so the tiles leave the trunk above the taps.
+set tile_level $::env(CTS_TOP_TILE_LEVEL)
+set tile_nodes [lindex $trunk_levels [expr {$tile_level - 1}]]
 set columns [dict create]
 foreach iterm $tile_pins {
   set box [$iterm getBBox]
@@ -160,30 +239,19 @@ foreach iterm $tile_pins {
 if {[dict size $columns] != 4} {
   error "tile clock pins fall in [dict size $columns] columns, expected 4"
 }
-set column_x {}
+set index 0
 foreach key [lsort -integer [dict keys $columns]] {
+  set pins [dict get $columns $key]
   set sum 0
-  foreach iterm [dict get $columns $key] {
+  foreach iterm $pins {
     set box [$iterm getBBox]
     incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
   }
-  lappend column_x [expr {$sum / [llength [dict get $columns $key]]}]
-}
-lassign $column_x x0 x1 x2 x3
-set west_x  [expr {($x0 + $x1) / 2}]
-set east_x  [expr {($x2 + $x3) / 2}]
-set centre_x [expr {($west_x + $east_x) / 2}]
-
-set entry_x [[$block getCoreArea] xMin]
-set entry  [clock_buffer clkbuf_tiles_entry $entry_x $band_y [$block findNet clk]]
-set trunk  [clock_buffer clkbuf_tiles_trunk [expr {($entry_x + $centre_x) / 2}] $band_y $entry]
-set centre [clock_buffer clkbuf_tiles_centre $centre_x $band_y $trunk]
-set west   [clock_buffer clkbuf_tiles_west $west_x $band_y $centre]
-set east   [clock_buffer clkbuf_tiles_east $east_x $band_y $centre]
-set index 0
-foreach key [lsort -integer [dict keys $columns]] x $column_x {
-  set column_net [clock_buffer clkbuf_tiles_column$index $x $band_y [expr {$index < 2 ? $west : $east}]]
-  foreach iterm [dict get $columns $key] {
+  set x [expr {$sum / [llength $pins]}]
+  set node [expr {int(floor(($x - $band_x0) * [llength $tile_nodes] / double($band_length)))}]
+  set node [expr {max(0, min([llength $tile_nodes] - 1, $node))}]
+  set column_net [clock_buffer clkbuf_tiles_column$index $x $band_y [lindex $tile_nodes $node]]
+  foreach iterm $pins {
     $iterm connect $column_net
   }
   incr index

@@ -16,13 +16,11 @@ set block [ord::get_db_block]
 # Extracted timing
 # --------------------------------------------------------------------------
 
-proc extract_and_read {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::level_build/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::level_build/$name.spef
-  }
+# The SPEF comes from a session of its own (extract.tcl), since extraction
+# in this session drops the router's patches, and the reroute then lost
+# the wires of hundreds of nets.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::level_build/5_route.spef
 }
 
 proc eco_slacks {} {
@@ -35,7 +33,6 @@ proc eco_slacks {} {
   return [list $setup [expr {min($hold_func, $hold_shift)}]]
 }
 
-extract_and_read 5_route
 puts "Routed, extracted:"
 lassign [eco_slacks] setup hold
 
@@ -43,71 +40,72 @@ lassign [eco_slacks] setup hold
 # Repair
 # --------------------------------------------------------------------------
 
-# Every instance's master and place are kept, so that the nets of new,
-# resized or moved cells can be rerouted and the rest left alone.
-proc instance_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+# Setup is repaired by threshold swaps on the failing paths. A cell's
+# low and super-low threshold versions share footprint and pins, so the
+# swap changes no placement or wire, and the extracted parasitics stay
+# valid. repair_timing could not serve on the routed tile: with an
+# incremental global route open it stopped at once (RSZ-0074 on a clock
+# gate's enable net, whose route no longer reached its pins), and without
+# one it crashed in the router's callbacks (signal 11 in addDirtyNet).
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
+    return ""
   }
-  return $states
+  # Clock gates and the delay cells are left alone. A faster flop
+  # shortens the hold paths that it launches, which the slacks after the
+  # swaps show.
+  if {[string match {ICG*} $name] || [string match {HB*} $name]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  set target [expr {$vt eq "R" ? "${stem}L" : "${stem}SL"}]
+  return [[ord::get_db] findMaster $target]
 }
 
-if {$setup < 0 || $hold < 0} {
-  set before [instance_states]
-
-  # Repair builds its buffer trees from placement parasitics, because
-  # on the tile it stopped at once when it built them from the routes
-  # (RSZ-0074 on a clock gate's enable net).
-  global_route -start_incremental
-  estimate_parasitics -placement
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-  }
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_hold_by_mode
-  global_connect
-
-  # Unchanged cells are locked, so that legalization moves only the new
-  # and resized ones.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      set state [dict get $before [$inst getName]]
-      if {[lindex $state 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc swap_failing_paths {margin} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [sta::time_ui_sta $margin]]
+    if {![llength $ends]} break
+    set done [dict create]
+    set before $swaps
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set inst_name [get_full_name [$pin instance]]
+        if {$inst_name eq "" || [dict exists $done $inst_name]} continue
+        dict set done $inst_name 1
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set master [faster_master $inst]
+        if {$master eq "" || $master eq "NULL"} continue
+        $inst swapMaster $master
+        incr swaps
       }
     }
+    puts [format "Threshold swaps, round %d: %d paths under %.1f ps, %d swaps in all, worst now %.1f ps" \
+      $round [llength $ends] $margin $swaps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {$swaps == $before} break
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  return $swaps
+}
 
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO nets rerouted: [dict size $touched]"
-
-  global_route -end_incremental
-} else {
-  puts "No timing ECO needed"
+if {$setup < $::env(SETUP_SLACK_MARGIN)} {
+  swap_failing_paths $::env(SETUP_SLACK_MARGIN)
+  puts "After threshold swaps:"
+  lassign [eco_slacks] setup hold
+}
+# Hold misses are not repaired here: a new delay cell needs new wires,
+# and neither repair nor the incremental route served on the routed
+# tile. They are reported, and stand in the sign-off run.
+if {$hold < 0} {
+  puts [format "Hold misses by %.1f ps after the ECO, not repaired here" $hold]
 }
 
 # --------------------------------------------------------------------------
@@ -124,9 +122,6 @@ detailed_route \
   -droute_end_iter $::env(DROUTE_END_ITERATION) \
   -verbose 1
 
-extract_and_read 5_eco
-puts "After the ECO, extracted:"
-eco_slacks
-
 check_antennas -report_file $level_build/reports/eco_antennas.txt
+# Extracted timing after the ECO is reported by the final stage.
 write_stage 5_eco

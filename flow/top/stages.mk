@@ -75,6 +75,10 @@ export CTS_BUFFERS           = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_AS
 export CTS_CLUSTER_SIZE      = 16
 export CTS_CLUSTER_DIAMETER  = 30
 export CTS_BUFFER_DISTANCE   = 120
+# The trunk ends in CTS_TOP_TAPS taps spread along the band, and the tile
+# columns leave it at level CTS_TOP_TILE_LEVEL (1 is the band's centre).
+export CTS_TOP_TAPS          = 16
+export CTS_TOP_TILE_LEVEL    = 2
 export SETUP_SLACK_MARGIN    = 5
 export HOLD_SLACK_MARGIN     = 10
 export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
