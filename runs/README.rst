@@ -14,7 +14,9 @@ Slacks are at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
 with ideal clocks before the clock tree. Overflow and DRC counts are blank
 for runs that stopped before routing. Run 13's slacks are from the
 extracted route before the ECO, and its DRC count is the detailed router's.
-Run 14's slacks are before repair, where the stage failed.
+Run 14's slacks are before repair, where the stage failed. Runs 15a and
+15b are sign-off's figures on the GDS, and run 16's are on global-route
+parasitics after repair.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -33,4 +35,7 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 12     72ea829    top           clock tree  -227.7       -5,665       +9.2                         159,350 die           top_clock.rst
 13     72ea829    tile          det. route  -20.6        -1,810       +7.1        0         9      11,340 die            tile_route.rst
 14     72ea829    top           gl. route   -574.5       not kept     -351.2      0                159,350 die           top_route.rst
+15a    72ea829    tile          ECO, GDS    -1.4         -1.4         +7.1        0         2      11,340 die            tile_route.rst
+15b    72ea829    tile          ECO, GDS    -8.3         -8.3         +10.0       0         2      11,340 die            tile_route.rst
+16     72ea829    top           gl. route   -540.7       -64,961      -352.2      0                159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

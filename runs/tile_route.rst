@@ -132,8 +132,64 @@ detailed router then stopped with a connectivity error on ``res_atom[0]``
 (checkConnectivity break) and a segmentation fault, so there is still no
 tile GDS. The ECO's route is the next step to mend.
 
-7 Open
+7 ECO on the extracted route (run 15)
+====================================
+
+The ECO stage (flow/scripts/eco.tcl) was mended in three steps on the
+routed database of run 13, all at eight threads.
+
+The SPEF is now written by a session of its own (flow/scripts/extract.tcl),
+and the ECO reads it into a fresh one. Extraction in the same session had
+dropped the router's patches, which is the likely cause of the lost wires in
+run 13. Timing repair on those parasitics still failed in two ways, and
+neither depends on the repair's move list:
+
+========================================  =====================================
+Setting                                   Result
+========================================  =====================================
+Incremental global route open             RSZ-0074 on ``u_gate_filter_c.enable``
+No global route open                      signal 11 in ``GlobalRouter::addDirtyNet``
+Incremental route, placement estimate     setup -20.6 ps seen, repair ran
+first, SPEF read after it
+========================================  =====================================
+
+The first working version (run 15a) repaired setup only by swapping cells
+on failing paths to a lower threshold, which keeps placement and wires. 53
+swaps took setup from -20.6 ps to -4.4 ps, and the rest were clock gate
+enables behind ``op_valid`` with no cell left to swap. Its whole sign-off run
+failed on setup (-1.4 ps at SS, one endpoint), on slew at the clock gates'
+enables (25 pins at SS, up to 383 ps against 320 ps), on routing and drc (two
+M3 and M4 spacing markers at the pin edge) and on one unread input, the
+reserved ``op_kind[1]``, which is now listed under ``[[allow]]``.
+
+The second version (run 15b) opens the incremental route, estimates from
+placement, reads the SPEF over it and runs design, setup and hold repair.
+A net whose route is broken (RSZ-0074) is set dont_touch and repair runs
+again, but on this database no repair stopped. Repair added 4 slew buffers,
+resized 2 cells and added 22 hold buffers, and 57 nets were routed again:
+
+==============================  ============  ============  ============
+Figure at SS, extracted         Run 13        Run 15a       Run 15b
+==============================  ============  ============  ============
+Setup (flow)                    -20.6 ps      -4.4 ps       -8.3 ps
+Setup (sign-off)                                -1.4 ps       -8.3 ps
+Hold, func and shift            +7.1, +10.6   +7.1, +10.6   +10.0, +10.6
+Slew pins over (sign-off, SS)                  25            9
+Router markers                  9             2             2
+==============================  ============  ============  ============
+
+The rerouted nets cost one path 14 ps (``u_node.column[1]`` to a lane's
+``b_reg[20]``), and the nine slew pins left are scan flops' SE pins on
+``scan_en``'s tree (325 ps at SS, 343 ps at FF). Run 15b's sign-off also
+found one short on M2 between a clock leaf and ``net5304`` at (38.38, 2.21)
+um, next to the M3 spacing marker that has stood since run 13 at
+(32.39, 5.40) um. All markers of runs 13 to 15 lie between x = 30 and 39 um
+in the bottom 7 um of the tile, at its pin edge.
+
+8 Open
 ======
 
-The input registers still take most of the 3,260 hold buffers, and the
-tile's insertion delay (219.4 ps at SS) is over its 200 ps budget.
+The next ECO round (run 15c) repairs with 15 ps of extra setup margin and a
+slew margin of 15%, and routes the nets at the main route's last markers
+afresh. The input registers still take most of the 3,260 hold buffers, and
+the tile's insertion delay (219.4 ps at SS) is over its 200 ps budget.

@@ -59,3 +59,52 @@ clock hangs on such a leaf, the tiles' scan outputs, and the sequencer's
 cycle counter. The tree must be rebuilt as a trunk from the corner pin to
 the band's centre and a balanced distribution from there, with the gates
 placed on its taps, before the top can meet setup.
+
+3 Hand-built trunk (run 16)
+===========================
+
+The tree stage now builds the trunk itself. A buffer on the band's lowest
+row near the corner pin feeds one a quarter of the way along the band, then
+one at its centre, and a balanced binary split ends in CTS_TOP_TAPS taps
+spread evenly along the band. Each tap takes the clock sinks (ungated
+flops and clock gates) within its share of the band, and the tree builder
+builds only the local trees below the taps, the gates and ``cfg_clk``'s
+port (``clock_tree_synthesis -clk_nets``). The tile columns leave the
+trunk at level CTS_TOP_TILE_LEVEL through one buffer each.
+
+The trials below ran on trial J's placement, with the tile views of its
+tree database, at the tree stage with placement parasitics at SS:
+
+=====  ===================================  =============  ==========  ========  ==========
+Trial  Setting                              Registers      Setup       TNS       Hold
+                                            (ps)           (ps)        (ns)      (ps)
+=====  ===================================  =============  ==========  ========  ==========
+J      tree builder from the port           243 - 646      -227.7      -5.7      +9.2
+M1     16 taps, tiles at level 3            306 - 663      -207.5      -5.0      +9.0
+M2     8 taps, tiles at level 2                            -185.9      -7.7      +4.3
+M3     as M1, entry buffer on the band's    287 - 641      -207.5      -5.0      +9.0
+       lowest row
+M4     as M3, tiles at level 2              289 - 644      -183.0      -4.3      +9.0
+M8     as M4, whole trunk on the lowest     288 - 638      -182.0                +8.6
+       row
+=====  ===================================  =============  ==========  ========  ==========
+
+The flow takes M4. Gate clustering settings (-macro_clustering_size 4 and
+8) and register clusters of 8 in 15 um left every figure of M4 unchanged.
+In every trial the worst setup paths are the scan ports of the far tiles
+in func mode (``scan_out[62]`` and ``scan_out[30]``), which the limits give
+500 ps like every other port in that mode.
+
+On the placed top of run 16, with the views of the routed tile, the stage
+gave registers 286 to 652 ps, setup -103.2 ps (``scan_in[31]`` into tile 3),
+TNS -2,768.7 ps and hold +4.8 ps, with 4,651 hold buffers, 238 slew
+buffers and 378 resized cells.
+
+The spread is not closed. The latest registers sit behind clock gates on
+tap leaves of 19 sinks and 81 fF, where the wire to the gate alone takes
+about 90 ps, and the trunk itself is nine buffers (about 360 ps from the
+port to a tap at SS). Buffers placed on the band's centre line land on
+SRAMs and are moved up to 62 um by legalization (``clkbuf_trunk_l5_8``
+stands at x = 356 um against 294 um planned), which trial M8 avoids with no
+gain at placement. Section 4 of runs/top_route.rst gives the larger cause
+seen at global route.

@@ -43,8 +43,61 @@ worst at ``scan_out[62]``), and repaired hold at 4,366 endpoints, worst
 this record was written. The stage in flow/scripts is unchanged, because the
 tile's global route, which works, reads the same script.
 
-3 Open
+3 Routed tile views (run 16)
+============================
+
+The top was rebuilt from floorplan with the views of the routed tile (run
+13's database, before its ECO), the hand-built trunk of
+runs/top_clock.rst (trial M4's settings) and a global-route stage that
+repairs on placement parasitics (flow/scripts/groute_top.tcl, which runs
+the tile's stage with that one change). Stages ran at six threads, the
+detailed route at seven.
+
+Both global routes ended with no overflow, after all 30 extra rounds each
+(33 minutes a route). Usage was 7% on M7 to 30% on M4. On the global-route
+parasitics the stage reports:
+
+=======================  ============  ============  ============
+Figure at SS and FF      Tree stage    Before        After repair
+                         (placement)   repair        and reroute
+=======================  ============  ============  ============
+Setup                    -103.2 ps     -437.4 ps     -540.7 ps
+TNS                      -2,768.7 ps                 -64,960.6 ps
+Hold                     +4.8 ps       -322.0 ps     -352.2 ps
+=======================  ============  ============  ============
+
+4 Clock wires at global route
+=============================
+
+The worst hold path, from ``s_axis_tdata[14]`` into
+``u_tensor_input.store_data[14]`` at FF, shows the cause. Its capture clock
+arrives 490 ps after its launch clock, and most of that is in the trunk's
+wires:
+
+=========================  ======================  ================
+Stage output               Delay at FF (ps)        Global route
+=========================  ======================  ================
+clkbuf_trunk_l2_1          185.3 (l2_0: 46.9)      460.6 um
+clkbuf_trunk_l4_4          77.7                    266.8 um
+clkbuf_trunk_l5_8          93.9
+u_data_gate ICG            197.4
+=========================  ======================  ================
+
+The global route of ``clkbuf_trunk_l4_4_out`` is 266.8 um long for pins
+44 um apart, and the centre buffer's net runs 460.6 um for pins 273 um
+apart. Legalization put the trunk buffers in the narrow channels between
+the SRAMs, whose obstructions cover M1 to M4, and the routes detour to get
+out. Placement parasitics do not see this, so the tree and repair were
+judged on figures that the route does not keep. A trial of the trunk on the
+band's lowest row, with the clock routed from M5 up, is in progress.
+
+5 Detailed route
+================
+
+The detailed route of run 16 was started at seven threads. Its first
+iteration took about 80 minutes and reached 90% with 8,837 violations.
+
+6 Open
 ======
 
-The top's detailed route, GDS and sign-off are still to come. Setup at the
-top is bound by the clock tree (runs/top_clock.rst).
+The top's detailed route, GDS and sign-off are still to come.

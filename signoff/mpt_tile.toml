@@ -60,6 +60,12 @@ name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # Scan
+# Reserved input
+[[allow]]
+what   = "unread_input"
+names  = ["op_kind[1]"]
+reason = "bit 1 of the operation kind is reserved; the feeder drives it low and the tile decodes bit 0 only"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

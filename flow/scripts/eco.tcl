@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Timing and slew repair on the routed database
 # ==========================================================================
 
 source $::env(FLOW_ROOT)/scripts/common.tcl
@@ -16,9 +16,14 @@ set block [ord::get_db_block]
 # Extracted timing
 # --------------------------------------------------------------------------
 
-# The SPEF comes from a session of its own (extract.tcl), since extraction
-# in this session drops the router's patches, and the reroute then lost
-# the wires of hundreds of nets.
+# Repair estimates the nets that it changes from placement and reads the
+# extracted parasitics of the rest. The SPEF comes from a session of its
+# own (extract.tcl), since extraction in this session drops the router's
+# patches, and the reroute then lost the wires of hundreds of nets. The
+# incremental route is opened first, because resizing with the routing
+# callbacks live and no route open crashed (signal 11 in addDirtyNet).
+global_route -start_incremental
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::level_build/5_route.spef
 }
@@ -29,7 +34,8 @@ proc eco_slacks {} {
   set_case_analysis 1 [get_ports scan_en]
   set hold_shift [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports scan_en]
-  puts [format "Setup %.1f ps, hold %.1f ps (func) and %.1f ps (shift)" $setup $hold_func $hold_shift]
+  puts [format "Setup %.1f ps, hold %.1f ps (func) and %.1f ps (shift), %d slew misses" \
+    $setup $hold_func $hold_shift [sta::max_slew_violation_count]]
   return [list $setup [expr {min($hold_func, $hold_shift)}]]
 }
 
@@ -40,81 +46,110 @@ lassign [eco_slacks] setup hold
 # Repair
 # --------------------------------------------------------------------------
 
-# Setup is repaired by threshold swaps on the failing paths. A cell's
-# low and super-low threshold versions share footprint and pins, so the
-# swap changes no placement or wire, and the extracted parasitics stay
-# valid. repair_timing could not serve on the routed tile: with an
-# incremental global route open it stopped at once (RSZ-0074 on a clock
-# gate's enable net, whose route no longer reached its pins), and without
-# one it crashed in the router's callbacks (signal 11 in addDirtyNet).
-proc faster_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem vt]} {
-    return ""
+# Every instance's master and place are kept, so that the nets of new,
+# resized or moved cells can be rerouted and the rest left alone.
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
-  # Clock gates and the delay cells are left alone. A faster flop
-  # shortens the hold paths that it launches, which the slacks after the
-  # swaps show.
-  if {[string match {ICG*} $name] || [string match {HB*} $name]} {
-    return ""
+  return $states
+}
+
+# Repair stopped once on a clock gate's enable net whose global route no
+# longer reached its pins (RSZ-0074). Such a net is left as it is and the
+# repair runs again.
+proc repair_skipping_broken_routes {command} {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    if {![catch {uplevel #0 $command} message]} {
+      return
+    }
+    if {![regexp {RSZ-0074.*net '([^']+)'} $message -> name]} {
+      error $message
+    }
+    puts "Repair skips net $name, whose global route is broken"
+    set_dont_touch [get_nets $name]
   }
+  error "repair stopped on broken routes ten times"
+}
+
+set before [instance_states]
+
+# The reroute of the repaired nets cost one tile path 14 ps of setup, and
+# scan_en's tree ended 5 ps over the slew limit at SS and 23 ps at FF, so
+# repair aims well inside both limits.
+unset_case_analysis [get_ports scan_en]
+repair_skipping_broken_routes [list repair_design -slew_margin 15]
+set_case_analysis 0 [get_ports scan_en]
+
+set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
+repair_skipping_broken_routes \
+  [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100]
+unset_dont_use $::env(HOLD_CELLS)
+repair_skipping_broken_routes repair_hold_by_mode
+global_connect
+
+puts "Repaired, on extracted and placement parasitics:"
+eco_slacks
+
+# Unchanged cells are locked, so that legalization moves only the new and
+# resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set state [dict get $before [$inst getName]]
+    if {[lindex $state 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      return ""
-    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
   }
-  set target [expr {$vt eq "R" ? "${stem}L" : "${stem}SL"}]
-  return [[ord::get_db] findMaster $target]
 }
 
-proc swap_failing_paths {margin} {
-  set block [ord::get_db_block]
-  set swaps 0
-  for {set round 1} {$round <= 30} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max [sta::time_ui_sta $margin]]
-    if {![llength $ends]} break
-    set done [dict create]
-    set before $swaps
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        set inst_name [get_full_name [$pin instance]]
-        if {$inst_name eq "" || [dict exists $done $inst_name]} continue
-        dict set done $inst_name 1
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        set master [faster_master $inst]
-        if {$master eq "" || $master eq "NULL"} continue
-        $inst swapMaster $master
-        incr swaps
-      }
-    }
-    puts [format "Threshold swaps, round %d: %d paths under %.1f ps, %d swaps in all, worst now %.1f ps" \
-      $round [llength $ends] $margin $swaps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-    if {$swaps == $before} break
+# The nets at the main route's last markers are routed afresh as well,
+# since the router kept the same few markers at the tile's pin edge
+# through its last twenty iterations.
+set markers [open $level_build/reports/droute_drc.rpt]
+foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
+  if {[string match net:* $name]} continue
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched $name $net
   }
-  return $swaps
 }
+close $markers
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets rerouted: [dict size $touched]"
 
-if {$setup < $::env(SETUP_SLACK_MARGIN)} {
-  swap_failing_paths $::env(SETUP_SLACK_MARGIN)
-  puts "After threshold swaps:"
-  lassign [eco_slacks] setup hold
-}
-# Hold misses are not repaired here: a new delay cell needs new wires,
-# and neither repair nor the incremental route served on the routed
-# tile. They are reported, and stand in the sign-off run.
-if {$hold < 0} {
-  puts [format "Hold misses by %.1f ps after the ECO, not repaired here" $hold]
-}
+global_route -end_incremental
 
 # --------------------------------------------------------------------------
 # Routing
 # --------------------------------------------------------------------------
 
-# The router runs again in every case, since the main route stops at a
-# fixed number of iterations and may leave a few violations. Routed nets
-# are kept, and only the markers and the nets without wires are worked on.
+# Routed nets are kept, and only the markers and the nets without wires
+# are worked on.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
