@@ -15,8 +15,9 @@ with ideal clocks before the clock tree. Overflow and DRC counts are blank
 for runs that stopped before routing. Run 13's slacks are from the
 extracted route before the ECO, and its DRC count is the detailed router's.
 Run 14's slacks are before repair, where the stage failed. Runs 15a and
-15b are sign-off's figures on the GDS, and run 16's are on global-route
-parasitics after repair.
+15b are sign-off's figures on the GDS, run 15c's are the repair's before
+its route was stopped, and run 16's slacks are on global-route parasitics
+after repair, with the detailed router's count.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -37,5 +38,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 14     72ea829    top           gl. route   -574.5       not kept     -351.2      0                159,350 die           top_route.rst
 15a    72ea829    tile          ECO, GDS    -1.4         -1.4         +7.1        0         2      11,340 die            tile_route.rst
 15b    72ea829    tile          ECO, GDS    -8.3         -8.3         +10.0       0         2      11,340 die            tile_route.rst
-16     72ea829    top           gl. route   -540.7       -64,961      -352.2      0                159,350 die           top_route.rst
+15c    72ea829    tile          ECO route   +21.9                     +10.0       0         50     11,340 die            tile_route.rst
+16     72ea829    top           det. route  -540.7       -64,961      -352.2      0         1      159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

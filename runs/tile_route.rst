@@ -172,9 +172,9 @@ resized 2 cells and added 22 hold buffers, and 57 nets were routed again:
 Figure at SS, extracted         Run 13        Run 15a       Run 15b
 ==============================  ============  ============  ============
 Setup (flow)                    -20.6 ps      -4.4 ps       -8.3 ps
-Setup (sign-off)                                -1.4 ps       -8.3 ps
+Setup (sign-off)                              -1.4 ps       -8.3 ps
 Hold, func and shift            +7.1, +10.6   +7.1, +10.6   +10.0, +10.6
-Slew pins over (sign-off, SS)                  25            9
+Slew pins over (sign-off, SS)                 25            9
 Router markers                  9             2             2
 ==============================  ============  ============  ============
 
@@ -186,10 +186,50 @@ um, next to the M3 spacing marker that has stood since run 13 at
 (32.39, 5.40) um. All markers of runs 13 to 15 lie between x = 30 and 39 um
 in the bottom 7 um of the tile, at its pin edge.
 
-8 Open
-======
+8 Route of the markers' nets afresh (run 15c)
+=============================================
 
-The next ECO round (run 15c) repairs with 15 ps of extra setup margin and a
-slew margin of 15%, and routes the nets at the main route's last markers
-afresh. The input registers still take most of the 3,260 hold buffers, and
+A third round repaired with 15 ps of extra setup margin and a slew margin
+of 15%, and also destroyed the wires of every net at the main route's last
+markers, so that the router would route them afresh. Repair reached
++21.9 ps of setup (extracted and placement parasitics mixed) with 15 slew
+buffers, 16 resized cells and 22 hold buffers, and 128 nets lost their
+wires. The detailed route then went from 626 violations to 50 by its 21st
+iteration, and its iterations grew to ten minutes each, so it was stopped
+at the 22nd. The markers' nets had been routed once by the main route in
+two hours, and routing them again from nothing cost more than it mended.
+The ECO stage is back to run 15b's form, and the tile's final database is
+run 15b's.
+
+9 Sign-off of run 15b
+=====================
+
+The whole sign-off run of the tile (``signoff run signoff/mpt_tile.toml
+--record``, func and shift at SS, TT and FF) on run 15b's GDS failed on four
+checks and passed 22. The pending rows for these items were written after
+the run had started, so its verdict reads FAIL.
+
+==============  =======================================================
+Check           Result
+==============  =======================================================
+slack           setup -8.3 ps at SS, one endpoint; hold +10.0 ps
+electrical      slew, 9 SE pins at SS and TT, 19 at FF, up to 343 ps
+routing         M3 spacing to VSS at (32.39, 5.40) um, M2 short at
+                (38.38, 2.21) um
+lvs             the same M2 short
+drc             pass (the deck ran on 36 of the die's 126 windows)
+power, ir       8.97 mW; 0.265% (VDD) and 0.220% (VSS) against 0.5%
+==============  =======================================================
+
+On the same layout the project's checks passed: scan shift through all
+eight chains (702 and 703 flops), 97.1% of flops behind clock gates, 11.1%
+SLVT cells and 61.3% utilization. From its clock pin the tile's registers
+are clocked 99.0 to 225.1 ps later at SS, a skew of 126.1 ps.
+
+10 Open
+=======
+
+The tile still misses setup by 8.3 ps at one endpoint, slew at nine SE
+pins, and keeps two router markers at its pin edge (sign-off, section 9).
+A margin on the ECO's repair, without the markers' nets, is the next step. The input registers still take most of the 3,260 hold buffers, and
 the tile's insertion delay (219.4 ps at SS) is over its 200 ps budget.

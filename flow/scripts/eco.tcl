@@ -75,16 +75,12 @@ proc repair_skipping_broken_routes {command} {
 
 set before [instance_states]
 
-# The reroute of the repaired nets cost one tile path 14 ps of setup, and
-# scan_en's tree ended 5 ps over the slew limit at SS and 23 ps at FF, so
-# repair aims well inside both limits.
 unset_case_analysis [get_ports scan_en]
-repair_skipping_broken_routes [list repair_design -slew_margin 15]
+repair_skipping_broken_routes repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 15}]
 repair_skipping_broken_routes \
-  [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100]
+  [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100]
 unset_dont_use $::env(HOLD_CELLS)
 repair_skipping_broken_routes repair_hold_by_mode
 global_connect
@@ -121,19 +117,6 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-
-# The nets at the main route's last markers are routed afresh as well,
-# since the router kept the same few markers at the tile's pin edge
-# through its last twenty iterations.
-set markers [open $level_build/reports/droute_drc.rpt]
-foreach name [regexp -all -inline {net:(\S+)} [read $markers]] {
-  if {[string match net:* $name]} continue
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched $name $net
-  }
-}
-close $markers
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -11,32 +11,32 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 
 ![Placed top level: eight tiles in two rows around the SRAM band](runs/images/mpt_top_place.png)
 
+The routed tile (run 15b) is shown in [runs/images/mpt_tile_route.png](runs/images/mpt_tile_route.png).
+
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
 review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off, and neither level has been through a whole
-sign-off run yet. The RTL is frozen at 72ea829 (specification, section 10).
-It has a bit-exact model, a passing self-checking testbench with 12 runs and
-line and branch coverage above 96% at both levels, and both levels placed
-with setup met at SS.
+The design is not signed off. The RTL is frozen at 72ea829 (specification,
+section 10). It has a bit-exact model, a passing self-checking testbench
+with 12 runs and line and branch coverage above 96% at both levels.
 
-The tile's tree and global route are repeatable (runs 10, 11 and 13 agree)
-and its global route has no overflow and misses setup by 6.2 ps at SS. Its
-detailed route stops after 29 iterations with 9 violations, no antenna
-violation and no unrouted net, and on the extracted layout it misses setup
-by 20.6 ps at SS and meets hold (runs/tile_route.rst, run 13). The ECO stage,
-which repairs timing on the routed layout and routes once more, stopped in
-its detailed route with a connectivity error and a segmentation fault, so
-there is no tile GDS yet. The top's clock tree is
-built, but the gated flops at the band's east end are clocked up to 400 ps
-after the ungated ones at its west end, and setup misses by 227.7 ps after
-repair (runs/top_clock.rst, run 12). The top's first global route has no
-overflow, but its timing repair stopped with a segmentation fault
-(runs/top_route.rst, run 14), so the top is not routed. `make signoff` has not
-yet been run from a clean checkout. Targets against measured results:
+The tile reaches GDS. Its ECO stage repairs on the extracted route and
+routes the changed nets again (runs/tile_route.rst, run 15). The whole
+`signoff` run of the tile, in func and shift at SS, TT and FF, fails only on
+setup by 8.3 ps at one endpoint, slew at nine scan-enable pins, and one
+short and one spacing marker at its pin edge (run 15b), which stand in
+`signoff/pending`. The top is routed but has no GDS. With the views of the
+routed tile and a hand-built clock trunk it has no global-route overflow,
+and its detailed route ends with one violation after 29 iterations
+(2 h 32 min). On global-route parasitics it misses setup by 540.7 ps and
+hold by 352.2 ps, because the trunk's routes detour out of the channels
+between the SRAMs (runs/top_route.rst, run 16). Its ECO, fill and GDS
+stages were not run, so there is no whole sign-off run of the top, and no
+flat timing or power run on the final layouts of both levels. `make
+signoff` has not yet been run from a clean checkout. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -48,13 +48,14 @@ yet been run from a clean checkout. Targets against measured results:
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift | `make scan-shift` on the placed databases, 72ea829 |
-| Clock insertion and skew | 595 ps, 100 ps | flat: not measured (`make flat-timing` needs the final layouts); tile alone 103.6-219.4 ps, skew 115.8 ps at SS (tile budget 200 ps); top registers 243-646 ps before routing | runs/tile_route.rst, run 10; runs/top_clock.rst, run 12 |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift (tile also on its final layout, run 15b) | `make scan-shift` on the placed databases, `scripts/scan_shift.sh` on the tile's 6_final |
+| Clock insertion and skew | 595 ps, 100 ps | flat: not measured (`make flat-timing` needs the top's final layout); tile alone 99.0-225.1 ps, skew 126.1 ps at SS on its final layout (tile budget 200 ps); top registers 286-652 ps at the tree stage | runs/tile_route.rst, run 15b; runs/top_clock.rst, run 16 |
 | Idle and quarter-rate power | 15%, 40% of full load | 13.4% and 35.1% (tile after global route, top placed, no parasitics); final layouts not measured | `make power-modes` at those stages, doc/verification.rst |
-| Tile utilization | 60% +- 5 | 61.2% after global route | `make utilization` on 5_groute, run 13 |
-| Gated flops | at least 90% | 97.1% tile, 95.9% top (synthesized netlists) | `make check-cells`, 72ea829 |
-| SLVT share | at most 25% | 15.6% tile, 19.4% top (synthesized netlists) | `make check-cells`, 72ea829 |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | not measured | |
+| Tile utilization | 60% +- 5 | 61.3% on the final layout | `scripts/check_utilization.py` on 6_final, run 15b |
+| Gated flops | at least 90% | 97.1% tile (final netlist, run 15b), 95.9% top (synthesized netlist) | `scripts/check_cells.py`, 72ea829 |
+| SLVT share | at most 25% | 11.1% tile (final netlist, run 15b), 19.4% top (synthesized netlist) | `scripts/check_cells.py`, 72ea829 |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.265% (VDD) and 0.220% (VSS) from its own M5 pins; top not measured | `signoff run` of the tile, run 15b |
+| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on slack (setup -8.3 ps at one endpoint), electrical (9 SE pins at SS, 19 at FF over 320 ps), routing and lvs (one M2 short, one M3 spacing); 22 checks pass, among them hold (+10.0 ps), drc, power (8.97 mW) and ir | `signoff run signoff/mpt_tile.toml --record`, run 15b, runs/signoff.csv |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
