@@ -62,9 +62,9 @@ TILE_INPUTS   = $(FLOW_ROOT)/tile/config.mk $(FLOW_ROOT)/tile/stages.mk $(wildca
 TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_top*.sdc) $(COMMON_INPUTS)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-abstract tile-image
-.PHONY: tile-cts tile-groute tile-droute tile-eco tile-fill tile-final tile-views tile-route-image
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-close tile-fill tile-final tile-views tile-route-image
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-image
-.PHONY: top-cts top-groute top-droute top-eco top-fill top-final top-route-image
+.PHONY: top-cts top-groute top-droute top-eco top-close top-fill top-final top-route-image
 .PHONY: flow-tile flow-top flow-ci flow-check
 
 # --------------------------------------------------------------------------
@@ -137,8 +137,14 @@ tile-eco: tile-droute
 	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
 	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,tile,eco))
 
-tile-fill: tile-eco
-	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+# The closing ECO works on what the main ECO left: slew, a few setup
+# paths and the router's last markers.
+tile-close: tile-eco
+	$(call run_stage,tile,close,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl,\
+	  $(TILE_BUILD)/5_close.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,tile,eco_close))
+
+tile-fill: tile-close
+	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/close.stamp $(FLOW_SCRIPTS)/fill.tcl,\
 	  $(TILE_BUILD)/5_fill.odb,$(call openroad_stage,tile,fill))
 
 tile-final: tile-fill
@@ -208,8 +214,12 @@ top-eco: top-droute
 	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
 	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
-top-fill: top-eco
-	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+top-close: top-eco
+	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl,\
+	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,top,eco_close))
+
+top-fill: top-close
+	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/close.stamp $(FLOW_SCRIPTS)/fill.tcl,\
 	  $(TOP_BUILD)/5_fill.odb,$(call openroad_stage,top,fill))
 
 # The tile's GDS is merged into the top's.

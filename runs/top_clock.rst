@@ -108,3 +108,30 @@ SRAMs and are moved up to 62 um by legalization (``clkbuf_trunk_l5_8``
 stands at x = 356 um against 294 um planned), which trial M8 avoids with no
 gain at placement. Section 4 of runs/top_route.rst gives the larger cause
 seen at global route.
+
+4 Trunk repeaters, SRAM and tile buffers (run 19)
+=================================================
+
+The extracted route of run 16 showed single clock wires of up to 150 ps
+(runs/top_route.rst, section 6). The tree stage was changed in three ways,
+and run 19 (build folder of its own, run 16's placement and tile views)
+tried them:
+
+- every feed of the hand-built trunk that is longer than
+  CTS_TOP_TRUNK_SPAN (60 um) gets repeaters at equal steps, so that no
+  trunk wire spans more than 60 um; siblings lie at equal distances from
+  their parent, so every path to a tap gets the same repeaters;
+- each SRAM clock pin gets a buffer of its own beside the pin, fed from
+  the tap whose share of the band holds it, in place of a long wire from
+  the nearest leaf of the register tree;
+- each tile clock pin gets a buffer beside it, fed from its column's
+  buffer in the band's middle;
+- after the tree, clock nets whose wire takes more than
+  CTS_TOP_SPLIT_DELAY (25 ps) on the placement estimate are split by
+  flow/scripts/clock_split.tcl (10 buffers on 10 nets).
+
+On placement parasitics the stage gave setup -108.0 ps, TNS -2,055.7 ps
+and hold +7.8 ps with 4,250 hold buffers, against -103.2 ps, -2,768.7 ps,
++4.8 ps and 4,651 in run 16: the placement estimate does not see the
+routed wires that the change is for, so it has to be judged at global
+route (runs/top_route.rst, section 7).

@@ -86,7 +86,10 @@ set rows_y [lsort -integer $rows_y]
 set band_y [expr {([lindex $rows_y 0] + [lindex $rows_y end]) / 2}]
 set band_length [expr {$band_x1 - $band_x0}]
 
-proc clock_buffer {name x y input_net} {
+# Where each clock net built here is driven from, in database units.
+set ::driver_at [dict create]
+
+proc single_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
@@ -94,11 +97,41 @@ proc clock_buffer {name x y input_net} {
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
+  dict set ::driver_at [$net getName] [list $x $y]
   return $net
+}
+
+# A clock buffer at (x, y) fed from input_net. Where the feed is longer
+# than CTS_TOP_TRUNK_SPAN, repeaters stand at equal steps along the way
+# (across first, then up or down): routed, a 270 um trunk span had taken
+# 123 ps in its wire alone (run 16). Siblings of the trunk lie at equal
+# distances from their parent, so every path gets the same repeaters.
+proc clock_buffer {name x y input_net} {
+  set span [expr {$::env(CTS_TOP_TRUNK_SPAN) * $::dbu}]
+  lassign [dict get $::driver_at [$input_net getName]] x0 y0
+  set length [expr {abs($x - $x0) + abs($y - $y0)}]
+  set steps [expr {int(ceil($length / double($span)))}]
+  set net $input_net
+  for {set k 1} {$k < $steps} {incr k} {
+    set along [expr {$length * $k / double($steps)}]
+    set across [expr {abs($x - $x0)}]
+    if {$along <= $across} {
+      set rx [expr {$x0 + ($x >= $x0 ? 1 : -1) * $along}]
+      set ry $y0
+    } else {
+      set rx $x
+      set ry [expr {$y0 + ($y >= $y0 ? 1 : -1) * ($along - $across)}]
+    }
+    set net [single_buffer ${name}_rep$k $rx $ry $net]
+  }
+  return [single_buffer $name $x $y $net]
 }
 
 # Sinks of the clock net as they stand, before the trunk takes it over.
 set clk_net [$block findNet clk]
+set clk_box [[$block findBTerm clk] getBBox]
+dict set ::driver_at clk [list [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}] \
+  [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]]
 set band_sinks {}
 foreach iterm [$clk_net getITerms] {
   if {[$iterm isInputSignal]} {
@@ -116,7 +149,7 @@ if {(1 << $levels) != $taps} {
 # The corner pin lies below the tile row, where there are no rows, so the
 # entry buffer stands on the band's lowest row, as near to the pin as
 # placement allows.
-set entry [clock_buffer clkbuf_trunk_entry $band_x0 [lindex $rows_y 0] $clk_net]
+set entry [single_buffer clkbuf_trunk_entry $band_x0 [lindex $rows_y 0] $clk_net]
 set half  [clock_buffer clkbuf_trunk_half [expr {$band_x0 + $band_length / 4}] $band_y $entry]
 set nodes [list [clock_buffer clkbuf_trunk_l1_0 [expr {$band_x0 + $band_length / 2}] $band_y $half]]
 set trunk_levels [list $nodes]
@@ -167,58 +200,22 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 
-# Each SRAM clock pin joins the nearest net that drives ungated flops
-# directly, found by walking the tree from the clock port through
-# buffers and inverters only.
-set leaf_nets {}
-set queue [list $clk_net]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    set name [$master getName]
-    if {[string match {BUF*} $name] || [string match {INV*} $name] || [string match {CKINV*} $name]} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $name]} {
-      incr flops
-    }
-  }
-  if {$flops} {
-    lappend leaf_nets $net
-  }
-}
-puts "Leaf nets of ungated flops: [llength $leaf_nets]"
-if {![llength $leaf_nets]} {
-  error "no leaf net of the register tree found for the SRAM clock pins"
-}
-
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# trunk tap whose share of the band holds the pin. Hung on the nearest leaf
+# of the register tree instead (run 16), an SRAM's clock came 117 ps after
+# its leaf buffer at FF, through a long wire into the macro's edge.
+set sram_index 0
 foreach iterm $sram_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e30
-  foreach net $leaf_nets {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set location [[$driver getInst] getLocation]
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  $iterm connect $best
-  puts [format "  %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  set index [expr {int(floor(($x - $band_x0) * $taps / double($band_length)))}]
+  set index [expr {max(0, min($taps - 1, $index))}]
+  set net [clock_buffer clkbuf_sram_$sram_index $x $y [lindex $tap_nets $index]]
+  $iterm connect $net
+  puts [format "  %s/%s on tap %d through clkbuf_sram_%d" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $index $sram_index]
+  incr sram_index
 }
 
 # --------------------------------------------------------------------------
@@ -251,8 +248,13 @@ foreach key [lsort -integer [dict keys $columns]] {
   set node [expr {int(floor(($x - $band_x0) * [llength $tile_nodes] / double($band_length)))}]
   set node [expr {max(0, min([llength $tile_nodes] - 1, $node))}]
   set column_net [clock_buffer clkbuf_tiles_column$index $x $band_y [lindex $tile_nodes $node]]
+  # Each tile pin has a buffer beside it, as the column buffer stands in
+  # the band's middle, about 50 um from either row's pins.
   foreach iterm $pins {
-    $iterm connect $column_net
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    $iterm connect [clock_buffer clkbuf_tile_[[$iterm getInst] getName] $px $py $column_net]
   }
   incr index
 }
@@ -268,6 +270,14 @@ read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock nets whose wires are still slow on the placement estimate are
+# split (clock_split.tcl).
+source $::env(FLOW_ROOT)/scripts/clock_split.tcl
+if {[split_slow_clock_nets $::env(CTS_TOP_SPLIT_DELAY) $::env(CTS_TOP_TRUNK_SPAN) \
+    $::env(CTS_ROOT_BUFFER) clkbuf_split]} {
+  estimate_parasitics -placement
+}
 
 detailed_placement
 estimate_parasitics -placement

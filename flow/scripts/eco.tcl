@@ -75,6 +75,17 @@ proc repair_skipping_broken_routes {command} {
 
 set before [instance_states]
 
+# Where ECO_CLOCK_WIRE_DELAY is set, clock nets with slow wires are split
+# first (clock_split.tcl), so that the repairs below see the clock that
+# the route will give.
+if {[info exists ::env(ECO_CLOCK_WIRE_DELAY)]} {
+  source $::env(FLOW_ROOT)/scripts/clock_split.tcl
+  split_slow_clock_nets $::env(ECO_CLOCK_WIRE_DELAY) $::env(ECO_CLOCK_SPAN) \
+    $::env(ECO_CLOCK_BUFFER) eco_clock
+  puts "After the clock split, on extracted and placement parasitics:"
+  eco_slacks
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_skipping_broken_routes repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -91,6 +91,24 @@ export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1
 export DROUTE_END_ITERATION  = 29
 
 # --------------------------------------------------------------------------
+# Closing ECO
+# --------------------------------------------------------------------------
+
+# eco_close.tcl after the main ECO: slew to CLOSE_SLEW_MARGIN percent
+# under the libraries' CLOSE_SLEW_LIMIT (ps), setup to CLOSE_SETUP_MARGIN
+# and hold to CLOSE_HOLD_MARGIN (ps), on the extracted 5_eco.
+export CLOSE_SLEW_LIMIT      = 320
+export CLOSE_SLEW_MARGIN     = 5
+export CLOSE_SETUP_MARGIN    = 10
+export CLOSE_HOLD_MARGIN     = 5
+# Cells with pins within CLOSE_MARKER_RADIUS um of a router marker are
+# moved (eco_close.tcl) when it is above 0. At 0.3 um on the tile, two
+# cells moved about 10 um out of the crowded pin edge, and the route went
+# from 1,211 violations to 521 after four iterations (run 17a, stopped).
+export CLOSE_MARKER_RADIUS   = 0
+# Cells with pins this close (um) to a router marker are moved.
+
+# --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
 

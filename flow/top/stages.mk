@@ -79,6 +79,11 @@ export CTS_BUFFER_DISTANCE   = 120
 # columns leave it at level CTS_TOP_TILE_LEVEL (1 is the band's centre).
 export CTS_TOP_TAPS          = 16
 export CTS_TOP_TILE_LEVEL    = 2
+# Trunk feeds longer than this (um) get repeaters, and after the tree,
+# clock nets whose wires take more than CTS_TOP_SPLIT_DELAY ps on the
+# placement estimate are split (clock_split.tcl).
+export CTS_TOP_TRUNK_SPAN    = 60
+export CTS_TOP_SPLIT_DELAY   = 25
 export SETUP_SLACK_MARGIN    = 5
 export HOLD_SLACK_MARGIN     = 10
 export HOLD_CELLS            = HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L
@@ -93,6 +98,28 @@ export GROUTE_ADJUSTMENTS    = M2 0.2 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # a minute each, so each route stops after 30 rounds.
 export GROUTE_ITERATIONS     = 30
 export DROUTE_END_ITERATION  = 29
+
+# --------------------------------------------------------------------------
+# ECO
+# --------------------------------------------------------------------------
+
+# The routed top lost up to 150 ps in single clock wires (run 16), so the
+# ECO splits each clock net whose slowest sink comes more than
+# ECO_CLOCK_WIRE_DELAY ps after its driver (eco_clock.tcl), with buffers
+# no closer than ECO_CLOCK_SPAN um to the driver.
+export ECO_CLOCK_WIRE_DELAY  = 40
+export ECO_CLOCK_SPAN        = 40
+export ECO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_SL
+# The closing ECO, as at the tile (eco_close.tcl).
+export CLOSE_SLEW_LIMIT      = 320
+export CLOSE_SLEW_MARGIN     = 5
+export CLOSE_SETUP_MARGIN    = 10
+export CLOSE_HOLD_MARGIN     = 5
+# Cells with pins within CLOSE_MARKER_RADIUS um of a router marker are
+# moved (eco_close.tcl) when it is above 0. At 0.3 um on the tile, two
+# cells moved about 10 um out of the crowded pin edge, and the route went
+# from 1,211 violations to 521 after four iterations (run 17a, stopped).
+export CLOSE_MARKER_RADIUS   = 0
 
 # --------------------------------------------------------------------------
 # Fill and GDS

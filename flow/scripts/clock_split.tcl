@@ -1,0 +1,138 @@
+# ==========================================================================
+# clock_split.tcl  Clock nets split where their wires are slow
+# ==========================================================================
+
+# split_slow_clock_nets DELAY SPAN BUFFER PREFIX works on a timed design
+# with propagated clocks. Each clock net whose slowest sink comes more than
+# DELAY ps after its driver's output (worst corner) is split:
+#   - its sinks are cut in two along the longer side of their box, and
+#     each half whose centre lies more than SPAN um from the driver gets a
+#     BUFFER at that centre, or half way to it when it lies more than two
+#     spans away;
+#   - a net with one sink far away gets a repeater half way.
+# New nets are split again in later rounds, up to four. Sinks keep their
+# place; the new buffers still need legalizing. On the routed top, single
+# clock wires had taken up to 150 ps (the trunk's spans across the band,
+# and leaf nets whose sinks lie far apart along the output edge), with
+# slews up to 460 ps at their sinks.
+
+# The database keeps brackets in names escaped, so its names serve as
+# patterns that match themselves.
+proc clock_split_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_split_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Wire delay of a net: its latest sink arrival less its driver's output
+# arrival, in ps.
+proc clock_split_wire_delay {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return [list "" 0]
+  }
+  set start [get_property [clock_split_pin $driver] arrival_max_rise]
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set arrival [get_property [clock_split_pin $iterm] arrival_max_rise]
+    if {$arrival - $start > $worst} {
+      set worst [expr {$arrival - $start}]
+    }
+  }
+  return [list $driver $worst]
+}
+
+proc clock_split_net {net driver span buffer name_stem} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span * $dbu}]
+  lassign [clock_split_centre $driver] dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [clock_split_centre $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  if {[llength $sinks] == 1} {
+    lassign [lindex $sinks 0] iterm x y
+    if {abs($x - $dx) + abs($y - $dy) > $span} {
+      lappend groups [list $sinks [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]]
+    }
+  } else {
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$wide >= $tall ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap s $part {lindex $s 2}]] / [llength $part]}]
+      if {abs($cx - $dx) + abs($cy - $dy) > $span} {
+        if {abs($cx - $dx) + abs($cy - $dy) > 2 * $span} {
+          set cx [expr {($cx + $dx) / 2}]
+          set cy [expr {($cy + $dy) / 2}]
+        }
+        lappend groups [list $part $cx $cy]
+      }
+    }
+  }
+  set made 0
+  foreach group $groups {
+    lassign $group part cx cy
+    set pins [lmap s $part {clock_split_pin [lindex $s 0]}]
+    set name ${name_stem}_$made
+    insert_buffer -buffer_cell $buffer \
+      -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer may number the names that it is given, so the new net
+    # is found from a moved sink.
+    set new_net [[lindex $part 0 0] getNet]
+    if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+      error "clock_split: insert_buffer moved no sink of [$net getName]"
+    }
+    $new_net setSigType CLOCK
+    incr made
+  }
+  return $made
+}
+
+proc split_slow_clock_nets {delay span buffer prefix} {
+  set total 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set slow {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      lassign [clock_split_wire_delay $net] driver wire
+      if {$driver ne "" && $wire > $delay} {
+        lappend slow [list $net $driver $wire]
+      }
+    }
+    set made 0
+    set index 0
+    foreach item $slow {
+      lassign $item net driver wire
+      puts [format "Clock net %s: %.1f ps in its wire" [$net getName] $wire]
+      incr made [clock_split_net $net $driver $span $buffer ${prefix}_${round}_$index]
+      incr index
+    }
+    incr total $made
+    puts [format "Clock split round %d: %d slow nets, %d buffers" $round [llength $slow] $made]
+    if {$made == 0} break
+  }
+  puts "Clock split: $total buffers in all"
+  return $total
+}

@@ -92,7 +92,7 @@ Python 3.
 | `make flat-timing`, `make utilization`, `make power-modes` | the project's own checks on the final layouts: flat timing, insertion delay and skew over both levels in sta, tile utilization, standard-cell power at idle, quarter rate and full load |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
-| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout, GDS and views from the routed database |
+| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-close`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout (`tile-eco`), the closing ECO on what that leaves (`tile-close`: slew, a few setup paths, the router's last markers), GDS and views from the routed database |
 | `make top-cts` to `top-final` | the same stages at the top, which merges the tile's GDS |
 | `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each, and the own checks on the final layouts (`scripts/signoff_all.sh`) |
 
