@@ -103,8 +103,8 @@ fails on a chain of the wrong length, a wrong or unknown bit, or a tool
 error. On the placed databases of commit 72ea829 every chain of the tile
 (eight of 702 or 703 flops) and of the top (eight of 1,174, one of 50, and
 chains 0 to 63 through the tiles' pins) passes. With ``--fault`` it ties one
-flop's scan input in chain 3 low and fails there. It is still to be run on
-the final netlists.
+flop's scan input in chain 3 low and fails there. On the final databases
+(runs 17 and 18) all 8 tile chains and all 73 top chains shift.
 
 ``scripts/flat_timing.sh`` times both levels flat in OpenSTA. The top's
 final netlist is linked with the tile's, so that all eight tile instances
@@ -114,14 +114,18 @@ SDC as sign-off reads it and clocks propagated. In ``shift`` the clock gates'
 test enables are held at 0 for timing, because with them at 1 the kit's
 gate model passes no rising edge in sta, although the cell passes the
 clock. A session fails on negative setup or hold slack, on a net left
-without parasitics, on a black box with connections, on a message from the
+without parasitics (a net with no load, such as an unread SRAM output or an
+empty trunk tap, has none to leave out, since the extractor writes no net
+without wires), on a black box with connections, on a message from the
 SDC, on a finding of ``check_setup`` other than unconstrained endpoints and
 on any error of the tool. The same session measures the arrival of the
 rising ``clk`` edge at the clock pin of every register and SRAM macro of
 both levels. Insertion delay (the latest arrival) must be at most 595 ps and
 skew (latest less earliest) at most 100 ps at every corner. The check fails
-on ``tests/cases/flat_bad`` (setup -2,000 ps, skew 708 ps). It has not run on
-final databases yet.
+on ``tests/cases/flat_bad`` (setup -2,000 ps, skew 708 ps), also after the
+rule on nets without load was added. On the final databases of runs 17 and
+18 it fails: setup -1,013.3 ps, hold -242.0 ps, insertion up to 871.2 ps
+and skew 445.1 ps at SS.
 
 ``scripts/check_utilization.py`` divides the area of a level's standard
 cells, fill left out, by its core area less macros, their halos and
@@ -158,11 +162,12 @@ In the second row 13.7 mW of the idle power is the tiles' clock trees, which
 switch above the closed clock gates. Full load is the embedding stream,
 and the interaction pass is not measured.
 
-5 Checks still to run
-=====================
+5 Checks on the final layouts
+=============================
 
-The checks below need the final layouts of both levels and have not run
-yet: the flat timing, insertion delay and skew, the power check at
-``6_final`` with the SPEFs, the utilization of the final tile, the scan
-shift and the gated-flop and SLVT shares on the final netlists, and the
-top's IR analysis with each tile drawing its measured full-load power (N5).
+Runs 17 (tile) and 18 (top, run 16's route without an ECO) gave: flat
+timing, insertion delay and skew FAIL (above); power at idle and quarter
+rate 14.1% and 35.6% of 157.1 mW, PASS; tile utilization 61.3%, PASS; scan
+shift on both final databases, PASS; gated flops 97.1% (tile) and 95.9%
+(top), SLVT 11.1% and 16.4%, PASS. Still to run: the top's IR analysis
+with each tile drawing its measured full-load power (N5).

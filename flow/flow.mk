@@ -62,9 +62,9 @@ TILE_INPUTS   = $(FLOW_ROOT)/tile/config.mk $(FLOW_ROOT)/tile/stages.mk $(wildca
 TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard $(MPT_ROOT)/constraints/mpt_top*.sdc) $(COMMON_INPUTS)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-abstract tile-image
-.PHONY: tile-cts tile-groute tile-droute tile-eco tile-close tile-fill tile-final tile-views tile-route-image
+.PHONY: tile-cts tile-groute tile-droute tile-eco tile-close tile-swap tile-fill tile-final tile-views tile-route-image
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-image
-.PHONY: top-cts top-groute top-droute top-eco top-close top-fill top-final top-route-image
+.PHONY: top-cts top-groute top-droute top-eco top-close top-swap top-fill top-final top-route-image
 .PHONY: flow-tile flow-top flow-ci flow-check
 
 # --------------------------------------------------------------------------
@@ -143,8 +143,13 @@ tile-close: tile-eco
 	$(call run_stage,tile,close,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl,\
 	  $(TILE_BUILD)/5_close.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,tile,eco_close))
 
-tile-fill: tile-close
-	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/close.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+# Threshold swaps on the extracted closing ECO, which change no wire.
+tile-swap: tile-close
+	$(call run_stage,tile,swap,$(TILE_INPUTS) $(TILE_BUILD)/close.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl,\
+	  $(TILE_BUILD)/5_swap.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_close && $(call openroad_stage,tile,eco_swap))
+
+tile-fill: tile-swap
+	$(call run_stage,tile,fill,$(TILE_INPUTS) $(TILE_BUILD)/swap.stamp $(FLOW_SCRIPTS)/fill.tcl,\
 	  $(TILE_BUILD)/5_fill.odb,$(call openroad_stage,tile,fill))
 
 tile-final: tile-fill
@@ -218,8 +223,13 @@ top-close: top-eco
 	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl,\
 	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,top,eco_close))
 
-top-fill: top-close
-	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/close.stamp $(FLOW_SCRIPTS)/fill.tcl,\
+# Threshold swaps on the extracted closing ECO, which change no wire.
+top-swap: top-close
+	$(call run_stage,top,swap,$(TOP_INPUTS) $(TOP_BUILD)/close.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_swap.tcl,\
+	  $(TOP_BUILD)/5_swap.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_close && $(call openroad_stage,top,eco_swap))
+
+top-fill: top-swap
+	$(call run_stage,top,fill,$(TOP_INPUTS) $(TOP_BUILD)/swap.stamp $(FLOW_SCRIPTS)/fill.tcl,\
 	  $(TOP_BUILD)/5_fill.odb,$(call openroad_stage,top,fill))
 
 # The tile's GDS is merged into the top's.

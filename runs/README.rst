@@ -17,7 +17,10 @@ extracted route before the ECO, and its DRC count is the detailed router's.
 Run 14's slacks are before repair, where the stage failed. Runs 15a and
 15b are sign-off's figures on the GDS, run 15c's are the repair's before
 its route was stopped, and run 16's slacks are on global-route parasitics
-after repair, with the detailed router's count.
+after repair, with the detailed router's count. Run 17a's count is its
+route's when it was stopped. Runs 17 and 18 are sign-off's figures on the
+GDS (run 18 is run 16's route without an ECO), and run 19's are on
+global-route parasitics after repair.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -40,4 +43,8 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 15b    72ea829    tile          ECO, GDS    -8.3         -8.3         +10.0       0         2      11,340 die            tile_route.rst
 15c    72ea829    tile          ECO route   +21.9                     +10.0       0         50     11,340 die            tile_route.rst
 16     72ea829    top           det. route  -540.7       -64,961      -352.2      0         1      159,350 die           top_route.rst
+17a    72ea829    tile          closing ECO                                        0         521    11,340 die            tile_route.rst
+17     72ea829    tile          ECO, GDS    +1.1         0            +10.0       0         2      11,340 die            tile_route.rst
+18     72ea829    top           GDS         -376.2       -30,980      -242.0      0         1      159,350 die           top_route.rst
+19     72ea829    top           gl. route   -457.7       -24,732      -187.5      0                159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

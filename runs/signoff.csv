@@ -1,14 +1,29 @@
 name,figure,value
 mpt_tile,bench_edge_cycles,6.05
-mpt_tile,cell_area_um2,6622.5
+mpt_tile,cell_area_um2,6623.34
 mpt_tile,core_area_um2,10875.5
 mpt_tile,die_area_um2,11340.1
 mpt_tile,excepted_endpoints,0
 mpt_tile,exceptions,1
 mpt_tile,hold_slack_ns,0.010008
 mpt_tile,period_ns,1
-mpt_tile,power_mw,8.96592
-mpt_tile,setup_slack_ns,-0.00827
+mpt_tile,power_mw,8.9669
+mpt_tile,setup_slack_ns,0.001067
 mpt_tile,synth_cells,41353
 mpt_tile,timed_endpoints,23668
-mpt_tile,wire_length_um,290999
+mpt_tile,wire_length_um,291028
+mpt_top,bench_edge_cycles,6.05
+mpt_top,cell_area_um2,9037.98
+mpt_top,core_area_um2,152151
+mpt_top,die_area_um2,159351
+mpt_top,excepted_endpoints,320
+mpt_top,exceptions,7
+mpt_top,hold_slack_ns,-0.242007
+mpt_top,max_delays_ns,1
+mpt_top,multicycles,5
+mpt_top,period_ns,1
+mpt_top,power_mw,128.436
+mpt_top,setup_slack_ns,-0.376211
+mpt_top,synth_cells,48927
+mpt_top,timed_endpoints,55728
+mpt_top,wire_length_um,1.43229e+06

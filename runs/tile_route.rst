@@ -226,10 +226,59 @@ eight chains (702 and 703 flops), 97.1% of flops behind clock gates, 11.1%
 SLVT cells and 61.3% utilization. From its clock pin the tile's registers
 are clocked 99.0 to 225.1 ps later at SS, a skew of 126.1 ps.
 
-10 Open
+10 Closing ECO and threshold swaps (run 17)
+==========================================
+
+Two stages were added after the ECO (make tile-close, tile-swap). The
+closing ECO (flow/scripts/eco_close.tcl) reads the extracted 5_eco:
+
+- slew 5% under the 320 ps limit: the scan-enable net with 72 loads, whose
+  driver is already a BUFx24, handed its far half to a new buffer, and
+  three drivers were sized up (the 19 slew misses of run 15b, 0 after);
+- setup to +10 ps by size and threshold only: 4 cells sized up, -8.3 to
+  +10.0 ps on the extracted and estimated parasitics;
+- hold by mode to +5 ps: nothing to do;
+- the signal nets at the ECO route's two markers lose their wires.
+
+It rerouted 23 nets in 42 min at eight threads; the violations went 454,
+77, 38, 37, 37, 4 and then 2 for the last 16 iterations. The two markers
+stay where run 15b had them: the M3 spacing between ``_06424_`` and VSS at
+(32.39, 5.40) um, and an M2 short at (38.41, 2.28) um, now between
+``op_tensor_b[81]`` and ``net5304``. No antenna violation.
+
+A first run (17a) also moved the cells with pins within 0.3 um of a marker
+(a flop and a hold buffer, which legalization put about 10 um away, as the
+pin edge is full); its route went 1,211, 747, 613, 521 and was stopped.
+CLOSE_MARKER_RADIUS is therefore 0.
+
+On the extracted route the closing ECO's repair had lost its margin:
+setup -12.8 ps (TNS -28.7 ps), on a path through ``place1804`` (BUFx5,
+141.6 ps into a rerouted net). The swap stage (flow/scripts/eco_swap.tcl)
+reads the extracted 5_close and swaps cells on paths under +10 ps to a
+faster threshold, which changes no wire: 19 swaps gave setup +1.1 ps, TNS
+0, and hold +10.0 ps (func) and +10.7 ps (shift), with the extracted
+parasitics still valid. Fill, GDS and the views followed.
+
+11 Sign-off of run 17
+=====================
+
+``signoff run signoff/mpt_tile.toml --record`` on run 17's GDS, with the
+pending rows updated: SIGNOFF OPEN, 24 groups pass (setup +1.07 ps, hold
++10.0 ps, electrical with no slew miss, drc on 36 of 126 windows, power
+8.97 mW, IR and the rest), and routing and lvs stay open on the two
+markers of section 10. The run before it, on the same GDS, had failed
+slack and electrical only because their pending rows had nothing left to
+hold; those rows were removed. On the same layout the project's checks
+pass: scan shift through the eight chains, 97.1% gated flops, 11.1% SLVT
+cells, 61.3% utilization.
+
+12 Open
 =======
 
-The tile still misses setup by 8.3 ps at one endpoint, slew at nine SE
-pins, and keeps two router markers at its pin edge (sign-off, section 9).
-A margin on the ECO's repair, without the markers' nets, is the next step. The input registers still take most of the 3,260 hold buffers, and
-the tile's insertion delay (219.4 ps at SS) is over its 200 ps budget.
+The tile keeps two router markers at its crowded pin edge (an M3 spacing
+to VSS and an M2 short between net5304 and op_tensor_b[81]); moving the
+cells there made the route diverge (run 17a). The input registers still
+take most of the 3,260 hold buffers, and the tile's insertion delay
+(219.4 ps at SS from its pin, 225.1 ps on the final report of run 15b) is
+over its 200 ps budget; the flat skew over both levels is far over its
+100 ps (runs/top_route.rst, section 8).

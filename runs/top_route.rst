@@ -157,4 +157,93 @@ hold buffers (stage)    1,418           702
 ======================  ==============  ==============
 
 Hold improved by 165 ps and the setup TNS fell to 38%, but neither level
-of miss is near closure. Its detailed route was started from this stage.
+of miss is near closure. Its detailed route was started from this stage at
+six threads; after its first iteration (31,987 violations, against 32,128
+in run 16) the kernel ended it for want of memory (18.4 GB resident), as
+the sign-off runs of both levels ran beside it. So run 19 has no routed
+database.
+
+8 GDS and sign-off of run 16's route (run 18)
+=============================================
+
+The committed ECO stage (flow/scripts/eco.tcl, with the clock nets split
+first, ECO_CLOCK_WIRE_DELAY = 40) was tried on run 16's extracted route:
+the split added 20 buffers on 17 nets and moved the estimate from setup
+-350.8 / hold -242.0 ps to -399.5 / -201.8 ps; design repair then resized
+865 cells and added 60 buffers, and repair_timing stopped at once with
+GRT-0703 (no routing segment at a pin) on the incremental global route.
+That is not solved, so run 18 took run 16's route as it stands (built
+with the tree stage of commit 644ab1c, before section 7's changes): fill,
+GDS (with the tile of run 17) and the whole sign-off run, in a build
+folder of its own (``signoff run signoff/mpt_top.toml -D flow=...
+--record``, 57 min at eight cores). The top's ECO, closing ECO and swap
+stages did not run on it.
+
+Sign-off: 20 groups pass, among them bench, equiv, rtl, gatesim,
+crossings, coverage, mutants, grid, placement, parasitics, macros, sdc,
+exceptions and power (128.4 mW). These fail, each with a row in
+signoff/pending:
+
+==============  ===========================================================
+Check           Result
+==============  ===========================================================
+slack           setup -376.2 ps at SS (427 endpoints, TNS -31.0 ns), worst
+                scan_in[48] into tile 6; output setup -316.4 ps at
+                scan_out[30]; hold -156.0 ps at SS, -242.0 ps at FF (747
+                endpoints); pulse width -22.0 ps at one flop
+electrical      slew, 1,794 pins at SS, worst 12.6 ns on the D pins that
+                the only TIEHI cell drives across the band; capacitance,
+                238 pins, worst an INVx1 with 95.2 fF into a tile
+clocks          slew 452.6 ps (limit 60) at the output block's leaves;
+                port skew 307.4 ps (limit 50)
+ir              3.34% on VDD, 2.77% on VSS (limit 2.5%)
+drc             662 M6.W.2 markers (M6 pads of the M5 to M8 via stacks,
+                1.574 um tall against 640 nm), 325 of 1,624 windows
+routing, lvs    the one M2 short of the detailed route (net13091, net9017)
+levels          the tile's own run had said FAIL on this GDS
+goals           bench_edge_cycles 6.05, open as before
+==============  ===========================================================
+
+The project's checks on the same layouts (make's final-checks steps run
+one by one, with the top's files given):
+
+- flat timing in sta over both netlists and each instance's SPEF: setup
+  -1,013.3 ps at SS (``u_column_2.south_sum[43]`` into tile 6, through the
+  INVx1 ``_47717_`` whose 91 fF net reaches the tile pin with a 1,487 ps
+  slew, so that the tile's input hold buffer takes 1,521 ps; the tile's
+  Liberty view hides this from sign-off), -558.5 ps at FF; hold -156.0 ps
+  at SS and -242.0 ps at FF; insertion 426.1 to 871.2 ps at SS, skew
+  445.1 ps, against 595 and 100 ps: FAIL;
+- power at idle, quarter rate and full load: 14.1% and 35.6% of 157.1 mW
+  (limits 15% and 40%): PASS;
+- gated flops and SLVT share on the final netlists: top 95.9% and 16.4%,
+  tile 97.1% and 11.1%: PASS;
+- scan shift through all 73 chains of the top and the 8 of the tile on
+  their final databases: PASS; tile utilization 61.3%: PASS.
+
+The flat check first failed on 65 drivers without parasitics: nets with
+no load (an empty trunk tap, unread SRAM outputs), which the extractor
+writes no net for. It now skips drivers whose nets have no load, as it
+already skipped outputs without a net.
+
+9 Open
+======
+
+- The top misses timing by hundreds of ps. The causes found: trunk and
+  leaf clock wires of up to 150 ps (section 6), INVx1 drivers of 90 fF
+  nets into the tiles and one TIEHI cell across the band that no repair on
+  routed parasitics has seen, and no hold repair on routed parasitics.
+  The top's ECO stops in repair_timing with GRT-0703; the next step is to
+  get it through (or repair on placement estimates with the routed SPEF
+  read, as the tile's does), with a tie-fanout repair.
+- Run 19's tree (trunk repeaters, SRAM and tile buffers) is better at
+  global route (TNS -24.7 against -65.0 ns, hold -187.5 against
+  -352.2 ps) and needs its detailed route again, alone on the machine.
+- IR drop (3.34%) and the M6.W.2 markers both point at the top's grid: M7
+  straps between the M5/M6 mesh and M8 would give the via stacks a step
+  and lower the drop.
+- The scan ports' func budget (pending row output_setup) is a limit that
+  misstates the plan for those ports.
+- In the route picture (runs/images/mpt_top_route.png) the top's M6 and
+  M7 wires cross the tiles of the third column to the die's edges; that
+  was not looked into.

@@ -123,9 +123,10 @@ if {$::env(FLAT_MODE) eq "shift" && [llength $gate_enables]} {
 # Annotation
 # --------------------------------------------------------------------------
 
-# A cell output that has no net (a spare output) has nothing to annotate.
-# Every other driver, ports included, and every load of its net must be
-# annotated.
+# A cell output that has no net (a spare output), or whose net has no
+# load (an unread SRAM output, a trunk tap with no sinks), has nothing to
+# annotate: the extractor writes no net without wires. Every other driver,
+# ports included, and every load of its net must be annotated.
 set annotation_text [captured { report_parasitic_annotation -report_unannotated }]
 
 set section ""
@@ -139,7 +140,15 @@ foreach line [split $annotation_text "\n"] {
       continue
     }
     set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+    if {![llength $pin]} {
+      lappend unannotated $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $ports]} {
       lappend unannotated $name
     }
   }

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_ROOT)/scripts/common.tcl
 
-read_stage 5_close
+read_stage 5_swap
 
 # Decap cells carry M1 shapes that could touch the routed wires, so only
 # plain fillers go in after routing.

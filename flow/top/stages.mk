@@ -120,6 +120,9 @@ export CLOSE_HOLD_MARGIN     = 5
 # cells moved about 10 um out of the crowded pin edge, and the route went
 # from 1,211 violations to 521 after four iterations (run 17a, stopped).
 export CLOSE_MARKER_RADIUS   = 0
+# eco_swap.tcl after the closing ECO: threshold swaps on the paths under
+# SWAP_SETUP_MARGIN ps of the extracted 5_close.
+export SWAP_SETUP_MARGIN     = 10
 
 # --------------------------------------------------------------------------
 # Fill and GDS

@@ -23,20 +23,25 @@ The design is not signed off. The RTL is frozen at 72ea829 (specification,
 section 10). It has a bit-exact model, a passing self-checking testbench
 with 12 runs and line and branch coverage above 96% at both levels.
 
-The tile reaches GDS. Its ECO stage repairs on the extracted route and
-routes the changed nets again (runs/tile_route.rst, run 15). The whole
-`signoff` run of the tile, in func and shift at SS, TT and FF, fails only on
-setup by 8.3 ps at one endpoint, slew at nine scan-enable pins, and one
-short and one spacing marker at its pin edge (run 15b), which stand in
-`signoff/pending`. The top is routed but has no GDS. With the views of the
-routed tile and a hand-built clock trunk it has no global-route overflow,
-and its detailed route ends with one violation after 29 iterations
-(2 h 32 min). On global-route parasitics it misses setup by 540.7 ps and
-hold by 352.2 ps, because the trunk's routes detour out of the channels
-between the SRAMs (runs/top_route.rst, run 16). Its ECO, fill and GDS
-stages were not run, so there is no whole sign-off run of the top, and no
-flat timing or power run on the final layouts of both levels. `make
-signoff` has not yet been run from a clean checkout. Targets against measured results:
+Both levels reach GDS and have a whole recorded `signoff` run
+(runs/signoff.csv). The tile, after its ECO, a closing ECO on what that
+left (slew, setup, markers) and threshold swaps that change no wire, is
+SIGNOFF OPEN: 24 groups pass, setup +1.07 ps and hold +10.0 ps among them,
+and only routing and lvs stay open on two router markers at its crowded
+pin edge, which stand in `signoff/pending` (runs/tile_route.rst, run 17).
+The top is run 16's route taken to GDS without an ECO (its ECO stage stops
+in timing repair with GRT-0703): SIGNOFF FAIL, with setup -376.2 ps, hold
+-242.0 ps, slew and capacitance misses, clock slew and port skew, IR drop
+3.34%, 662 M6 width markers at the grid's via stacks and one short; 20
+groups pass, and every miss stands in `signoff/pending` with its cause
+(runs/top_route.rst, run 18). Flat timing over both levels fails (setup
+-1,013 ps, insertion up to 871 ps, skew 445 ps); the power shares pass. A
+tree with trunk repeaters and buffers beside the SRAM and tile clock pins
+improved the top's global route (TNS -24.7 against -65.0 ns, hold -187.5
+against -352.2 ps, run 19), but its detailed route was ended by the
+kernel for want of memory. `make
+signoff` has not been run from a clean checkout: by the stage times of runs
+13 to 18 it takes about 10 hours, more than a session. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -48,14 +53,16 @@ signoff` has not yet been run from a clean checkout. Targets against measured re
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift (tile also on its final layout, run 15b) | `make scan-shift` on the placed databases, `scripts/scan_shift.sh` on the tile's 6_final |
-| Clock insertion and skew | 595 ps, 100 ps | flat: not measured (`make flat-timing` needs the top's final layout); tile alone 99.0-225.1 ps, skew 126.1 ps at SS on its final layout (tile budget 200 ps); top registers 286-652 ps at the tree stage | runs/tile_route.rst, run 15b; runs/top_clock.rst, run 16 |
-| Idle and quarter-rate power | 15%, 40% of full load | 13.4% and 35.1% (tile after global route, top placed, no parasitics); final layouts not measured | `make power-modes` at those stages, doc/verification.rst |
-| Tile utilization | 60% +- 5 | 61.3% on the final layout | `scripts/check_utilization.py` on 6_final, run 15b |
-| Gated flops | at least 90% | 97.1% tile (final netlist, run 15b), 95.9% top (synthesized netlist) | `scripts/check_cells.py`, 72ea829 |
-| SLVT share | at most 25% | 11.1% tile (final netlist, run 15b), 19.4% top (synthesized netlist) | `scripts/check_cells.py`, 72ea829 |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.265% (VDD) and 0.220% (VSS) from its own M5 pins; top not measured | `signoff run` of the tile, run 15b |
-| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on slack (setup -8.3 ps at one endpoint), electrical (9 SE pins at SS, 19 at FF over 320 ps), routing and lvs (one M2 short, one M3 spacing); 22 checks pass, among them hold (+10.0 ps), drc, power (8.97 mW) and ir | `signoff run signoff/mpt_tile.toml --record`, run 15b, runs/signoff.csv |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 17, top run 18) | `scripts/scan_shift.sh` on each level's 6_final |
+| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 426.1-871.2 ps, skew 445.1 ps (FAIL); tile alone 99.0-225.1 ps from its pin (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 17 and 18; runs/tile_route.rst, run 15b |
+| Flat setup and hold over both levels | 0 | setup -1,013.3 ps (SS), hold -242.0 ps (FF): FAIL | `scripts/flat_timing.sh`, runs 17 and 18 |
+| Idle and quarter-rate power | 15%, 40% of full load | 14.1% and 35.6% of 157.1 mW, final layouts with their SPEF | `scripts/power_modes.sh`, runs 17 and 18 |
+| Tile utilization | 60% +- 5 | 61.3% on the final layout | `scripts/check_utilization.py`, run 17 |
+| Gated flops | at least 90% | 97.1% tile, 95.9% top (final netlists) | `scripts/check_cells.py`, runs 17 and 18 |
+| SLVT share | at most 25% | 11.1% tile, 16.4% top (final netlists) | `scripts/check_cells.py`, runs 17 and 18 |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.265% / 0.220% (run 15b, passes in run 17); top 3.34% VDD, 2.77% VSS (FAIL) | `signoff run`, runs 17 and 18 |
+| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN: 24 groups pass (setup +1.07 ps, hold +10.0 ps, power 8.97 mW); routing and lvs open on two markers | `signoff run signoff/mpt_tile.toml --record`, run 17 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, drc, routing, lvs, levels; 20 groups pass (power 128.4 mW) | `signoff run signoff/mpt_top.toml --record`, run 18 |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
@@ -92,7 +99,7 @@ Python 3.
 | `make flat-timing`, `make utilization`, `make power-modes` | the project's own checks on the final layouts: flat timing, insertion delay and skew over both levels in sta, tile utilization, standard-cell power at idle, quarter rate and full load |
 | `make cases` | regenerate `tests/cases` from the model |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
-| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-close`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout (`tile-eco`), the closing ECO on what that leaves (`tile-close`: slew, a few setup paths, the router's last markers), GDS and views from the routed database |
+| `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-close`, `tile-swap`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout (`tile-eco`), the closing ECO on what that leaves (`tile-close`: slew, a few setup paths, the router's last markers), threshold swaps on its extracted result that change no wire (`tile-swap`), GDS and views from the routed database |
 | `make top-cts` to `top-final` | the same stages at the top, which merges the tile's GDS |
 | `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each, and the own checks on the final layouts (`scripts/signoff_all.sh`) |
 
