@@ -547,8 +547,9 @@ idle.
 
 The block has one supply pair. A tile has M1 and M2 rails, M5 straps and a
 ring on M4 and M5, with its supply pins on M5. M4 straps across the rows were
-not used, because they block the vias from M2 to M5. The top has M8 and M9 meshes over the whole die,
-a lower mesh in the band, and stacked vias down to the tiles' M5 straps. The
+not used, because they block the vias from M2 to M5. The top has M8 and M9 meshes and M7 and M6 straps over the whole die,
+an M5 mesh in the band, denser M5 straps over the SRAMs, and vias from each
+layer to the next only; the core's M6 straps meet the tiles' M5 straps. The
 3% static IR budget is shared as 2.5% at the top and 0.5% in a tile. In the
 top's analysis each tile instance draws its own measured full-load power at
 its M5 supply pins, beside the SRAMs' powers of 5 mW (256x256), 3 mW

@@ -226,8 +226,68 @@ no load (an empty trunk tap, unread SRAM outputs), which the extractor
 writes no net for. It now skips drivers whose nets have no load, as it
 already skipped outputs without a net.
 
-9 Open
-======
+9 Grid steps, tie cells and a new placement (run 20)
+===================================================
+
+Run 18's IR drop and M6.W.2 markers both came from the top's grid
+(flow/scripts/pdn_top.tcl): the M8 straps reached the band's M5 mesh and
+the tiles' M5 supply pins only through stacked vias straight from M5 to M8,
+whose M6 pads were as tall as the 1.6 um M8 strap (M6's maximum is
+640 nm). Signoff's IR map of run 18 put the worst points in the band's
+middle row, beside the SRAMs (u_column_0.u_bank_1 at 3.2%) and at the
+row ends next to them, where half of the top's power is drawn. The grid
+of run 20:
+
+- M7 straps (0.544 um, 10.8 um pitch) over the whole core, and each layer
+  joined to the next: M5-M6, M6-M7 (cut pitch 0.078 um), M7-M8, M8-M9
+  (0.114 um). No stack skips a layer, so no pad is left on M6.
+- The tiles' M5 pins meet the core's M6 straps, which pass over the tiles
+  (the tile's abstract obstructs M1 to M5 only): 720 M5-M6 vias over
+  tile 0, against stacks at the M8 crossings before.
+- Over the SRAMs, M5 straps at 2.7 um (TOP_SRAM_M5_PITCH), twice the
+  band's density, with M5-M6 vias onto the core's M6.
+
+On the grid alone (run 20's global-route database, filled and streamed by
+a copy of final.tcl's stream step, `signoff run --only drc` on 325 of the
+1,624 windows, 78 min at four cores), drc found no marker outside the
+rules that stock blocks break; its only failure was the pending row for
+M6.W.2, which has nothing left to cover.
+
+The floorplan stage now also gives each load of a tie cell a tie cell of
+its own (repair_tie_fanout, floorplan_top.tcl): synthesis had left one
+TIEHI for 770 loads and one TIELO for 65, whose nets crossed the band
+(run 18: 12.6 ns of slew). The rest of the flow is that of run 19 (trunk
+repeaters, SRAM and tile clock buffers).
+
+==========================  ==============  ==============
+Figure (SS)                 Run 19          Run 20
+==========================  ==============  ==============
+tree stage, setup           -108.0 ps       -115.6 ps
+tree stage, TNS             -2.06 ns        -2.31 ns
+tree stage, hold buffers    4,250           4,287
+global route, first route   31 min          11 min
+global route, setup         -457.7 ps       -206.4 ps
+global route, TNS           -24.73 ns       -4.42 ns
+global route, hold          -187.5 ps       -14.9 ps
+global route, wire          1,588,558 um    1,424,277 um
+detailed route              killed          0 violations
+                                            in 1 h 24 min
+                                            (17 rounds,
+                                            18.0 GB peak)
+extracted, setup            --              -185.1 ps
+extracted, TNS              --              -4.16 ns
+extracted, hold             --              -25.2 ps (func),
+                                            -101.6 ps with
+                                            scan_en free
+==========================  ==============  ==============
+
+The global route's demand fell from 2,501,215 to 2,245,934 (M7 usage
+6.6% to 2.9%), and the detailed route (eight threads, alone on the
+machine) started from 27,430 violations and had none after its 17th
+round, against run 16's 2 h 30 min with one short left.
+
+11 Open
+=======
 
 - The top misses timing by hundreds of ps. The causes found: trunk and
   leaf clock wires of up to 150 ps (section 6), INVx1 drivers of 90 fF

@@ -90,8 +90,14 @@ unset_case_analysis [get_ports scan_en]
 repair_skipping_broken_routes repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_skipping_broken_routes \
-  [list repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100]
+# At the top, removing a buffer stopped the incremental route at once
+# (GRT-0703, no route segment at a pin of the merged net, run 16); with
+# ECO_SKIP_BUFFER_REMOVAL set, repair only sizes, swaps and adds cells.
+set timing_options [list -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100]
+if {[info exists ::env(ECO_SKIP_BUFFER_REMOVAL)] && $::env(ECO_SKIP_BUFFER_REMOVAL)} {
+  lappend timing_options -skip_buffer_removal
+}
+repair_skipping_broken_routes [concat repair_timing -setup $timing_options]
 unset_dont_use $::env(HOLD_CELLS)
 repair_skipping_broken_routes repair_hold_by_mode
 global_connect

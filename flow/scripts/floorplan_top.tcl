@@ -195,4 +195,17 @@ tapcell -distance 25 \
 place_pin -pin_name clk -layer $::env(CLOCK_PIN_LAYER) -location [list 0 [expr {$south_y / 2}]] -force_to_die_boundary
 place_level_pins
 
+# --------------------------------------------------------------------------
+# Tie cells
+# --------------------------------------------------------------------------
+
+# Synthesis leaves one TIEHI and one TIELO cell for the whole top, whose
+# nets then crossed the band (12.6 ns of slew in run 18). Each load gets a
+# tie cell of its own, placed beside it.
+foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PORT)] {
+  set lib_cell [lindex [get_lib_cells $cell] 0]
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) \
+    [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
 write_stage 2_floorplan

@@ -34,11 +34,20 @@ export TOP_BACK_GAP          = 2.16
 export MACRO_HALO            = 2.16
 export MACRO_ORIENTATIONS    = R0 MY MX
 
+# Power grid pitches in um (pdn_top.tcl): M6 and M7 straps over the whole
+# core, and the M5 straps over the SRAMs, which draw most of the band's
+# current.
+export TOP_M6_PITCH          = 10.8
+export TOP_M7_PITCH          = 10.8
+export TOP_SRAM_M5_PITCH     = 2.7
+
 export PIN_LAYERS_VERTICAL   = M5 M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_GROUPS            = left  {edge_* cfg_* scan_* rst_n} \
                                right {s_axis_* m_axis_*}
 export CLOCK_PIN_LAYER       = M6
+# Each tie cell's load gets a tie cell of its own (floorplan_top.tcl).
+export TIE_SEPARATION        = 0
 
 # --------------------------------------------------------------------------
 # Scan
@@ -110,6 +119,9 @@ export DROUTE_END_ITERATION  = 29
 export ECO_CLOCK_WIRE_DELAY  = 40
 export ECO_CLOCK_SPAN        = 40
 export ECO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_SL
+# Buffer removal in the ECO's timing repair stopped the incremental route
+# with GRT-0703 on run 16 (eco.tcl).
+export ECO_SKIP_BUFFER_REMOVAL = 1
 # The closing ECO, as at the tile (eco_close.tcl).
 export CLOSE_SLEW_LIMIT      = 320
 export CLOSE_SLEW_MARGIN     = 5
