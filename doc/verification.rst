@@ -124,8 +124,9 @@ both levels. Insertion delay (the latest arrival) must be at most 595 ps and
 skew (latest less earliest) at most 100 ps at every corner. The check fails
 on ``tests/cases/flat_bad`` (setup -2,000 ps, skew 708 ps), also after the
 rule on nets without load was added. On the final databases of runs 17 and
-18 it fails: setup -1,013.3 ps, hold -242.0 ps, insertion up to 871.2 ps
-and skew 445.1 ps at SS.
+18 it failed: setup -1,013.3 ps, hold -242.0 ps, insertion up to 871.2 ps
+and skew 445.1 ps at SS; on runs 17 and 20a it fails with setup -406.5 ps,
+hold -25.6 ps, insertion up to 674.4 ps and skew 191.3 ps.
 
 ``scripts/check_utilization.py`` divides the area of a level's standard
 cells, fill left out, by its core area less macros, their halos and
@@ -169,5 +170,11 @@ Runs 17 (tile) and 18 (top, run 16's route without an ECO) gave: flat
 timing, insertion delay and skew FAIL (above); power at idle and quarter
 rate 14.1% and 35.6% of 157.1 mW, PASS; tile utilization 61.3%, PASS; scan
 shift on both final databases, PASS; gated flops 97.1% (tile) and 95.9%
-(top), SLVT 11.1% and 16.4%, PASS. Still to run: the top's IR analysis
-with each tile drawing its measured full-load power (N5).
+(top), SLVT 11.1% and 16.4%, PASS.
+
+Runs 17 and 20a (the top with its new grid, tie cells and ECO) gave: flat
+timing FAIL (above); scan shift through all 73 chains of the top, PASS;
+gated flops 95.9% and SLVT 16.6% of the top, PASS. Power at idle and
+quarter rate was not run again on run 20a. Sign-off's IR analysis of run
+20a counts each tile at the 8.967 mW of its own run (2.88% VDD, 2.69%
+VSS, FAIL against 2.5%).

@@ -20,7 +20,8 @@ its route was stopped, and run 16's slacks are on global-route parasitics
 after repair, with the detailed router's count. Run 17a's count is its
 route's when it was stopped. Runs 17 and 18 are sign-off's figures on the
 GDS (run 18 is run 16's route without an ECO), and run 19's are on
-global-route parasitics after repair.
+global-route parasitics after repair. Runs 20 and 20a (the same route
+without and with the ECO stage) are sign-off's figures on the GDS.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -47,4 +48,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 17     72ea829    tile          ECO, GDS    +1.1         0            +10.0       0         2      11,340 die            tile_route.rst
 18     72ea829    top           GDS         -376.2       -30,980      -242.0      0         1      159,350 die           top_route.rst
 19     72ea829    top           gl. route   -457.7       -24,732      -187.5      0                159,350 die           top_route.rst
+20     72ea829    top           GDS         -188.6       -2,988       -25.0       0         0      159,350 die           top_route.rst
+20a    72ea829    top           ECO, GDS    -191.5       -3,056       -25.6       0         0      159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -286,24 +286,115 @@ The global route's demand fell from 2,501,215 to 2,245,934 (M7 usage
 machine) started from 27,430 violations and had none after its 17th
 round, against run 16's 2 h 30 min with one short left.
 
+10 ECO, GDS and sign-off (runs 20 and 20a)
+==========================================
+
+Run 20 is the detailed route of section 9 taken to GDS without an ECO
+(fill and final.tcl in a build folder of its own); run 20a is the same
+route after the committed ECO stage (flow/scripts/eco.tcl on the SPEF of
+5_route, written in a session of its own), then fill and GDS. The ECO's
+timing repair now leaves out buffer removal at the top
+(ECO_SKIP_BUFFER_REMOVAL): on run 16's route, removing a buffer had
+stopped the incremental route at once with GRT-0703; without it, the same
+ECO (clock split, design repair, timing and hold repair) got through on
+run 16 (setup -350.8 to -178.5 ps on its estimates, hold -242.0 to
++2.9 ps), and then on run 20:
+
+========================================  ============  ============
+Figure (SS)                               Run 20        Run 20a
+========================================  ============  ============
+ECO estimate before (extracted)           --            -185.1 ps
+ECO estimate after repair                 --            -115.1 ps,
+                                                        hold -7.8 ps
+cells resized / buffers / hold buffers    --            609+114 /
+                                                        14 / 156
+nets rerouted, route violations           --            1,789, 0
+                                                        (38.5 min,
+                                                        21.0 GB)
+final.tcl, extracted setup                -185.1 ps     -188.1 ps
+final.tcl, extracted TNS                  -4.16 ns      -3.80 ns
+final.tcl, hold (func / scan_en free)     -25.2 /       -25.6 /
+                                          -101.6 ps     -101.6 ps
+========================================  ============  ============
+
+The clock split found no clock net over 40 ps of wire. The ECO's repair
+works on placement estimates for the nets it changes, and its gains mostly
+did not survive extraction: the worst paths (scan ports into the east
+tiles, below) were left as they were.
+
+Both GDS were signed off whole (``signoff run signoff/mpt_top.toml -D
+flow=... --record``, six cores, 65 and 74 min; run 20a's record is the
+one in runs/signoff.csv). Both say SIGNOFF FAIL with 20 groups passing;
+drc, routing and lvs found nothing, and failed only on the pending rows
+for run 18's markers, which had nothing left under them. Run 20a:
+
+==============  ===========================================================
+Check           Result (run 20a; run 20 where it differs)
+==============  ===========================================================
+slack           setup -191.5 ps at SS (44 of 27,626 endpoints, TNS
+                -3.06 ns; run 20: -188.6 ps, 59, -2.99 ns), worst
+                scan_in[59] into u_tile_7; output setup -127.5 ps
+                (scan_out[57]; run 20: -103.8 ps); hold -2.6 ps at SS,
+                -25.6 ps at FF (20 endpoints; run 20: -15.4 and -25.0 ps,
+                55 endpoints); pulse width passes (run 18: -22 ps)
+electrical      slew 396 pins at SS, worst 389 ps (run 20: 1,077 pins,
+                636 ps), 1 pin at TT and FF; capacitance passes (run 18:
+                238 pins)
+clocks          slew 164.2 ps at TT (33 pins, limit 60; none at SS and
+                FF); port skew 68.2 ps at SS (limit 50; run 18: 307.4)
+ir              2.88% VDD, 2.69% VSS (limit 2.5%) at 200.1 mW, the
+                worst at the SRAMs' nodes; every other node at most 2.0%
+drc             no marker outside the rules that stock blocks break (325
+                of 1,624 windows); run 18's M6.W.2 is gone
+routing, lvs    pass: no marker, no short (run 18: one M2 short)
+levels          open: the tile's run 17 is SIGNOFF OPEN
+power           200.2 mW (run 20: 200.1 mW), now with each tile counted at the 8.967 mW of
+                its own run (run 18's 128.4 mW left the tiles out)
+==============  ===========================================================
+
+The fixed rows of signoff/pending were removed (capacitance, pulse width,
+routing and lvs shorts, M6.W.2) and the rest rewritten with run 20a's
+figures.
+
+The project's checks on run 20a's final databases (the tile of run 17):
+
+- flat timing over both netlists and each instance's SPEF: setup
+  -406.5 ps at SS (scan_in[49] into tile 6, where the tile's own input
+  hold buffer hold4738 takes 578 ps), hold -25.6 ps at FF, insertion
+  483.1 to 674.4 ps at SS (latest at u_tile_6), skew 191.3 ps (151.4 ps
+  at FF), against 595 and 100 ps: FAIL (run 18: -1,013.3 ps, 871.2 ps,
+  445.1 ps);
+- gated flops 95.9%, SLVT 16.6% of the top's cells: PASS;
+- scan shift through all 73 chains of the top: PASS.
+
+Power at idle and quarter rate was not run again on run 20a.
+
+The top's launch clock for every port is the registers' mean arrival
+(552 ps at SS), and from the corner pin to the band's taps and the tile
+pins the tree has 14 or 15 BUFx16f in series, about 30 ps each; the tile
+adds up to 225 ps from its pin (runs/tile_route.rst, run 15b). Insertion and skew, and the scan ports' func budgets, now turn on that
+trunk: fewer, longer spans on M7 are the next change of the tree stage.
+
 11 Open
 =======
 
-- The top misses timing by hundreds of ps. The causes found: trunk and
-  leaf clock wires of up to 150 ps (section 6), INVx1 drivers of 90 fF
-  nets into the tiles and one TIEHI cell across the band that no repair on
-  routed parasitics has seen, and no hold repair on routed parasitics.
-  The top's ECO stops in repair_timing with GRT-0703; the next step is to
-  get it through (or repair on placement estimates with the routed SPEF
-  read, as the tile's does), with a tie-fanout repair.
-- Run 19's tree (trunk repeaters, SRAM and tile buffers) is better at
-  global route (TNS -24.7 against -65.0 ns, hold -187.5 against
-  -352.2 ps) and needs its detailed route again, alone on the machine.
-- IR drop (3.34%) and the M6.W.2 markers both point at the top's grid: M7
-  straps between the M5/M6 mesh and M8 would give the via stacks a step
-  and lower the drop.
-- The scan ports' func budget (pending row output_setup) is a limit that
-  misstates the plan for those ports.
-- In the route picture (runs/images/mpt_top_route.png) the top's M6 and
-  M7 wires cross the tiles of the third column to the die's edges; that
-  was not looked into.
+- Setup (-191.5 ps) and output setup (-127.5 ps) miss at the scan ports of
+  the east tiles in func mode, whose budget the limit sets for every port
+  (pending rows setup and output_setup); the tile's own input hold buffers
+  on its scan inputs take up to 578 ps of that path.
+- The tree: 14 or 15 buffers in series give insertion up to 674.4 ps flat
+  (595 ps allowed), skew 191.3 ps (100 allowed) and port skew 68.2 ps
+  (50 allowed). A trunk of fewer, longer spans on M7 is the next change,
+  and needs the top again from its tree stage (about three hours to GDS).
+- Hold at FF (-25.6 ps, 20 endpoints) and slew (396 pins at SS): the
+  closing ECO (eco_close.tcl) sized up 798 drivers on run 20a's extracted
+  route (111 slew misses left on its estimates, hold -8.7 ps) and was
+  routing when this record was written; it has no sign-off run. Its first
+  start stopped on a tile pin in the slew report (u_tile_0/nu_atom[2]):
+  the database escapes the brackets of instance names only, and the
+  lookup now escapes the instance part alone.
+- IR drop 2.88% at the SRAMs' nodes: denser M5 straps or wider V4 arrays
+  over the SRAMs' supply bars are the next step.
+- In the route picture (runs/images/mpt_top_route.png, run 20a) the top's
+  M6 and M7 wires still cross the tiles of the third column to the die's
+  edges; not looked into.

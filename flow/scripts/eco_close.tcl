@@ -122,11 +122,17 @@ proc repair_slew_pins {mode round} {
   set block [ord::get_db_block]
   set nets [dict create]
   foreach name [slew_pins] {
-    # The report prints names plain, and the database keeps brackets
-    # escaped.
-    set name [string map {[ \\[ ] \\]} $name]
-    if {[string first / $name] >= 0} {
-      set term [$block findITerm $name]
+    # The report prints names plain; the database keeps the brackets of
+    # instance names escaped, and those of pin and port names plain (a
+    # macro's pin, such as a tile input, has brackets of its own).
+    set slash [string last / $name]
+    set term NULL
+    if {$slash >= 0} {
+      set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL"} {
+        set term [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      }
     } else {
       set term [$block findBTerm $name]
     }

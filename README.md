@@ -29,17 +29,17 @@ left (slew, setup, markers) and threshold swaps that change no wire, is
 SIGNOFF OPEN: 24 groups pass, setup +1.07 ps and hold +10.0 ps among them,
 and only routing and lvs stay open on two router markers at its crowded
 pin edge, which stand in `signoff/pending` (runs/tile_route.rst, run 17).
-The top is run 16's route taken to GDS without an ECO (its ECO stage stops
-in timing repair with GRT-0703): SIGNOFF FAIL, with setup -376.2 ps, hold
--242.0 ps, slew and capacitance misses, clock slew and port skew, IR drop
-3.34%, 662 M6 width markers at the grid's via stacks and one short; 20
-groups pass, and every miss stands in `signoff/pending` with its cause
-(runs/top_route.rst, run 18). Flat timing over both levels fails (setup
--1,013 ps, insertion up to 871 ps, skew 445 ps); the power shares pass. A
-tree with trunk repeaters and buffers beside the SRAM and tile clock pins
-improved the top's global route (TNS -24.7 against -65.0 ns, hold -187.5
-against -352.2 ps, run 19), but its detailed route was ended by the
-kernel for want of memory. `make
+The top of run 20a (a power grid that steps through M6 and M7 straps, a
+tie cell for each load, the tree with trunk repeaters, a detailed route
+with no violation and the ECO stage) is SIGNOFF FAIL with 20 groups
+passing; its drc (325 of 1,624 windows), routing and lvs found no marker
+that they judge, but failed on the pending
+rows for run 18's markers, which have since been removed. It misses setup -191.5 ps and output setup -127.5 ps at the scan ports of
+the east tiles, hold -25.6 ps at FF, 396 slew misses at SS, clock slew
+164.2 ps at TT and port skew 68.2 ps, and IR drop 2.88% at the SRAMs. Every miss stands in `signoff/pending` with its cause
+(runs/top_route.rst, sections 9 and 10). Flat timing over both levels
+fails (setup -406.5 ps, insertion up to 674.4 ps, skew 191.3 ps), set by
+a tree of 14 or 15 buffers in series from the corner pin. `make
 signoff` has not been run from a clean checkout: by the stage times of runs
 13 to 18 it takes about 10 hours, more than a session. Targets against measured results:
 
@@ -53,16 +53,16 @@ signoff` has not been run from a clean checkout: by the stage times of runs
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 17, top run 18) | `scripts/scan_shift.sh` on each level's 6_final |
-| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 426.1-871.2 ps, skew 445.1 ps (FAIL); tile alone 99.0-225.1 ps from its pin (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 17 and 18; runs/tile_route.rst, run 15b |
-| Flat setup and hold over both levels | 0 | setup -1,013.3 ps (SS), hold -242.0 ps (FF): FAIL | `scripts/flat_timing.sh`, runs 17 and 18 |
-| Idle and quarter-rate power | 15%, 40% of full load | 14.1% and 35.6% of 157.1 mW, final layouts with their SPEF | `scripts/power_modes.sh`, runs 17 and 18 |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 17, top run 20a) | `scripts/scan_shift.sh` on each level's 6_final |
+| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 483.1-674.4 ps, skew 191.3 ps (FAIL); tile alone 99.0-225.1 ps from its pin (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 17 and 20a; runs/tile_route.rst, run 15b |
+| Flat setup and hold over both levels | 0 | setup -406.5 ps (SS), hold -25.6 ps (FF): FAIL | `scripts/flat_timing.sh`, runs 17 and 20a |
+| Idle and quarter-rate power | 15%, 40% of full load | 14.1% and 35.6% of 157.1 mW, final layouts with their SPEF (not run again on run 20a) | `scripts/power_modes.sh`, runs 17 and 18 |
 | Tile utilization | 60% +- 5 | 61.3% on the final layout | `scripts/check_utilization.py`, run 17 |
-| Gated flops | at least 90% | 97.1% tile, 95.9% top (final netlists) | `scripts/check_cells.py`, runs 17 and 18 |
-| SLVT share | at most 25% | 11.1% tile, 16.4% top (final netlists) | `scripts/check_cells.py`, runs 17 and 18 |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.265% / 0.220% (run 15b, passes in run 17); top 3.34% VDD, 2.77% VSS (FAIL) | `signoff run`, runs 17 and 18 |
+| Gated flops | at least 90% | 97.1% tile, 95.9% top (final netlists) | `scripts/check_cells.py`, runs 17 and 20a |
+| SLVT share | at most 25% | 11.1% tile, 16.6% top (final netlists) | `scripts/check_cells.py`, runs 17 and 20a |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.265% / 0.220% (run 15b, passes in run 17); top 2.88% VDD, 2.69% VSS at 200.1 mW (FAIL) | `signoff run`, runs 17 and 20a |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN: 24 groups pass (setup +1.07 ps, hold +10.0 ps, power 8.97 mW); routing and lvs open on two markers | `signoff run signoff/mpt_tile.toml --record`, run 17 |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, drc, routing, lvs, levels; 20 groups pass (power 128.4 mW) | `signoff run signoff/mpt_top.toml --record`, run 18 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL: slack, electrical, and drc, routing and lvs on stale pending rows only (removed since); open: clocks, ir, levels, goals; 20 groups pass (power 200.2 mW) | `signoff run signoff/mpt_top.toml --record`, run 20a |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
