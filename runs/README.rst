@@ -21,7 +21,9 @@ after repair, with the detailed router's count. Run 17a's count is its
 route's when it was stopped. Runs 17 and 18 are sign-off's figures on the
 GDS (run 18 is run 16's route without an ECO), and run 19's are on
 global-route parasitics after repair. Runs 20 and 20a (the same route
-without and with the ECO stage) are sign-off's figures on the GDS.
+without and with the ECO stage) are sign-off's figures on the GDS, and
+run 20b's (the closing ECO on run 20a) are from a partial sign-off run
+(slack, electrical and clocks only); its DRC count is the router's.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -50,4 +52,5 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 19     72ea829    top           gl. route   -457.7       -24,732      -187.5      0                159,350 die           top_route.rst
 20     72ea829    top           GDS         -188.6       -2,988       -25.0       0         0      159,350 die           top_route.rst
 20a    72ea829    top           ECO, GDS    -191.5       -3,056       -25.6       0         0      159,350 die           top_route.rst
+20b    72ea829    top           close, GDS  -197.3       -3,313       -10.2       0         0      159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

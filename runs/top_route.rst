@@ -375,6 +375,21 @@ pins the tree has 14 or 15 BUFx16f in series, about 30 ps each; the tile
 adds up to 225 ps from its pin (runs/tile_route.rst, run 15b). Insertion and skew, and the scan ports' func budgets, now turn on that
 trunk: fewer, longer spans on M7 are the next change of the tree stage.
 
+Run 20b is the closing ECO (flow/scripts/eco_close.tcl) on run 20a's
+extracted ECO route, in a build folder of its own: 798 drivers sized up
+for slew (no net needed a split), timing and hold repair, 1,710 nets
+rerouted to no violation in 47 min at eight threads (21.7 GB peak).
+Extracted: setup -194.1 ps, hold -10.4 ps (func) and +6.6 ps (shift). The
+swap stage (eco_swap.tcl) made 13 threshold swaps and then stopped, as it
+is written to, on hold below zero (-10.4 ps), so run 20b was filled and
+streamed from 5_close. ``signoff run ... --only slack,electrical,clocks``
+(SIGNOFF PARTIAL, not a sign-off run): setup -197.3 ps at SS (49
+endpoints, TNS -3.31 ns, worst again scan_in[59] into u_tile_7), output
+setup -132.8 ps (11 endpoints), hold -2.3 ps at SS and -10.2 ps at FF (4
+endpoints, all s_axis_tdata inputs), slew 26 pins at SS (worst 360 ps),
+15 at TT and 21 at FF; clocks as run 20a. Hold at FF and the slew count
+improved, setup did not.
+
 11 Open
 =======
 
@@ -386,10 +401,9 @@ trunk: fewer, longer spans on M7 are the next change of the tree stage.
   (595 ps allowed), skew 191.3 ps (100 allowed) and port skew 68.2 ps
   (50 allowed). A trunk of fewer, longer spans on M7 is the next change,
   and needs the top again from its tree stage (about three hours to GDS).
-- Hold at FF (-25.6 ps, 20 endpoints) and slew (396 pins at SS): the
-  closing ECO (eco_close.tcl) sized up 798 drivers on run 20a's extracted
-  route (111 slew misses left on its estimates, hold -8.7 ps) and was
-  routing when this record was written; it has no sign-off run. Its first
+- Hold at FF and slew: run 20b (below) is the closing ECO on run 20a and
+  has only a partial sign-off run; the committed swap stage refuses it
+  (hold below zero), so `make top-final` stops at top-swap. Its first
   start stopped on a tile pin in the slew report (u_tile_0/nu_atom[2]):
   the database escapes the brackets of instance names only, and the
   lookup now escapes the instance part alone.

@@ -37,7 +37,10 @@ that they judge, but failed on the pending
 rows for run 18's markers, which have since been removed. It misses setup -191.5 ps and output setup -127.5 ps at the scan ports of
 the east tiles, hold -25.6 ps at FF, 396 slew misses at SS, clock slew
 164.2 ps at TT and port skew 68.2 ps, and IR drop 2.88% at the SRAMs. Every miss stands in `signoff/pending` with its cause
-(runs/top_route.rst, sections 9 and 10). Flat timing over both levels
+(runs/top_route.rst, sections 9 and 10). The closing ECO on run 20a
+(run 20b, partial sign-off run only) brought hold at FF to -10.2 ps and the
+slew misses to 26, with setup -197.3 ps; the swap stage refuses its hold,
+so `make top-final` stops at top-swap. Flat timing over both levels
 fails (setup -406.5 ps, insertion up to 674.4 ps, skew 191.3 ps), set by
 a tree of 14 or 15 buffers in series from the corner pin. `make
 signoff` has not been run from a clean checkout: by the stage times of runs
