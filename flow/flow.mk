@@ -120,7 +120,7 @@ tile-image: tile-place
 	  $(TILE_BUILD)/mpt_tile_place.png,$(call openroad_stage,tile,image) OPENROAD_FLAGS=-gui)
 
 tile-cts: tile-place
-	$(call run_stage,tile,cts,$(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clone_gates.tcl,\
+	$(call run_stage,tile,cts,$(TILE_INPUTS) $(TILE_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/clone_gates.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl,\
 	  $(TILE_BUILD)/4_cts.odb,$(call openroad_stage,tile,cts))
 
 tile-groute: tile-cts
@@ -134,7 +134,7 @@ tile-droute: tile-groute
 # Setup and hold misses left after routing are repaired on the routed
 # database, and only the nets of changed cells are routed again.
 tile-eco: tile-droute
-	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
+	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl,\
 	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,tile,eco))
 
 # The closing ECO works on what the main ECO left: slew, a few setup
@@ -202,7 +202,7 @@ top-image: top-place
 	  $(TOP_BUILD)/mpt_top_place.png,$(call openroad_stage,top,image) OPENROAD_FLAGS=-gui)
 
 top-cts: top-place
-	$(call run_stage,top,cts,$(TOP_INPUTS) $(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/clone_gates.tcl,\
+	$(call run_stage,top,cts,$(TOP_INPUTS) $(TOP_BUILD)/place.stamp $(FLOW_SCRIPTS)/cts_top.tcl $(FLOW_SCRIPTS)/clone_gates.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl $(FLOW_SCRIPTS)/clock_split.tcl,\
 	  $(TOP_BUILD)/4_cts.odb,$(call openroad_stage,top,cts_top))
 
 top-groute: top-cts
@@ -216,7 +216,7 @@ top-droute: top-groute
 # Setup and hold misses left after routing are repaired on the routed
 # database, and only the nets of changed cells are routed again.
 top-eco: top-droute
-	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl,\
+	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl,\
 	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
 top-close: top-eco

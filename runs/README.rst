@@ -28,7 +28,9 @@ the tile rebuilt on a new machine with the flow of run 17, stopped after
 its detailed route (slacks at global route, as run 11). Run 22 is the
 tile with its new clock tree, with sign-off's figures on its GDS. Runs 23o to 23e are trials of the top's clock tree on one
 placement, on global-route parasitics after repair; run 23c's DRC count
-is its detailed router's.
+is its detailed router's. Runs 24 and 25 are the top rebuilt with the
+tile of run 22 before and after the tree's pad changes, on global-route
+parasitics after repair.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -66,4 +68,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 23c    72ea829    top           gl. route   -267.0       -9,552       -25.2       0         129    159,350 die           top_clock.rst
 23d    72ea829    top           gl. route   -270.5       -9,527       -25.2       0                159,350 die           top_clock.rst
 23e    72ea829    top           gl. route   -372.6       -8,152       -64.6       0                159,350 die           top_clock.rst
+24     72ea829    top           gl. route   -180.6       -7,261       -39.3       0                159,350 die           top_clock.rst
+25     72ea829    top           gl. route   -183.2       -5,600       -38.3       0                159,350 die           top_clock.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

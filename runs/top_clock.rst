@@ -259,3 +259,75 @@ Insertion is now inside the 595 ps limit, but the skew is not: the
 earliest registers are ungated ones, 68 ps ahead of the earliest gated
 ones, and were not traced one by one. At FF the skew is 146.8 ps and at
 TT 163.2 ps. None of 23c to 23e has been taken to GDS or signed off.
+
+7 Pads to a reference and padded SRAM clock pins (runs 24 and 25)
+==================================================================
+
+Section 6 left the flat skew at 196.9 ps. Its sinks sorted by group
+(23c routed, SS, func) show where the spread comes from:
+
+======================  =======  ================  ==========
+Sinks                   Count    Arrival (ps)      Median
+======================  =======  ================  ==========
+SRAM clock pins         33       348.5 - 457.2     363.6
+top, behind gates       9,004    416.9 - 528.8     468.1
+top, without a gate     384      357.2 - 477.2     432.2
+tile registers          44,944   471.7 - 545.4     495.5
+======================  =======  ================  ==========
+
+The earliest sinks are the SRAMs' clock pins, each on a buffer of its own
+off a trunk tap, which the leaf pads leave out. And the pads themselves
+(pad_early_drivers, one BUFx2 in front of each leaf driver whose
+registers average more than 24 ps ahead of the latest register) took 712
+of 764 leaf drivers in run 24's tree stage: measured against a single
+latest register, nearly every driver counts as early, and one pad moves
+nearly all of them together.
+
+Run 24 is the top rebuilt from floorplan with the flow of d8d9eca and
+the tile views of run 22 (6_final, one corner a session): floorplan
+and scan insertion at eight threads, the later stages at twelve. Its global route
+(23 min) had no overflow, setup -180.6 ps, TNS -7.26 ns and hold
+-39.3 ps after repair. Trial 25 built its tree and global route on run 24's placement (three
+threads), with
+two changes in flow/scripts/clock_leaves.tcl:
+
+- The pads aim at a reference taken once, before any pad: at the top the
+  registers' 90th percentile (CTS_PAD_REFERENCE = 0.9), in up to three
+  rounds (CTS_PAD_ROUNDS), where drivers still short of it are padded
+  again. A first trial that took the reference again each round saw it
+  move from 519.4 to 542.7 ps over three rounds, since the pads load the
+  tree above them; with it fixed, the rounds padded 319, 220 and 42
+  drivers.
+- pad_macro_clocks pads each SRAM clock pin more than CTS_PAD_MARGIN
+  (24 ps) ahead of the registers' mean: one BUFx2 in front of its pin
+  buffer, then as many as that one's delay says are missing, then one
+  more where still short (163 buffers on 29 pins; the pins moved from
+  398.4-433.8 ps to 495.4-519.7 ps against a mean of 518.8 ps, placement
+  estimate).
+
+The tree stage of the committed scripts on run 24's placement wrote a
+database identical byte for byte to trial 25's. Arrivals at SS by group
+(flow's estimates, after repair):
+
+=========================  ===============  ===============  ===============  ===============
+Figure (SS)                Run 24, tree     Run 25, tree     Run 24, GR       Run 25, GR
+=========================  ===============  ===============  ===============  ===============
+registers without a gate   446.9 - 507.6    477.7 - 511.8    473.4 - 568.1    517.6 - 604.9
+registers behind gates     474.8 - 554.2    491.3 - 557.9    502.0 - 618.1    518.2 - 643.9
+SRAM clock pins            400.0 - 436.6    497.3 - 541.2    423.4 - 479.8    526.7 - 600.4
+tile clock pins            393.7 - 396.0    393.7 - 396.0    394.2 - 434.4    401.2 - 438.7
+spread over top sinks      154.2            80.6             194.7            126.3
+setup                      -98.8            -83.6            -180.6           -183.2
+TNS (ns)                   -2.24            -2.24            -7.26            -5.60
+hold                       -4.1             -19.2            -39.3            -38.3
+hold buffers (GR repair)   --               --               858              943
+=========================  ===============  ===============  ===============  ===============
+
+The tile's registers come on average 161.9 ps after its clock pin at SS
+(run 22's sign-off), so on run 25's global route they would average
+about 563 to 601 ps, inside the top's own spread; flat timing on the
+routed run is in runs/top_route.rst. Setup and hold at
+global route are equal within 3 ps, TNS is better by 1.7 ns, and the
+later SRAM clocks cost 85 more hold buffers. Run 24 was stopped in its
+detailed route, and run 25 carries on from its global route
+(runs/top_route.rst, section 12).

@@ -344,7 +344,11 @@ if {[split_slow_clock_nets $::env(CTS_TOP_SPLIT_DELAY) $::env(CTS_TOP_SPLIT_SPAN
 if {[split_slow_gates $::env(CTS_GATE_SLEW)]} {
   estimate_parasitics -placement
 }
-pad_early_drivers $::env(CTS_PAD_BUFFER) $::env(CTS_PAD_MARGIN)
+pad_early_drivers $::env(CTS_PAD_BUFFER) $::env(CTS_PAD_MARGIN) \
+  $::env(CTS_PAD_ROUNDS) $::env(CTS_PAD_REFERENCE)
+estimate_parasitics -placement
+pad_macro_clocks $::env(CTS_PAD_BUFFER) $::env(CTS_PAD_MARGIN) \
+  [lmap iterm $sram_pins {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 global_connect
 
 detailed_placement

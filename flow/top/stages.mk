@@ -94,6 +94,12 @@ export CTS_GATE_DIAMETER     = 30
 export CTS_GATE_SLEW         = 55
 export CTS_PAD_BUFFER        = BUFx2_ASAP7_75t_SL
 export CTS_PAD_MARGIN        = 24
+# At the top the pads aim at the registers' 90th percentile, in up to
+# three rounds; padded once against the latest register (run 24), 712 of
+# 764 leaf drivers took a pad. The SRAMs' clock pins are then padded up
+# to the registers' mean less CTS_PAD_MARGIN (pad_macro_clocks).
+export CTS_PAD_ROUNDS        = 3
+export CTS_PAD_REFERENCE     = 0.9
 # The trunk runs from its entry to the band's centre, then one level for
 # each entry of CTS_TOP_FANOUTS (2 4: two nodes, then eight taps spread
 # along the band). The tile pins, in CTS_TOP_TILE_GROUPS groups along
