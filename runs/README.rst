@@ -30,7 +30,9 @@ tile with its new clock tree, with sign-off's figures on its GDS. Runs 23o to 23
 placement, on global-route parasitics after repair; run 23c's DRC count
 is its detailed router's. Runs 24 and 25 are the top rebuilt with the
 tile of run 22 before and after the tree's pad changes, on global-route
-parasitics after repair.
+parasitics after repair. Run 25r is run 25's detailed route without an ECO,
+with sign-off's figures on its GDS (hold at FF) and the router's count. Run
+26 is a trial of an H-tree trunk on run 25's placement, at global route.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -70,4 +72,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 23e    72ea829    top           gl. route   -372.6       -8,152       -64.6       0                159,350 die           top_clock.rst
 24     72ea829    top           gl. route   -180.6       -7,261       -39.3       0                159,350 die           top_clock.rst
 25     72ea829    top           gl. route   -183.2       -5,600       -38.3       0                159,350 die           top_clock.rst
+25r    72ea829    top           GDS         -200.3       -4,228       -57.7       0         1      159,350 die           top_route.rst
+26     72ea829    top           gl. route   -223.0       -6,366       -24.9       0                159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -412,3 +412,143 @@ improved, setup did not.
 - In the route picture (runs/images/mpt_top_route.png, run 20a) the top's
   M6 and M7 wires still cross the tiles of the third column to the die's
   edges; not looked into.
+
+12 The top with the tile of run 22 (run 25)
+===========================================
+
+Run 25 is the top rebuilt from floorplan with the views of the tile's
+run 22 (6_final, one corner a session) and the tree of runs/top_clock.rst,
+section 7 (pads to a fixed reference, padded SRAM clock pins): floorplan
+and scan insertion at eight threads, power grid to detailed placement at
+twelve, tree stage and global route at three, and detailed route and
+later stages at twelve. Its placement is run 24's.
+
+============================  ===============================================
+Stage                         Figure (SS)
+============================  ===============================================
+global route (after repair)   setup -183.2 ps, TNS -5.60 ns, hold -38.3 ps,
+                              no overflow, 1,426,325 um; 943 hold buffers
+detailed route                1 h 23 min, 29 rounds, 1 marker left (a short
+                              of net14049 to VSS on M3 at 205.58, 123.10)
+extracted route (ECO stage)   setup -202.5 ps, hold -57.6 ps (func) and
+                              -40.8 ps (shift), 1,065 slew misses
+============================  ===============================================
+
+Flat timing of the routed and extracted top before any ECO, with the
+tile of run 22 (scripts/flat_timing.sh, func mode; slacks not judged
+without the ECO):
+
+=================  ===============  ===============  ===============
+Figure             SS               TT               FF
+=================  ===============  ===============  ===============
+insertion          466.2 - 619.5    382.1 - 519.4    339.6 - 468.9
+skew               153.3            137.3            129.3
+=================  ===============  ===============  ===============
+
+Against 23c (section 6 of runs/top_clock.rst) the skew at SS fell from
+196.9 to 153.3 ps, but the latest sinks moved from 545.4 to 619.5 ps,
+over the 595 ps limit. By group at SS: SRAM clock pins 477.8 - 579.1 ps,
+top registers without a gate 466.2 - 580.1, behind gates 469.6 - 619.5,
+tile registers 509.3 - 590.0. Within a leaf driver's net the registers
+lie within about 5 ps; the spread is between drivers (793 of them, means
+from 466.6 to 619.5 ps, deciles 481 to 556), and it comes from the trunk:
+on the placement estimate of the tree stage its eight taps leave their
+buffers within 20 ps of each other (361.4 - 381.5 ps), on the extracted
+route they spread over 95 ps (344.6 - 439.6 ps). The latest tap,
+clkbuf_trunk_l3_4 (x = 311.5 um), is fed 102 um back west from
+clkbuf_trunk_l2_1 (x = 413.9 um) in 69 ps, while clkbuf_trunk_l3_0 takes
+its 115 um from clkbuf_trunk_l2_0 in 29 ps: the router's layers, which the
+placement estimate (every clock wire on M5) does not see, set the
+trunk's balance. The ECO's clock split finds these two trunk nets
+(69.0 and 55.9 ps in their wires) and splits them.
+
+Trial 26 built the trunk as an H-tree (CTS_TOP_FANOUTS = 2 2 2, eight
+taps at equal distances from their parents) on the same placement. At
+global route its taps spread over 24 ps (398.8 - 423.1 ps), and the
+top's registers over 117 ps (526.0 - 643.1) against run 25's 126 ps
+(517.6 - 643.9), for setup -223.0 ps (run 25: -183.2), TNS -6.37 ns
+(-5.60) and hold -24.9 ps (-38.3). The extra level moves every sink
+later and gains little spread, so the settings keep 2 4.
+
+The ECO's detailed route stopped with DRT-1231 (a pin without an access
+point) on a register's SE pin three minutes into its first round, as
+'signoff help closing' warns for ECOs on routed blocks. A second start,
+whose route destroyed that instance's wires and routed again in the same
+session on each DRT-1231, got past it and a second SE pin, but from the
+half-finished rounds' state: it left 23,323 markers after its first
+round and stayed between 8,932 and 9,967 for the next five, and was
+stopped. The ECO stage now stops on DRT-1231 and names the instance
+(flow/scripts/eco_route.tcl); the instances in ECO_CLEAR_INSTS (the two
+registers of run 25) have their nets rerouted with the ECO's own
+(flow/scripts/eco.tcl). Run 25e is the ECO stage run again so, from run
+25's extracted route: its repair came out as before (2,378 nets to
+reroute, ten more than before from the two registers), and its route
+passed both registers and left 14,611 markers after its first round and
+3,204 at 90% of its second, when the kernel ended it for want of memory
+(21.1 GB, beside a sign-off run and the power check on the same
+machine). It was started again alone on the machine's memory but did not
+end before this record was written.
+
+Run 25r is run 25's detailed route without any ECO, filled and streamed
+(fill.tcl and final.tcl in a build folder of its own, four threads) and
+signed off whole (`signoff run signoff/mpt_top.toml -D flow=build/top25r
+-j 4 --record`), so that the new tree and the tile of run 22 have a
+recorded sign-off run while the ECO is open. Its misses, all of them
+from a route that no ECO has repaired, except the IR drop and the scan
+ports' budgets:
+
+==================  ============================================================
+Check               Run 25r (signoff, SS unless named)
+==================  ============================================================
+setup               -200.3 ps (71 of 27,938 endpoints, TNS -4.23 ns), worst
+                    edge_data[35] to u_edge_intake.record[35]; TT -48.7 ps at
+                    scan_in[57] into u_tile_7
+output setup        -91.9 ps, u_tile_7/scan_out[6] to scan_out[62] (17 of 238)
+hold                -57.7 ps at FF (323 endpoints, -5.43 ns; worst
+                    u_node_update.store_address[0] into u_tensor_store_0's
+                    SRAM), -40.3 ps at TT (67), -17.6 ps at SS (5)
+slew                1,053 pins at SS (worst _51452_/Y, 770 ps), 44 at TT, 25
+                    at FF
+capacitance         1 pin, _51452_/Y, 48.2 fF against 46.1
+clock slew          145.0 ps at TT at u_feeder_column_2.op_basis[97] (13 of
+                    9,442 clock pins over 60 ps)
+port skew           94.4 ps at SS (43 of 387 port registers over 50 ps;
+                    u_tensor_input.store_data[9] at 577.7 ps against a mean of
+                    483.3), 81.7 ps at TT, 73.7 ps at FF
+IR drop             2.878% on VDD, 2.691% on VSS at 190 mW
+routing, lvs        the detailed route's one marker, an M3 short of net14049 to
+                    VSS at (205.58, 123.12) um
+==================  ============================================================
+
+The worst setup path shows the cost of the trunk's routed imbalance: the
+port's budget counts from the registers' mean arrival (516.6 ps on its
+reference register), while u_edge_intake's registers, on the westmost tap,
+are clocked at 419.2 ps; and the global-route stage's hold repair left
+four HB4 delay cells (569 ps) on edge_data[35] between the port and the
+register. The port skew miss has the same cause. The IR drop is that of
+run 20a to the first digit: its worst node is again the centre of
+u_column_0.u_bank_1.u_macro (a fakeregfile_128x64, 8.4 x 33.6 um), where
+the analysis puts each macro's whole current in one node; the tile's
+lower power (7.63 against 8.97 mW) did not move it.
+
+13 Open
+=======
+
+- The ECO on run 25 (run 25e): its route needs about 21 GB and must run
+  alone on the machine; the two registers that stopped it with DRT-1231
+  are in ECO_CLEAR_INSTS. Then the closing ECO, swaps, GDS and a whole
+  sign-off run, which should take most of the slew, capacitance, hold
+  and setup misses of run 25r and its one short.
+- The trunk's balance on routed wires: its taps spread over 95 ps at SS
+  on the extracted route against 20 ps on the tree stage's estimate,
+  which sets the flat insertion (619.5 ps, limit 595), the flat skew
+  (153.3 ps, limit 100) and the port skew (94.4 ps, limit 50). Padding the
+  early taps on extracted parasitics in the ECO, or keeping the trunk's
+  long spans on M6 and M7, are the candidates; neither has been tried.
+- IR drop 2.878% at the register files' single nodes: denser M5 straps
+  or M6 straps over the SRAMs.
+- Idle power 16.2% of full load (limit 15%) on runs 22 and 25r: 19.0 of
+  its 22.0 mW are clock power, which the tile's lower full-load power
+  (run 22) made a larger share; not yet worked on.
+- The scan ports' func budget (pending row output_setup), a limit that
+  misstates the plan for those ports.

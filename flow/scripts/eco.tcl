@@ -134,6 +134,23 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Instances named in ECO_CLEAR_INSTS have their nets rerouted too: the
+# router stops with DRT-1231 on a pin without an access point when it
+# rips up a routed net whose pins got none (eco_route.tcl names them).
+if {[info exists ::env(ECO_CLEAR_INSTS)]} {
+  foreach name $::env(ECO_CLEAR_INSTS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "ECO_CLEAR_INSTS: $name is not in the database, left out"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -152,10 +169,8 @@ global_route -end_incremental
 # are worked on.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc $level_build/reports/eco_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) \
-  -verbose 1
+source $::env(FLOW_ROOT)/scripts/eco_route.tcl
+eco_detailed_route $level_build/reports/eco_drc.rpt
 
 check_antennas -report_file $level_build/reports/eco_antennas.txt
 # Extracted timing after the ECO is reported by the final stage.

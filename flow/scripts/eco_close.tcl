@@ -361,10 +361,8 @@ global_route -end_incremental
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route \
-  -output_drc $level_build/reports/eco_close_drc.rpt \
-  -droute_end_iter $::env(DROUTE_END_ITERATION) \
-  -verbose 1
+source $::env(FLOW_ROOT)/scripts/eco_route.tcl
+eco_detailed_route $level_build/reports/eco_close_drc.rpt
 
 check_antennas -report_file $level_build/reports/eco_close_antennas.txt
 write_stage 5_close

@@ -11,7 +11,8 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 
 ![Placed top level: eight tiles in two rows around the SRAM band](runs/images/mpt_top_place.png)
 
-The routed tile (run 22) is shown in [runs/images/mpt_tile_route.png](runs/images/mpt_tile_route.png).
+The routed tile (run 22) is shown in [runs/images/mpt_tile_route.png](runs/images/mpt_tile_route.png),
+the routed top (run 25r, no ECO) in [runs/images/mpt_top_route.png](runs/images/mpt_top_route.png).
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -31,24 +32,26 @@ power 7.63 mW, IR 0.29%; runs/tile_route.rst, sections 13 to 15). Its
 stages ran by hand with the committed scripts, and `make tile-views` has
 not yet rebuilt it from a clean folder.
 
-The top of record is still run 20a, built with the tile of run 17: SIGNOFF
-FAIL with 20 groups passing. It misses setup -191.5 ps and output setup
--127.5 ps at the scan ports of the east tiles, hold -25.6 ps at FF, 396
-slew misses at SS, clock slew 164.2 ps at TT and port skew 68.2 ps, and IR
-drop 2.88% at the SRAMs; every miss stands in `signoff/pending` with its
-cause (runs/top_route.rst, sections 9 and 10). Flat timing over both levels
-fails on it (setup -406.5 ps, insertion up to 674.4 ps, skew 191.3 ps),
-set by a tree of 14 or 15 buffers in series from the corner pin. The tree
-stage has since been rebuilt around a trunk of long spans, with the
-tile's clock gate recipe (runs/top_clock.rst, sections 5 and 6): on a new
-placement at global route, the registers' mean arrival falls from 643 to
-545 ps and the tile pins from 483-510 to 396-415 ps (run 23e). A routed
-trial with a wider trunk rule (23c, whose width the layers do not allow)
-gave flat insertion 348.5-545.4 ps but still 196.9 ps of skew. The top has
-not been taken to GDS and signed off with the new tree. `make signoff` has not been run from a clean checkout: by this
-session's stage times it takes about 8 hours (the tile's part now under
-2 hours, the top's about 4.5, the two sign-off runs 1.5), more than a
-session. Targets against measured results:
+The top of record is now run 25r: the top rebuilt from floorplan with
+the tile of run 22 and a new tree (a trunk of long spans, clock gates
+driving their registers, pads to a fixed reference and padded SRAM clock
+pins; runs/top_clock.rst, sections 5 to 7), detailed-routed, filled and
+streamed without an ECO, and signed off whole: SIGNOFF FAIL. It misses
+setup -200.3 ps, output setup -91.9 ps (scan ports), hold -57.7 ps at
+FF, 1,053 slew misses and one capacitance miss at SS, clock slew 145.0
+ps at TT, port skew 94.4 ps, IR drop 2.88%, and the route's one short
+(runs/top_route.rst, section 12). Each stands in `signoff/pending` with
+its cause; the capacitance and short items are new and unlisted at the
+time of the run, hence FAIL rather than OPEN. The ECO that repairs slew,
+hold and setup on the extracted route stopped on a pin without an
+access point (DRT-1231) and then ran out of memory beside a sign-off run;
+the flow now reroutes the nets of the registers that stopped it, and the
+ECO has not yet finished on run 25. Flat timing over both levels on run
+25r (no ECO) fails: insertion 466.2-619.5 ps and skew 153.3 ps at SS,
+set by the trunk's taps, which spread over 95 ps on the routed wires
+against 20 ps on the tree stage's estimate. `make signoff` has not been
+run from a clean checkout: by this session's stage times it takes about
+8 hours, more than a session. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -60,16 +63,16 @@ session. Targets against measured results:
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 22, top run 20a) | `scripts/scan_shift.sh` on each level's 6_final |
-| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 483.1-674.4 ps, skew 191.3 ps (FAIL, runs 17 and 20a); tile alone 192.2-219.4 ps from its pin at SS in run 21's tree, 171.7-205.4 ps in run 22's on global-route parasitics (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 17 and 20a; runs/tile_route.rst, section 13 |
-| Flat setup and hold over both levels | 0 | setup -406.5 ps (SS), hold -25.6 ps (FF): FAIL | `scripts/flat_timing.sh`, runs 17 and 20a |
-| Idle and quarter-rate power | 15%, 40% of full load | 14.1% and 35.6% of 157.1 mW, final layouts with their SPEF (not run again on run 20a) | `scripts/power_modes.sh`, runs 17 and 18 |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 22, top run 25r) | `scripts/scan_shift.sh` on each level's 6_final |
+| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 466.2-619.5 ps, skew 153.3 ps (FAIL, runs 22 and 25r; run 20a: 483.1-674.4 ps, 191.3 ps); tile alone 171.7-205.4 ps from its pin in run 22 on global-route parasitics (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 22 and 25r; runs/tile_route.rst, section 13 |
+| Flat setup and hold over both levels | 0 | run 25r (no ECO): setup -445.4 ps (SS), hold -57.6 ps (FF): FAIL | `scripts/flat_timing.sh`, runs 22 and 25r |
+| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL) and 37.2% of 135.9 mW on runs 22 and 25r (idle 22.0 mW, of it 19.0 mW clock; runs 17 and 18: 14.1% and 35.6% of 157.1 mW) | `scripts/power_modes.sh`, runs 22 and 25r |
 | Tile utilization | 60% +- 5 | 58.5% on the final layout | `scripts/check_utilization.py`, run 22 |
-| Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 20a), final netlists | `scripts/check_cells.py`, runs 22 and 20a |
-| SLVT share | at most 25% | 9.2% tile (run 22), 16.6% top (run 20a), final netlists | `scripts/check_cells.py`, runs 22 and 20a |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.88% VDD, 2.69% VSS at 200.1 mW (FAIL, run 20a) | `signoff run`, runs 22 and 20a |
+| Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 25r), final netlists | `scripts/check_cells.py`, runs 22 and 25r |
+| SLVT share | at most 25% | 9.2% tile (run 22), 16.0% top (run 25r), final netlists | `scripts/check_cells.py`, runs 22 and 25r |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.878% VDD, 2.691% VSS at 190 mW (FAIL, run 25r) | `signoff run`, runs 22 and 25r |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS: 26 groups (setup +11.8 ps, hold +10.0 ps, power 7.63 mW) | `signoff run signoff/mpt_tile.toml --record`, run 22, commit 98f2509 |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 20a (tile of run 17): slack, electrical, and drc, routing and lvs on stale pending rows only (removed since); open: clocks, ir, levels, goals; 20 groups pass (power 200.2 mW) | `signoff run signoff/mpt_top.toml --record`, run 20a |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 25r (no ECO): see above and `signoff/pending`; run 20a before it | `signoff run signoff/mpt_top.toml --record`, run 25r |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
