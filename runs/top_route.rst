@@ -486,8 +486,9 @@ reroute, ten more than before from the two registers), and its route
 passed both registers and left 14,611 markers after its first round and
 3,204 at 90% of its second, when the kernel ended it for want of memory
 (21.1 GB, beside a sign-off run and the power check on the same
-machine). It was started again alone on the machine's memory but did not
-end before this record was written.
+machine). Started again with more memory free, its route left 14,611
+markers after the first round, 1,255 after the second and 220 after the
+fourth; it had not ended when this record was written.
 
 Run 25r is run 25's detailed route without any ECO, filled and streamed
 (fill.tcl and final.tcl in a build folder of its own, four threads) and
@@ -519,6 +520,24 @@ IR drop             2.878% on VDD, 2.691% on VSS at 190 mW
 routing, lvs        the detailed route's one marker, an M3 short of net14049 to
                     VSS at (205.58, 123.12) um
 ==================  ============================================================
+
+The verdict was SIGNOFF FAIL with 21 groups passing (drc on 325 of the
+die's 1,624 windows, 1 h 31 min into the run; power 190.41 mW; the whole
+run took about 1 h 33 min at four jobs): failed routing, lvs and electrical
+(capacitance and the short had no pending row when the run started) and
+levels, whose only miss was the pending row for the tile, which now
+matches nothing and is removed; open: ir, slack, clocks, goals.
+
+Flat timing over both levels on run 25r's GDS and the tile of run 22
+(scripts/flat_timing.sh, both modes, three corners; FLAT_TIMING FAIL in all
+six sessions): setup -445.4 ps at SS in func, whose worst four paths run
+from scan_in ports into tiles 6 and 2 (the func budget of the scan ports,
+see the pending row output_setup), and +431.9 ps in shift; hold -57.6 ps
+at FF in both modes; insertion and skew as before the fill (above).
+Own checks on its final netlist: gated flops 95.9%, SLVT 16.0%
+(scripts/check_cells.py), all 73 top chains shift (scripts/scan_shift.sh),
+and power at idle 16.2% of full load (limit 15%), quarter rate 37.2%, of
+135.9 mW of cells (scripts/power_modes.sh; POWER_MODES FAIL).
 
 The worst setup path shows the cost of the trunk's routed imbalance: the
 port's budget counts from the registers' mean arrival (516.6 ps on its

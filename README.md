@@ -40,9 +40,11 @@ streamed without an ECO, and signed off whole: SIGNOFF FAIL. It misses
 setup -200.3 ps, output setup -91.9 ps (scan ports), hold -57.7 ps at
 FF, 1,053 slew misses and one capacitance miss at SS, clock slew 145.0
 ps at TT, port skew 94.4 ps, IR drop 2.88%, and the route's one short
-(runs/top_route.rst, section 12). Each stands in `signoff/pending` with
-its cause; the capacitance and short items are new and unlisted at the
-time of the run, hence FAIL rather than OPEN. The ECO that repairs slew,
+(runs/top_route.rst, section 12); drc passes. Each stands in
+`signoff/pending` with its cause; the capacitance and short items had no
+row when the run started, hence FAIL rather than OPEN, and the levels
+group failed only on the tile's pending row, which matched nothing and
+is removed (the tile's own run 22 is SIGNOFF PASS). The ECO that repairs slew,
 hold and setup on the extracted route stopped on a pin without an
 access point (DRT-1231) and then ran out of memory beside a sign-off run;
 the flow now reroutes the nets of the registers that stopped it, and the
@@ -72,7 +74,7 @@ run from a clean checkout: by this session's stage times it takes about
 | SLVT share | at most 25% | 9.2% tile (run 22), 16.0% top (run 25r), final netlists | `scripts/check_cells.py`, runs 22 and 25r |
 | Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.878% VDD, 2.691% VSS at 190 mW (FAIL, run 25r) | `signoff run`, runs 22 and 25r |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS: 26 groups (setup +11.8 ps, hold +10.0 ps, power 7.63 mW) | `signoff run signoff/mpt_tile.toml --record`, run 22, commit 98f2509 |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 25r (no ECO): see above and `signoff/pending`; run 20a before it | `signoff run signoff/mpt_top.toml --record`, run 25r |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 25r (no ECO), 21 groups pass (power 190.4 mW): failed routing, lvs, electrical, levels; open ir, slack, clocks, goals; run 20a before it | `signoff run signoff/mpt_top.toml --record`, run 25r |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
