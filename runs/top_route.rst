@@ -488,7 +488,13 @@ passed both registers and left 14,611 markers after its first round and
 (21.1 GB, beside a sign-off run and the power check on the same
 machine). Started again with more memory free, its route left 14,611
 markers after the first round, 1,255 after the second and 220 after the
-fourth; it had not ended when this record was written.
+fourth, and ended with no violation (the whole ECO stage 53 min at twelve
+threads). On its extracted route, as the closing ECO reads it: setup
+-208.8 ps, hold -155.6 ps (func) and -144.8 ps (shift), 412 slew misses;
+the hold, far worse than the -57.6 ps before the ECO, was not traced. The
+closing ECO's sizing (842 drivers) took its estimate to -211.2 ps, hold
+-117.6 ps and 163 slew misses; its route had not ended when this record
+was written, and run 25e has no GDS or sign-off run.
 
 Run 25r is run 25's detailed route without any ECO, filled and streamed
 (fill.tcl and final.tcl in a build folder of its own, four threads) and
