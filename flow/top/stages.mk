@@ -139,10 +139,13 @@ export DROUTE_END_ITERATION  = 29
 # --------------------------------------------------------------------------
 
 # The routed top lost up to 150 ps in single clock wires (run 16), so the
-# ECO splits each clock net whose slowest sink comes more than
-# ECO_CLOCK_WIRE_DELAY ps after its driver (eco_clock.tcl), with buffers
-# no closer than ECO_CLOCK_SPAN um to the driver.
-export ECO_CLOCK_WIRE_DELAY  = 40
+# ECO could split each clock net whose slowest sink comes more than
+# ECO_CLOCK_WIRE_DELAY ps after its driver (clock_split.tcl), with buffers
+# no closer than ECO_CLOCK_SPAN um to the driver. It is left unset: on
+# run 25e the split put a buffer on the trunk whose routed feed took
+# 167.4 ps at FF (55.9 ps before in the whole net), and hold went from
+# -57.6 to -155.6 ps on the extracted ECO route.
+# export ECO_CLOCK_WIRE_DELAY = 40
 export ECO_CLOCK_SPAN        = 40
 export ECO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_SL
 # Buffer removal in the ECO's timing repair stopped the incremental route
