@@ -140,7 +140,7 @@ tile-eco: tile-droute
 # The closing ECO works on what the main ECO left: slew, a few setup
 # paths and the router's last markers.
 tile-close: tile-eco
-	$(call run_stage,tile,close,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
+	$(call run_stage,tile,close,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
 	  $(TILE_BUILD)/5_close.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,tile,eco_close))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.
@@ -220,7 +220,7 @@ top-eco: top-droute
 	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
 top-close: top-eco
-	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
+	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
 	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,top,eco_close))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.

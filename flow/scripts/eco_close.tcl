@@ -12,6 +12,8 @@
 #     hands the half of its loads furthest from it to a new buffer;
 #   - setup: cells on paths under CLOSE_SETUP_MARGIN ps are sized up or
 #     swapped to a faster threshold, without new buffers;
+#   - clock pins: with CLOSE_CLOCK_SLEW set, register clock pins whose
+#     slew passes it get a buffer beside them (clock_pins.tcl);
 #   - hold: repaired by mode to CLOSE_HOLD_MARGIN ps;
 #   - markers: the signal nets named in the main ECO's router report lose
 #     their wires and are routed again; with CLOSE_MARKER_RADIUS above 0,
@@ -203,6 +205,15 @@ for {set round 1} {$round <= 3} {incr round} {
 set_case_analysis 0 [get_ports scan_en]
 # The libraries' limits apply again.
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
+
+# Where CLOSE_CLOCK_SLEW is set (ps), register clock pins over it get a
+# buffer of CLOSE_CLOCK_BUFFER beside them (clock_pins.tcl), ahead of the
+# hold repair, which then sees their clock.
+if {[info exists ::env(CLOSE_CLOCK_SLEW)]} {
+  source $::env(FLOW_ROOT)/scripts/clock_pins.tcl
+  set added [buffer_slow_clock_pins $::env(CLOSE_CLOCK_SLEW) $::env(CLOSE_CLOCK_BUFFER) close_clock]
+  puts "Clock pin buffers: $added"
+}
 
 # --------------------------------------------------------------------------
 # Setup and hold

@@ -161,6 +161,13 @@ export CLOSE_SLEW_LIMIT      = 320
 export CLOSE_SLEW_MARGIN     = 5
 export CLOSE_SETUP_MARGIN    = 10
 export CLOSE_HOLD_MARGIN     = 5
+# Register clock pins over CLOSE_CLOCK_SLEW ps at the worst loaded corner
+# get a buffer beside them (clock_pins.tcl): run 25r missed the clock-pin
+# slew limit (60 ps at typical) on 13 pins, up to 145.0 ps, where clock
+# gates' clones drive registers spread over 50 um. At 55 ps on run 25's
+# extracted route this took 21 buffers for 43 pins.
+export CLOSE_CLOCK_SLEW      = 55
+export CLOSE_CLOCK_BUFFER    = BUFx4f_ASAP7_75t_SL
 # Cells with pins within CLOSE_MARKER_RADIUS um of a router marker are
 # moved (eco_close.tcl) when it is above 0. At 0.3 um on the tile, two
 # cells moved about 10 um out of the crowded pin edge, and the route went
