@@ -33,6 +33,9 @@ tile of run 22 before and after the tree's pad changes, on global-route
 parasitics after repair. Run 25r is run 25's detailed route without an ECO,
 with sign-off's figures on its GDS (hold at FF) and the router's count. Run
 26 is a trial of an H-tree trunk on run 25's placement, at global route.
+Runs 25e and 25f are the ECO stage on run 25's route, with and without its
+clock split, with the flow's figures on the extracted ECO route (hold at
+FF) and the router's count.
 
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -74,4 +77,6 @@ Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps) 
 25     72ea829    top           gl. route   -183.2       -5,600       -38.3       0                159,350 die           top_clock.rst
 25r    72ea829    top           GDS         -200.3       -4,228       -57.7       0         1      159,350 die           top_route.rst
 26     72ea829    top           gl. route   -223.0       -6,366       -24.9       0                159,350 die           top_route.rst
+25e    72ea829    top           ECO route   -208.8       not kept     -155.6      0         0      159,350 die           top_route.rst
+25f    72ea829    top           ECO route   -249.3       not kept     -8.5        0         0      159,350 die           top_route.rst
 =====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============

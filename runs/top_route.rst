@@ -556,20 +556,89 @@ u_column_0.u_bank_1.u_macro (a fakeregfile_128x64, 8.4 x 33.6 um), where
 the analysis puts each macro's whole current in one node; the tile's
 lower power (7.63 against 8.97 mW) did not move it.
 
-13 Open
+13 Run 25e traced, run 25f, and the clean rebuild of the tile
+==============================================================
+
+Run 25e's hold (-155.6 ps at FF on its extracted route, -57.6 ps before
+its ECO) was traced with report_checks on 5_eco.odb and 5_eco.spef, both
+corners loaded, against the same report on 5_route.odb and 5_route.spef.
+The worst endpoint, u_tensor_input.store_data[74] (a port path from
+s_axis_tdata[74]), is captured at 603.5 ps after the ECO against 459.8 ps
+before it. The whole difference is in the trunk: the ECO's clock split
+had put a buffer (eco_clock_1_1_*) on clkbuf_trunk_l1_0_out ahead of
+clkbuf_trunk_l2_1, and the routed feed of that buffer took 167.4 ps at FF
+(the whole net's wire had taken 55.9 ps at SS before the split), so
+clkbuf_trunk_l2_1, which clocks the band's east half, switched 116.6 ps
+later (376.7 against 260.1 ps at FF), and a second split buffer behind
+it added 25.2 ps on the way to the register, while the port's launch
+reference, on the west half, stayed where it was. The top's ECO
+therefore no longer splits clock nets (ECO_CLOCK_WIRE_DELAY is left
+unset in the top's stages.mk); the tile never set it.
+
+The trunk's wires on run 25's route, by layer (a probe that sums each
+routed net's segments; not part of the flow): clkbuf_trunk_l2_1_out,
+which feeds four taps 102 um west to 88 um east of its driver, is 295.9
+um long (M3 0.3, M4 10.5, M5 70.1, M6 182.4, M7 32.6 um), and clkbuf_trunk_l3_4's
+input, the westmost of the four, comes 69.0 ps after the driver's output
+at SS where clkbuf_trunk_l3_7's, 88 um east, comes 18.3 ps after it.
+clkbuf_trunk_l2_0_out is 275.2 um, 94.4 um of it on M4. The long spans of
+one star net are where the routed tree departs from the tree stage's
+estimate, which takes each clock net as a Steiner tree on M5.
+
+Run 25f is the ECO stage on run 25's route again, with the committed flow
+and without the clock split: before repair (extracted route) setup -202.5
+ps, hold -57.6 ps (func) and -40.8 ps (shift), 1,065 slew misses; after
+repair on extracted and placement parasitics -119.4 ps, -6.9 ps and +10.8
+ps, 386 slew misses; 3,117 nets rerouted, with no violation at the end
+(ECO stage 3,268 s at twelve threads, peak 22.5 GB). On its extracted
+route: setup -249.3 ps, hold -8.5 ps (func) and +9.6 ps (shift), 431 slew
+misses. The hold trace of run 25e is gone. The new worst setup path runs
+from u_feeder_column_2.op_basis[87] through an INVx1 into u_tile_2: the
+flop's QN now drives 62.2 fF (824 ps of slew, 258.6 ps in the flop and
+651.1 ps in the inverter). The closing ECO's first start stopped at once
+on such a net (RSZ-0211): where a slow net's driver is already at its
+largest allowed size, it hands the far loads to a buffer of the driver's
+own kind, and for a flop that is no buffer. It now takes a BUFx4f of the
+driver's threshold there.
+
+The closing ECO also gained a step for clock pins (flow/scripts/clock_pins.tcl,
+set for the top only by CLOSE_CLOCK_SLEW = 55 ps): each register clock pin
+whose slew passes 55 ps at the worst loaded corner is handed, with the
+other such pins of its net within 15 um, to a BUFx4f at their centre,
+ahead of the hold repair. Run 25r's 13 clock pins over the typical
+limit of 60 ps (up to 145.0 ps) sit on clock-gate clones and leaf
+buffers that drive registers spread over 50 um. Tried on run 25's
+extracted route (a probe, placement estimates for the new nets), 21
+buffers took 43 pins over 55 ps to a worst of 55.4 ps; on run 25f's
+extracted ECO route the closing ECO placed the same 21 buffers.
+
+CLOSE_RESULTS_PLACEHOLDER
+
+The tile was rebuilt from a clean clone of d8b9c8d with
+`make flow-tile THREADS=3` in a build folder of its own (stage times:
+synthesis 133 s, placement stages 492 s in all, tree 199 s, global route
+534 s, detailed route 6,161 s, ECO 1,761 s, closing ECO 1,464 s, swaps,
+fill and final 154 s, views 85 s). Its final netlist is identical byte for
+byte to run 22's, and so is its SPEF below the header's date line; its
+GDS files differ in bytes and were not compared further. TILE_SIGNOFF_PLACEHOLDER
+The rest of `make signoff` (the top from synthesis, both sign-off runs
+and the own checks) did not run in this session: the top's stages need
+about 21 GB and six hours on their own.
+
+14 Open
 =======
 
-- The ECO on run 25 (run 25e): its route needs about 21 GB and must run
-  alone on the machine; the two registers that stopped it with DRT-1231
-  are in ECO_CLEAR_INSTS. Then the closing ECO, swaps, GDS and a whole
-  sign-off run, which should take most of the slew, capacitance, hold
-  and setup misses of run 25r and its one short.
+- Run 25f: the closing ECO's route, swaps, fill, GDS, a whole sign-off
+  run and the own checks. The ECO's route needs about 21 GB and must run
+  alone on the machine.
 - The trunk's balance on routed wires: its taps spread over 95 ps at SS
   on the extracted route against 20 ps on the tree stage's estimate,
   which sets the flat insertion (619.5 ps, limit 595), the flat skew
   (153.3 ps, limit 100) and the port skew (94.4 ps, limit 50). Padding the
-  early taps on extracted parasitics in the ECO, or keeping the trunk's
-  long spans on M6 and M7, are the candidates; neither has been tried.
+  early taps on extracted parasitics in the ECO, or a trunk whose nets
+  each feed one tap (repeaters in the tree stage, so that no star net
+  spans 190 um), are the candidates; neither has been tried. Splitting
+  trunk nets in the ECO made it worse (run 25e).
 - IR drop 2.878% at the register files' single nodes: denser M5 straps
   or M6 straps over the SRAMs.
 - Idle power 16.2% of full load (limit 15%) on runs 22 and 25r: 19.0 of
@@ -577,3 +646,6 @@ lower power (7.63 against 8.97 mW) did not move it.
   (run 22) made a larger share; not yet worked on.
 - The scan ports' func budget (pending row output_setup), a limit that
   misstates the plan for those ports.
+- `make signoff` whole from a clean checkout: its tile part ran
+  (section 13); the top's stages, both sign-off runs and the own checks
+  did not.

@@ -185,7 +185,13 @@ proc repair_slew_pins {mode round} {
     set dbu [$block getDbUnitsPerMicron]
     set cx [expr {double($sx) / [llength $far] / $dbu}]
     set cy [expr {double($sy) / [llength $far] / $dbu}]
+    # A buffer of the driver's kind where the driver is a buffer, else a
+    # BUFx4f of its threshold (run 25f: a flop at its largest allowed size
+    # drove a slow net, and insert_buffer refused the flop, RSZ-0211).
     set cell [[$inst getMaster] getName]
+    if {![string match BUF* $cell]} {
+      regsub {^.*_ASAP7_75t_} $cell {BUFx4f_ASAP7_75t_} cell
+    }
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins \
       -location [list $cx $cy] -buffer_name close_slew_${round}_$split -net_name close_slew_net_${round}_$split
     incr split

@@ -45,15 +45,19 @@ ps at TT, port skew 94.4 ps, IR drop 2.88%, and the route's one short
 row when the run started, hence FAIL rather than OPEN, and the levels
 group failed only on the tile's pending row, which matched nothing and
 is removed (the tile's own run 22 is SIGNOFF PASS). The ECO that repairs slew,
-hold and setup on the extracted route stopped on a pin without an
-access point (DRT-1231) and then ran out of memory beside a sign-off run;
-the flow now reroutes the nets of the registers that stopped it, and the
-ECO has not yet finished on run 25. Flat timing over both levels on run
+hold and setup on the extracted route now routes clean on run 25 (run
+25f: hold -8.5 ps in func on its extracted route, against -57.6 ps
+before it), once it no longer splits the trunk's clock nets, whose new
+routed feeds had made hold worse (run 25e, -155.6 ps); its closing ECO,
+which now also buffers clock pins with slow edges, had not reached a GDS
+or a sign-off run when this was written (runs/top_route.rst, section 13). Flat timing over both levels on run
 25r (no ECO) fails: insertion 466.2-619.5 ps and skew 153.3 ps at SS,
 set by the trunk's taps, which spread over 95 ps on the routed wires
-against 20 ps on the tree stage's estimate. `make signoff` has not been
-run from a clean checkout: by this session's stage times it takes about
-8 hours, more than a session. Targets against measured results:
+against 20 ps on the tree stage's estimate. `make signoff` has not run
+whole from a clean checkout (about 8 hours by the stage times, more than
+a session); its tile part, `make flow-tile`, ran from a clean clone of
+d8b9c8d and gave a final netlist and SPEF identical to run 22's
+(runs/top_route.rst, section 13). Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
