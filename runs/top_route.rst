@@ -612,7 +612,18 @@ extracted route (a probe, placement estimates for the new nets), 21
 buffers took 43 pins over 55 ps to a worst of 55.4 ps; on run 25f's
 extracted ECO route the closing ECO placed the same 21 buffers.
 
-CLOSE_RESULTS_PLACEHOLDER
+The closing ECO on run 25f: its slew split handed two nets to new
+buffers, the clock-pin step added the 21 buffers, setup repair resized
+60 cells, hold repair added 3 buffers (10 endpoints under margin, some
+left), and 836 drivers were sized up for slew; on extracted and placement
+parasitics setup -125.7 ps, hold -8.5 ps (func) and +10.8 ps (shift), 158
+slew misses, with 1,795 nets to reroute. Its route stopped three minutes
+in with DRT-1231 on the SE pin of
+u_geometry.g_basis[1].g_entry[2].basis[15], the first register in
+ECO_CLEAR_INSTS: the closing ECO had not rerouted those registers' nets
+as the main ECO does. It now does. There was no time left in the session
+to run it again (about 1.5 h with its route), so run 25f has no GDS and
+no sign-off run.
 
 The tile was rebuilt from a clean clone of d8b9c8d with
 `make flow-tile THREADS=3` in a build folder of its own (stage times:

@@ -365,6 +365,27 @@ foreach marker $markers {
   }
 }
 
+# Instances named in ECO_CLEAR_INSTS have their nets rerouted too, as in
+# the main ECO (eco.tcl): run 25f's closing ECO stopped with DRT-1231 on
+# the first of them, whose nets it had left routed.
+set cleared 0
+if {[info exists ::env(ECO_CLEAR_INSTS)]} {
+  foreach name $::env(ECO_CLEAR_INSTS) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "ECO_CLEAR_INSTS: $name is not in the database, left out"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr cleared
+      }
+    }
+  }
+}
 
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -372,7 +393,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "Closing ECO nets rerouted: [dict size $touched] ($repaired from repairs and moves, $marker_reroutes more at markers)"
+puts "Closing ECO nets rerouted: [dict size $touched] ($repaired from repairs and moves, $marker_reroutes more at markers, $cleared from ECO_CLEAR_INSTS)"
 
 global_route -end_incremental
 

@@ -151,9 +151,10 @@ export ECO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_SL
 # Buffer removal in the ECO's timing repair stopped the incremental route
 # with GRT-0703 on run 16 (eco.tcl).
 export ECO_SKIP_BUFFER_REMOVAL = 1
-# Instances whose nets the ECO reroutes along with its own: on run 25 the
-# ECO's route stopped with DRT-1231 on these registers' SE pins
-# (eco_route.tcl). A name not in the database is reported and left out.
+# Instances whose nets the ECO and the closing ECO reroute along with their
+# own: on run 25 the ECO's route stopped with DRT-1231 on these registers'
+# SE pins (eco_route.tcl), and on run 25f the closing ECO's on the first.
+# A name not in the database is reported and left out.
 export ECO_CLEAR_INSTS       = {u_geometry.g_basis\[1\].g_entry\[2\].basis\[15\]$$_DFF_P_} \
                                {u_feeder_column_1.g_slot\[2\].g_part\[2\].north_b\[11\]$$_DFF_P_}
 # The closing ECO, as at the tile (eco_close.tcl).
