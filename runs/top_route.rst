@@ -621,9 +621,11 @@ slew misses, with 1,795 nets to reroute. Its route stopped three minutes
 in with DRT-1231 on the SE pin of
 u_geometry.g_basis[1].g_entry[2].basis[15], the first register in
 ECO_CLEAR_INSTS: the closing ECO had not rerouted those registers' nets
-as the main ECO does. It now does. There was no time left in the session
-to run it again (about 1.5 h with its route), so run 25f has no GDS and
-no sign-off run.
+as the main ECO does. It now does. Started again so at four threads
+(the same repairs, 1,805 nets to reroute, ten of them from ECO_CLEAR_INSTS),
+its route got past that point and stood at 50% of its first round with
+7,755 violations 28 minutes in, when it was stopped at the end of the
+session. Run 25f has no GDS and no sign-off run.
 
 The tile was rebuilt from a clean clone of d8b9c8d with
 `make flow-tile THREADS=3` in a build folder of its own (stage times:
@@ -631,7 +633,10 @@ synthesis 133 s, placement stages 492 s in all, tree 199 s, global route
 534 s, detailed route 6,161 s, ECO 1,761 s, closing ECO 1,464 s, swaps,
 fill and final 154 s, views 85 s). Its final netlist is identical byte for
 byte to run 22's, and so is its SPEF below the header's date line; its
-GDS files differ in bytes and were not compared further. TILE_SIGNOFF_PLACEHOLDER
+GDS files differ in bytes and were not compared further. `signoff run signoff/mpt_tile.toml -j 3` on that
+build (not recorded in runs/signoff.csv; about 37 min) gave SIGNOFF PASS
+with 26 groups passing: setup +11.8 ps, hold +10.0 ps, power 7.634 mW,
+the figures of run 22.
 The rest of `make signoff` (the top from synthesis, both sign-off runs
 and the own checks) did not run in this session: the top's stages need
 about 21 GB and six hours on their own.

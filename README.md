@@ -56,8 +56,8 @@ set by the trunk's taps, which spread over 95 ps on the routed wires
 against 20 ps on the tree stage's estimate. `make signoff` has not run
 whole from a clean checkout (about 8 hours by the stage times, more than
 a session); its tile part, `make flow-tile`, ran from a clean clone of
-d8b9c8d and gave a final netlist and SPEF identical to run 22's
-(runs/top_route.rst, section 13). Targets against measured results:
+d8b9c8d and gave a final netlist and SPEF identical to run 22's, and
+`signoff` on it passed as run 22 did (runs/top_route.rst, section 13). Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
