@@ -319,12 +319,12 @@ shares each edge's products among all ``LANES + 2`` multipliers, and the
 filters are formed one edge ahead of the messages that use them. The edge
 interval follows from the product counts.
 
-========================================  =====  =====  =====  =====
-``LANES``                                 6      7      8      9
-========================================  =====  =====  =====  =====
-Embedding, 33 products (cycles an edge)   5      4      4      3
-Interaction, 42 products (cycles an edge) 6      5      5      4
-========================================  =====  =====  =====  =====
+==========================================  =====  =====  =====  =====
+``LANES``                                   6      7      8      9
+==========================================  =====  =====  =====  =====
+Embedding, 33 products (cycles an edge)     5      4      4      3
+Interaction, 42 products (cycles an edge)   6      5      5      4
+==========================================  =====  =====  =====  =====
 
 The geometry unit takes at most one edge every five cycles (section 5.2), so
 at seven to nine lanes the embedding pass would run at five cycles an edge.

@@ -26,32 +26,32 @@ path with the model on their own.
 
 The runs and what each covers are listed below.
 
-==============  ==================================================================  =============
-Run             Covers                                                              Review item
-==============  ==================================================================  =============
-workload        1,024-edge domain, passes 2, 5, 7, 1, 4, 6 and 7, FIGURE            R1, R5
+==============  ====================================================================  =============
+Run             Covers                                                                Review item
+==============  ====================================================================  =============
+workload        1,024-edge domain, passes 2, 5, 7, 1, 4, 6 and 7, FIGURE              R1, R5
                 edge_cycles, full-load activity
 quarter         embedding pass at one edge every 20 cycles, quarter-rate activity
 idle            idle between layers, idle activity
-framing         empty domain, 1,024 edges closed by a no-edge end record, 1,030     R3, N1
+framing         empty domain, 1,024 edges closed by a no-edge end record, 1,030       R3, N1
                 edges with OVERFLOW, zero-length edge, edge beyond the table,
                 unsorted list
-node_large      node update with large and saturated sums, X = 0.5 I and            R2, N4
+node_large      node update with large and saturated sums, X = 0.5 I and              R2, N4
                 M = 8.0 I
-groups          two channel groups with the weight swap, WEIGHTS_READY set late     R5, N3
+groups          two channel groups with the weight swap, WEIGHTS_READY set late       R5, N3
                 on a 100-edge domain
-runs            runs of one edge, FIGURE edge_cycles                                R7
+runs            runs of one edge, FIGURE edge_cycles                                  R7
 streams         starvation on ``s_axis``, back-pressure on ``m_axis``, tlast out
                 of place
-regport         back-to-back transfers with changing data, writes during a pass,    R4
+regport         back-to-back transfers with changing data, writes during a pass,      R4
                 CMD_ERROR, TABLE_ERROR, write-1-to-clear
-reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in the   R4, N2
+reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in the     R4, N2
                 first cycle after it, then a full small domain
-reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in         R4, N2
+reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in           R4, N2
                 mid-transfer, an access in the first cycle after it
-basis_limits    table entries whose slopes carry both basis values past full scale,
+basis_limits    table entries whose slopes carry both basis values past full scale,  
                 high and low, so that the basis saturation is exercised
-==============  ==================================================================  =============
+==============  ====================================================================  =============
 
 3 Coverage
 ==========

@@ -47,52 +47,52 @@ route was stopped at one marker). Run 29p is the top's global-route stage
 on run 29's tree stage with the repair's clock estimate at M5, the
 committed change.
 
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
-Run    RTL        Level         Stage       WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
-1      ed02bfe    tile x 4      synthesis                                                          5,400 to 6,300        lanes.rst
-2      ed02bfe    top           synthesis                                                          22,500 (with macros)  lanes.rst
-3      24c9463    tile          placement   +11.3        0            +1.9                         11,340 die            placement.rst
-4      24c9463    top           placement   -311.0       -27,475      -13.6                        159,350 die           placement.rst
-5      de6ded4    tile          placement   +26.3        0            +2.4                         11,340 die            placement.rst
-6      de6ded4    top           placement   -87.3        -235.5       -14.2                        159,350 die           placement.rst
-7      4268f42    top           placement   -145.3       -880.0       -13.9                        159,350 die           placement.rst
-8      72ea829    top           placement   +15.0        0            -14.2                        159,350 die           placement.rst
-9      72ea829    tile          route       -159.0       -14,519      -20.2       363       15.2k  11,340 die            tile_route.rst
-10     920de38    tile          clock tree  +0.3         0            +9.1                         11,340 die            tile_route.rst
-11     920de38    tile          gl. route   -6.2         -6.2         +7.9        0                11,340 die            tile_route.rst
-12     72ea829    top           clock tree  -227.7       -5,665       +9.2                         159,350 die           top_clock.rst
-13     72ea829    tile          det. route  -20.6        -1,810       +7.1        0         9      11,340 die            tile_route.rst
-14     72ea829    top           gl. route   -574.5       not kept     -351.2      0                159,350 die           top_route.rst
-15a    72ea829    tile          ECO, GDS    -1.4         -1.4         +7.1        0         2      11,340 die            tile_route.rst
-15b    72ea829    tile          ECO, GDS    -8.3         -8.3         +10.0       0         2      11,340 die            tile_route.rst
-15c    72ea829    tile          ECO route   +21.9                     +10.0       0         50     11,340 die            tile_route.rst
-16     72ea829    top           det. route  -540.7       -64,961      -352.2      0         1      159,350 die           top_route.rst
-17a    72ea829    tile          closing ECO                                        0         521    11,340 die            tile_route.rst
-17     72ea829    tile          ECO, GDS    +1.1         0            +10.0       0         2      11,340 die            tile_route.rst
-18     72ea829    top           GDS         -376.2       -30,980      -242.0      0         1      159,350 die           top_route.rst
-19     72ea829    top           gl. route   -457.7       -24,732      -187.5      0                159,350 die           top_route.rst
-20     72ea829    top           GDS         -188.6       -2,988       -25.0       0         0      159,350 die           top_route.rst
-20a    72ea829    top           ECO, GDS    -191.5       -3,056       -25.6       0         0      159,350 die           top_route.rst
-20b    72ea829    top           close, GDS  -197.3       -3,313       -10.2       0         0      159,350 die           top_route.rst
-21     72ea829    tile          det. route  -6.2         -6.2         +7.9        0         9      11,340 die            tile_route.rst
-22     72ea829    tile          ECO, GDS    +11.8        0            +10.0       0         0      11,340 die            tile_route.rst
-23o    72ea829    top           gl. route   -266.3       -10,637      -14.0       0                159,350 die           top_clock.rst
-23a    72ea829    top           gl. route   -389.5       -15,012      -26.1       0                159,350 die           top_clock.rst
-23b    72ea829    top           gl. route   -477.0       -19,915      -38.8       0                159,350 die           top_clock.rst
-23c    72ea829    top           gl. route   -267.0       -9,552       -25.2       0         129    159,350 die           top_clock.rst
-23d    72ea829    top           gl. route   -270.5       -9,527       -25.2       0                159,350 die           top_clock.rst
-23e    72ea829    top           gl. route   -372.6       -8,152       -64.6       0                159,350 die           top_clock.rst
-24     72ea829    top           gl. route   -180.6       -7,261       -39.3       0                159,350 die           top_clock.rst
-25     72ea829    top           gl. route   -183.2       -5,600       -38.3       0                159,350 die           top_clock.rst
-25r    72ea829    top           GDS         -200.3       -4,228       -57.7       0         1      159,350 die           top_route.rst
-26     72ea829    top           gl. route   -223.0       -6,366       -24.9       0                159,350 die           top_route.rst
-25e    72ea829    top           ECO route   -208.8       not kept     -155.6      0         0      159,350 die           top_route.rst
-25f    72ea829    top           ECO route   -249.3       not kept     -8.5        0         0      159,350 die           top_route.rst
-25f    72ea829    top           close, GDS  -160.3       -2,705       -9.1        0         0      159,350 die           top_route.rst
-27     72ea829    top           gl. route   -237.1       -7,756       -7.3        0                159,350 die           top_route.rst
-28     72ea829    top           gl. route   -342.3       -10,335      -15.8       0                159,350 die           top_route.rst
-29     72ea829    tile          GDS         +11.8        0            +10.0       0         0      11,340 die            top_route.rst
-29     72ea829    top           gl. route   -342.3       -10,335      -15.8       0                159,350 die           top_route.rst
-29p    72ea829    top           gl. route   -222.4       -5,727       -17.2       0                159,350 die           top_route.rst
-=====  =========  ============  ==========  ===========  ===========  ==========  ========  =====  ====================  ============
+=====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
+Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
+=====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
+1      ed02bfe    tile x 4      synthesis                                                            5,400 to 6,300        lanes.rst
+2      ed02bfe    top           synthesis                                                            22,500 (with macros)  lanes.rst
+3      24c9463    tile          placement     +11.3        0            +1.9                         11,340 die            placement.rst
+4      24c9463    top           placement     -311.0       -27,475      -13.6                        159,350 die           placement.rst
+5      de6ded4    tile          placement     +26.3        0            +2.4                         11,340 die            placement.rst
+6      de6ded4    top           placement     -87.3        -235.5       -14.2                        159,350 die           placement.rst
+7      4268f42    top           placement     -145.3       -880.0       -13.9                        159,350 die           placement.rst
+8      72ea829    top           placement     +15.0        0            -14.2                        159,350 die           placement.rst
+9      72ea829    tile          route         -159.0       -14,519      -20.2       363       15.2k  11,340 die            tile_route.rst
+10     920de38    tile          clock tree    +0.3         0            +9.1                         11,340 die            tile_route.rst
+11     920de38    tile          gl. route     -6.2         -6.2         +7.9        0                11,340 die            tile_route.rst
+12     72ea829    top           clock tree    -227.7       -5,665       +9.2                         159,350 die           top_clock.rst
+13     72ea829    tile          det. route    -20.6        -1,810       +7.1        0         9      11,340 die            tile_route.rst
+14     72ea829    top           gl. route     -574.5       not kept     -351.2      0                159,350 die           top_route.rst
+15a    72ea829    tile          ECO, GDS      -1.4         -1.4         +7.1        0         2      11,340 die            tile_route.rst
+15b    72ea829    tile          ECO, GDS      -8.3         -8.3         +10.0       0         2      11,340 die            tile_route.rst
+15c    72ea829    tile          ECO route     +21.9                     +10.0       0         50     11,340 die            tile_route.rst
+16     72ea829    top           det. route    -540.7       -64,961      -352.2      0         1      159,350 die           top_route.rst
+17a    72ea829    tile          closing ECO                                         0         521    11,340 die            tile_route.rst
+17     72ea829    tile          ECO, GDS      +1.1         0            +10.0       0         2      11,340 die            tile_route.rst
+18     72ea829    top           GDS           -376.2       -30,980      -242.0      0         1      159,350 die           top_route.rst
+19     72ea829    top           gl. route     -457.7       -24,732      -187.5      0                159,350 die           top_route.rst
+20     72ea829    top           GDS           -188.6       -2,988       -25.0       0         0      159,350 die           top_route.rst
+20a    72ea829    top           ECO, GDS      -191.5       -3,056       -25.6       0         0      159,350 die           top_route.rst
+20b    72ea829    top           close, GDS    -197.3       -3,313       -10.2       0         0      159,350 die           top_route.rst
+21     72ea829    tile          det. route    -6.2         -6.2         +7.9        0         9      11,340 die            tile_route.rst
+22     72ea829    tile          ECO, GDS      +11.8        0            +10.0       0         0      11,340 die            tile_route.rst
+23o    72ea829    top           gl. route     -266.3       -10,637      -14.0       0                159,350 die           top_clock.rst
+23a    72ea829    top           gl. route     -389.5       -15,012      -26.1       0                159,350 die           top_clock.rst
+23b    72ea829    top           gl. route     -477.0       -19,915      -38.8       0                159,350 die           top_clock.rst
+23c    72ea829    top           gl. route     -267.0       -9,552       -25.2       0         129    159,350 die           top_clock.rst
+23d    72ea829    top           gl. route     -270.5       -9,527       -25.2       0                159,350 die           top_clock.rst
+23e    72ea829    top           gl. route     -372.6       -8,152       -64.6       0                159,350 die           top_clock.rst
+24     72ea829    top           gl. route     -180.6       -7,261       -39.3       0                159,350 die           top_clock.rst
+25     72ea829    top           gl. route     -183.2       -5,600       -38.3       0                159,350 die           top_clock.rst
+25r    72ea829    top           GDS           -200.3       -4,228       -57.7       0         1      159,350 die           top_route.rst
+26     72ea829    top           gl. route     -223.0       -6,366       -24.9       0                159,350 die           top_route.rst
+25e    72ea829    top           ECO route     -208.8       not kept     -155.6      0         0      159,350 die           top_route.rst
+25f    72ea829    top           ECO route     -249.3       not kept     -8.5        0         0      159,350 die           top_route.rst
+25f    72ea829    top           close, GDS    -160.3       -2,705       -9.1        0         0      159,350 die           top_route.rst
+27     72ea829    top           gl. route     -237.1       -7,756       -7.3        0                159,350 die           top_route.rst
+28     72ea829    top           gl. route     -342.3       -10,335      -15.8       0                159,350 die           top_route.rst
+29     72ea829    tile          GDS           +11.8        0            +10.0       0         0      11,340 die            top_route.rst
+29     72ea829    top           gl. route     -342.3       -10,335      -15.8       0                159,350 die           top_route.rst
+29p    72ea829    top           gl. route     -222.4       -5,727       -17.2       0                159,350 die           top_route.rst
+=====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -14,13 +14,13 @@ the RTL and cases of commit d99bf46, on the default draw and on seeds 1
 and 2. The bars are 85% of 30 mutants over all modules and 70% of 20 more in
 control logic.
 
-=========  ==========  ===========  ===========  ======================
-Seed       Time        All          Control      Survivors
-=========  ==========  ===========  ===========  ======================
-default    9 min 29 s  29 of 30     19 of 20     27, 95
-1          14 min 47 s 29 of 30     17 of 20     4, 91, 106, 107
-2          11 min 33 s 27 of 30     19 of 20     2, 13, 17, 99
-=========  ==========  ===========  ===========  ======================
+=========  ===========  ===========  ===========  ======================
+Seed       Time         All          Control      Survivors
+=========  ===========  ===========  ===========  ======================
+default    9 min 29 s   29 of 30     19 of 20     27, 95
+1          14 min 47 s  29 of 30     17 of 20     4, 91, 106, 107
+2          11 min 33 s  27 of 30     19 of 20     2, 13, 17, 99
+=========  ===========  ===========  ===========  ======================
 
 Before the CYCLES operation and the new framing and node_large content, the
 default draw caught 25 of 30. The mutant that left ``first_launch`` clear at

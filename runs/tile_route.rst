@@ -133,7 +133,7 @@ detailed router then stopped with a connectivity error on ``res_atom[0]``
 tile GDS. The ECO's route is the next step to mend.
 
 7 ECO on the extracted route (run 15)
-====================================
+=====================================
 
 The ECO stage (flow/scripts/eco.tcl) was mended in three steps on the
 routed database of run 13, all at eight threads.
@@ -227,7 +227,7 @@ SLVT cells and 61.3% utilization. From its clock pin the tile's registers
 are clocked 99.0 to 225.1 ps later at SS, a skew of 126.1 ps.
 
 10 Closing ECO and threshold swaps (run 17)
-==========================================
+===========================================
 
 Two stages were added after the ECO (make tile-close, tile-swap). The
 closing ECO (flow/scripts/eco_close.tcl) reads the extracted 5_eco:
@@ -273,7 +273,7 @@ pass: scan shift through the eight chains, 97.1% gated flops, 11.1% SLVT
 cells, 61.3% utilization.
 
 12 Rebuild on a new machine (run 21)
-===================================
+====================================
 
 The build folder was lost with the machine, so the tile was built again
 from a clean folder with ``make tile-views THREADS=8`` at commit f06e964.
