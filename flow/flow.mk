@@ -50,6 +50,14 @@ openroad_stage = $(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/stage.mk run \
   RTL_DIR=$(RTL_DIR) LEVEL=$(1) SCRIPT=$(FLOW_SCRIPTS)/$(2).tcl \
   LOG=$(FLOW_BUILD)/$(1)/logs/$(2).log > /dev/null
 
+# $(1) level, $(2) script: an ECO stage, run again with the instance
+# cleared when its route stops on a pin without access (eco_retry.sh).
+ECO_RETRIES ?= 4
+eco_stage = bash $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_BUILD)/$(1)/logs/$(2).log $(ECO_RETRIES) \
+  MPT_ROOT=$(MPT_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
+  RTL_DIR=$(RTL_DIR) LEVEL=$(1) SCRIPT=$(FLOW_SCRIPTS)/$(2).tcl \
+  LOG=$(FLOW_BUILD)/$(1)/logs/$(2).log
+
 # $(1) level
 orfs_synth = $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs \
@@ -135,13 +143,13 @@ tile-droute: tile-groute
 # database, and only the nets of changed cells are routed again.
 tile-eco: tile-droute
 	$(call run_stage,tile,eco,$(TILE_INPUTS) $(TILE_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
-	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,tile,eco))
+	  $(TILE_BUILD)/5_eco.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_route && $(call eco_stage,tile,eco))
 
 # The closing ECO works on what the main ECO left: slew, a few setup
 # paths and the router's last markers.
 tile-close: tile-eco
 	$(call run_stage,tile,close,$(TILE_INPUTS) $(TILE_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
-	  $(TILE_BUILD)/5_close.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,tile,eco_close))
+	  $(TILE_BUILD)/5_close.odb,$(call openroad_stage,tile,extract) EXTRACT_STAGE=5_eco && $(call eco_stage,tile,eco_close))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.
 tile-swap: tile-close
@@ -219,11 +227,11 @@ top-droute: top-groute
 # database, and only the nets of changed cells are routed again.
 top-eco: top-droute
 	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
-	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
+	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call eco_stage,top,eco))
 
 top-close: top-eco
 	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
-	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call openroad_stage,top,eco_close))
+	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call eco_stage,top,eco_close))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.
 top-swap: top-close
