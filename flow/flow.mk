@@ -50,10 +50,11 @@ openroad_stage = $(MAKE) -s --no-print-directory -f $(FLOW_ROOT)/stage.mk run \
   RTL_DIR=$(RTL_DIR) LEVEL=$(1) SCRIPT=$(FLOW_SCRIPTS)/$(2).tcl \
   LOG=$(FLOW_BUILD)/$(1)/logs/$(2).log > /dev/null
 
-# $(1) level, $(2) script: an ECO stage, run again with the instance
-# cleared when its route stops on a pin without access (eco_retry.sh).
+# $(1) level, $(2) script, $(3) options of eco_retry.sh: an ECO stage,
+# run again with the instance cleared when its route stops on a pin
+# without access (eco_retry.sh).
 ECO_RETRIES ?= 4
-eco_stage = bash $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_BUILD)/$(1)/logs/$(2).log $(ECO_RETRIES) \
+eco_stage = bash $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_BUILD)/$(1)/logs/$(2).log $(ECO_RETRIES) $(3) \
   MPT_ROOT=$(MPT_ROOT) FLOW_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) \
   RTL_DIR=$(RTL_DIR) LEVEL=$(1) SCRIPT=$(FLOW_SCRIPTS)/$(2).tcl \
   LOG=$(FLOW_BUILD)/$(1)/logs/$(2).log
@@ -225,12 +226,14 @@ top-droute: top-groute
 
 # Setup and hold misses left after routing are repaired on the routed
 # database, and only the nets of changed cells are routed again.
+# The top's ECO clears from its first run the registers listed in
+# flow/top/eco_clear.txt, on which earlier runs of it stopped.
 top-eco: top-droute
-	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
-	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call eco_stage,top,eco))
+	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_ROOT)/top/eco_clear.txt,\
+	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call eco_stage,top,eco,--clear $(FLOW_ROOT)/top/eco_clear.txt))
 
 top-close: top-eco
-	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
+	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh,\
 	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call eco_stage,top,eco_close))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.

@@ -2,7 +2,7 @@
 # ---------------------------------------------------------------------------
 # eco_retry.sh  Run an ECO stage again on DRT-1231
 # ---------------------------------------------------------------------------
-# Usage: eco_retry.sh LOG TRIES MAKE_ARGS...
+# Usage: eco_retry.sh LOG TRIES [--clear FILE] MAKE_ARGS...
 #
 # The ECO and the closing ECO (eco.tcl, eco_close.tcl) stop when the
 # router finds no access point for a pin that the ECO's moves left behind
@@ -15,12 +15,21 @@
 # input with that instance added to ECO_CLEAR_INSTS, at most TRIES more
 # times. Any other failure, or a repeated instance, fails at once. Each
 # stopped run's log is kept beside LOG as LOG.stopN.
+#
+# With --clear FILE, the names in FILE (one in braces a line, '#' starts a
+# comment) are cleared from the first run on, as if ECO_CLEAR_INSTS held
+# them: the registers that earlier runs of the stage stopped on.
 set -uo pipefail
 
 log=$1
 tries=$2
 shift 2
 stage_mk="$(cd "$(dirname "$0")/.." && pwd)/stage.mk"
+listed=
+if [ "${1:-}" = --clear ]; then
+    listed=$2
+    shift 2
+fi
 
 # The level's own list, as the stage would read it from the environment.
 clear=$(make -s --no-print-directory -f "$stage_mk" \
@@ -29,6 +38,14 @@ clear=$(make -s --no-print-directory -f "$stage_mk" \
     echo "eco_retry: could not read ECO_CLEAR_INSTS" >&2
     exit 1
 }
+
+if [ -n "$listed" ]; then
+    if [ ! -f "$listed" ]; then
+        echo "eco_retry: $listed is missing" >&2
+        exit 1
+    fi
+    clear="$clear $(sed -e 's/#.*//' "$listed" | tr '\n' ' ')"
+fi
 
 for ((stop = 0; ; stop++)); do
     # make expands a command-line value: '$' is written '$$'.
