@@ -45,7 +45,11 @@ from a clean clone on a new machine: the tile with sign-off's figures on
 its GDS, the top on global-route parasitics after repair (its detailed
 route was stopped at one marker). Run 29p is the top's global-route stage
 on run 29's tree stage with the repair's clock estimate at M5, the
-committed change.
+committed change. Run 30 is `make signoff` resumed from that stage in
+run 29's clean clone: its detailed route with the ECO stage's figures on
+the extracted route before repair and the router's count, and its ECO
+with the closing ECO's figures on the extracted ECO route and the
+router's count, hold at the worst corner (runs/top_route.rst, section 19).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -95,4 +99,7 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 29     72ea829    tile          GDS           +11.8        0            +10.0       0         0      11,340 die            top_route.rst
 29     72ea829    top           gl. route     -342.3       -10,335      -15.8       0                159,350 die           top_route.rst
 29p    72ea829    top           gl. route     -222.4       -5,727       -17.2       0                159,350 die           top_route.rst
+30     72ea829    top           gl. route     -222.4       -5,727       -17.2       0                159,350 die           top_route.rst
+30     72ea829    top           det. route    -189.7                    -21.4       0         2      159,350 die           top_route.rst
+30     72ea829    top           ECO route     -628.4                    -11.9       0         0      159,350 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

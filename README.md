@@ -63,8 +63,15 @@ run 22's figures to the last digit; the top reached global route as run
 probe found that the top's global-route repair estimated clock wires at
 the platform's 51 ohm/um instead of M5's: with M5's (committed), hold
 repair put 172 buffers instead of 943 and setup after repair went from
--342.3 to -222.4 ps. The top under make now starts again from that stage
-(run 30). Targets against measured results:
+-342.3 to -222.4 ps. Resumed from that stage (run 30, section 19), the
+tile's sign-off passed again with the same figures, the top's detailed
+route ended with 2 markers, and the top's ECO stopped on DRT-1231 (a pin
+without access) at registers it had not changed, one per run of the
+stage; an ECO stage now runs again with such a register cleared
+(flow/scripts/eco_retry.sh), the top's ECO clears the registers it has
+stopped on before (flow/top/eco_clear.txt), and after one more such
+stop it ran through with no marker. The top's closing ECO, GDS and both sign-off runs under make
+are still to come. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
