@@ -47,9 +47,10 @@ route was stopped at one marker). Run 29p is the top's global-route stage
 on run 29's tree stage with the repair's clock estimate at M5, the
 committed change. Run 30 is `make signoff` resumed from that stage in
 run 29's clean clone: its detailed route with the ECO stage's figures on
-the extracted route before repair and the router's count, and its ECO
+the extracted route before repair and the router's count, its ECO
 with the closing ECO's figures on the extracted ECO route and the
-router's count, hold at the worst corner (runs/top_route.rst, section 19).
+router's count, and its closing ECO, swaps and GDS with the flow's
+figures on the extracted closing route after swaps, hold at the worst corner (runs/top_route.rst, section 19).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -102,4 +103,5 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 30     72ea829    top           gl. route     -222.4       -5,727       -17.2       0                159,350 die           top_route.rst
 30     72ea829    top           det. route    -189.7                    -21.4       0         2      159,350 die           top_route.rst
 30     72ea829    top           ECO route     -628.4                    -11.9       0         0      159,350 die           top_route.rst
+30     72ea829    top           close, GDS    -475.4                    -13.7       0         0      159,350 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

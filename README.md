@@ -12,7 +12,7 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 ![Placed top level: eight tiles in two rows around the SRAM band](runs/images/mpt_top_place.png)
 
 The routed tile (run 22) is shown in [runs/images/mpt_tile_route.png](runs/images/mpt_tile_route.png),
-the routed top (run 25f) in [runs/images/mpt_top_route.png](runs/images/mpt_top_route.png).
+the routed top (run 30, built by make) in [runs/images/mpt_top_route.png](runs/images/mpt_top_route.png).
 
 The design is specified in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
@@ -70,8 +70,11 @@ without access) at registers it had not changed, one per run of the
 stage; an ECO stage now runs again with such a register cleared
 (flow/scripts/eco_retry.sh), the top's ECO clears the registers it has
 stopped on before (flow/top/eco_clear.txt), and after one more such
-stop it ran through with no marker. The top's closing ECO, GDS and both sign-off runs under make
-are still to come. Targets against measured results:
+stop it ran through with no marker. The closing ECO, swaps, fill and
+GDS followed under make, so both levels now reach GDS from a clean clone;
+that top layout misses setup by -475.4 ps on its extracted route (not yet
+traced) and has not been signed off: both sign-off runs under make are
+still to come. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
