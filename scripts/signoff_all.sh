@@ -40,11 +40,16 @@ step signoff_tile  signoff run signoff/mpt_tile.toml -j "$side" --record --out b
 tile_signoff=$!
 step flow_top  make -s flow-top THREADS="$threads"
 
+# The top's check 'levels' reads the tile's own run, whose folder is empty
+# until that run ends: the top's sign-off waits for it. Run 30 started
+# both at once, with the flow up to date, and 'levels' failed for that.
+wait "$tile_signoff"
+
 # The own checks on the final layouts beside the top's sign-off.
 step own_checks  make -s -k final-checks THREADS="$side" &
 own_checks=$!
 step signoff_top  signoff run signoff/mpt_top.toml -j "$threads" --record --out build/signoff/mpt_top
-wait "$tile_signoff" "$own_checks"
+wait "$own_checks"
 
 # Every step must have left its result; a missing one counts as a failure.
 passed=0
