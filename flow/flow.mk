@@ -25,9 +25,10 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # A stage runs again only when the content of its inputs, or a setting
 # given on make's command line, has changed. Its stamp holds the hash of
-# those, and the next stage hashes the stamp.
+# those, and the next stage hashes the stamp. The thread counts and the
+# side jobs of `make signoff` change no result and are left out.
 # $(1) level, $(2) stage, $(3) inputs, $(4) output, $(5) command
-STAGE_OVERRIDES = $(filter-out THREADS=% FLOW_THREADS=%,$(MAKEOVERRIDES))
+STAGE_OVERRIDES = $(filter-out THREADS=% FLOW_THREADS=% SIDE_JOBS=%,$(MAKEOVERRIDES))
 
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs

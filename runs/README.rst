@@ -50,7 +50,9 @@ run 29's clean clone: its detailed route with the ECO stage's figures on
 the extracted route before repair and the router's count, its ECO
 with the closing ECO's figures on the extracted ECO route and the
 router's count, and its closing ECO, swaps and GDS with the flow's
-figures on the extracted closing route after swaps, hold at the worst corner (runs/top_route.rst, section 19).
+figures on the extracted closing route after swaps, hold at the worst corner (runs/top_route.rst, section 19). Run 30's
+sign-off row is sign-off's figures on that GDS under `make signoff`
+(hold at FF; runs/top_route.rst, section 20).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -104,4 +106,5 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 30     72ea829    top           det. route    -189.7                    -21.4       0         2      159,350 die           top_route.rst
 30     72ea829    top           ECO route     -628.4                    -11.9       0         0      159,350 die           top_route.rst
 30     72ea829    top           close, GDS    -475.4                    -13.7       0         0      159,350 die           top_route.rst
+30     72ea829    top           sign-off      -475.4       -5,491       -25.6       0         0      159,350 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

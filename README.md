@@ -32,49 +32,31 @@ power 7.63 mW, IR 0.29%; runs/tile_route.rst, sections 13 to 15). `make`
 has since rebuilt it from a clean clone to the same final netlist and
 sign-off figures (runs/top_route.rst, sections 13, 14 and 18).
 
-The top of record is now run 25f: run 25's detailed route (the tile of
-run 22, a trunk of long spans, clock gates driving their registers), its
-ECO on the extracted route, its closing ECO (slew, clock pins over 55 ps,
-hold), threshold swaps, fill and GDS, signed off whole: SIGNOFF FAIL with
-22 groups passing (runs/top_route.rst, section 14). It misses setup by
--160.3 ps at SS (26 of 34 endpoints are scan ports in func mode, whose
-budget the limit misstates; the other 8 run from m_axis_tready into
-clock-gate enables, -51.1 ps), output setup -87.7 ps (scan ports), hold
--9.1 ps at FF (3 endpoints), 47 slew misses and one capacitance miss at
-SS, port skew 96.9 ps and IR drop 2.878%; routing, lvs, drc and clock
-slew pass, and the groups that failed did so only on four pending rows
-that no longer matched (removed). Flat timing over both levels fails:
-insertion 466.2-636.2 ps and skew 170.0 ps at SS, set by the trunk's
-late east half. The configuration now feeds the IR analysis from the
-plan's bump points on M9 every 50 um (signoff/mpt_top.bumps.toml,
-written by scripts/bump_sources.py); so fed, run 25f's grid drops 6.16%,
-and the denser grid now committed (M6 and M7 straps every 5.4 um, M8
-and M9 every 10.8 um) dropped 2.30% on VDD and 2.45% on VSS when rebuilt
-on run 25f's layout (runs/top_route.rst, section 16). The top's clock
-nets that drive no register now route on M6 and M7, which on run 27's
-extracted detailed route (before its ECO) took the trunk taps' spread
-from 95 to 45 ps and the top's own clock sinks from 466.2-619.5 ps to
-449.2-552.5 ps at SS (runs/top_route.rst, section 15); no layout with the new grid has been routed to GDS or signed off
-yet. `make signoff` has not run whole from a clean checkout: on a new
-machine (run 29, runs/top_route.rst, section 18) it rebuilt the tile from
-its sources in 1 h 53 min, and the tile's sign-off gave SIGNOFF PASS with
-run 22's figures to the last digit; the top reached global route as run
-28 did (-342.3 ps on estimates) and its detailed route was stopped when a
-probe found that the top's global-route repair estimated clock wires at
-the platform's 51 ohm/um instead of M5's: with M5's (committed), hold
-repair put 172 buffers instead of 943 and setup after repair went from
--342.3 to -222.4 ps. Resumed from that stage (run 30, section 19), the
-tile's sign-off passed again with the same figures, the top's detailed
-route ended with 2 markers, and the top's ECO stopped on DRT-1231 (a pin
-without access) at registers it had not changed, one per run of the
-stage; an ECO stage now runs again with such a register cleared
-(flow/scripts/eco_retry.sh), the top's ECO clears the registers it has
-stopped on before (flow/top/eco_clear.txt), and after one more such
-stop it ran through with no marker. The closing ECO, swaps, fill and
-GDS followed under make, so both levels now reach GDS from a clean clone;
-that top layout misses setup by -475.4 ps on its extracted route (not yet
-traced) and has not been signed off: both sign-off runs under make are
-still to come. Targets against measured results:
+The top of record is run 30: the top as `make signoff` builds it from a
+clean checkout (the committed grid with bump feed, the trunk's upper nets
+on M6 and M7, the global-route repair's clock estimate at M5, the ECO
+stages with the DRT-1231 retry), streamed and signed off under `make
+signoff` with the own checks (runs/top_route.rst, sections 19 and 20).
+The tile's sign-off passed again (25 groups, run 22's figures). The top's
+is SIGNOFF FAIL with 22 groups passing: setup -475.4 ps at SS (44
+endpoints: 32 scan ports in func, whose budget the limit misstates; 8
+from m_axis_tready into clock-gate enables, -182.9 ps; 4 behind one net
+that the ECO stages left routed 731.9 um long for pins 100 um apart),
+output setup -258.3 ps (scan ports), hold -25.6 ps at FF (11
+endpoints), 154 slew and 18 capacitance misses at SS, port skew 84.2 ps;
+routing, drc, lvs and grid pass, and the IR drop is within its limit
+(2.24% on VDD and 2.29% on VSS fed from the plan's bumps; the group
+failed only on its pending row, which no longer matched and is removed).
+Its check 'levels' failed only because the top's
+sign-off started while the tile's was still running; it passed once the
+tile's run had ended, and scripts/signoff_all.sh now waits for it. The
+own checks: scan shift on every chain, gated flops, SLVT share and tile
+utilization pass; flat timing fails (insertion 456.5-595.5 ps, skew
+139.1 ps at SS, hold -7.2 ps in shift at FF) and so does idle power
+(16.2% of full load). Run 25f, the earlier top of record (setup
+-160.3 ps at sign-off, IR 6.16% from bumps on its older grid), can no
+longer be built from the committed files; its figures stay in
+runs/top_route.rst, section 14. Targets against measured results:
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -86,16 +68,16 @@ still to come. Targets against measured results:
 | Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
 | Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
 | Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 22, top run 25f) | `scripts/scan_shift.sh` on each level's 6_final |
-| Clock insertion and skew | 595 ps, 100 ps | flat at SS: 466.2-636.2 ps, skew 170.0 ps (FAIL, runs 22 and 25f; run 25r: 466.2-619.5 ps, 153.3 ps); with the trunk on M6 and M7, run 27's extracted route before its ECO: 446.0-564.3 ps, skew 118.2 ps at SS and 99.9 ps at FF; tile alone 171.7-205.4 ps from its pin in run 22 on global-route parasitics (tile budget 200 ps) | `scripts/flat_timing.sh` on runs 22 and 25f; runs/tile_route.rst, section 13 |
-| Flat setup and hold over both levels | 0 | run 25f: setup -449.9 ps (SS, scan ports in func), hold -9.1 ps (FF, func), -13.3 ps (FF, shift): FAIL | `scripts/flat_timing.sh`, runs 22 and 25f |
-| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL) and 37.2% of 136.0 mW on runs 22 and 25f (idle 22.0 mW, of it 19.0 mW clock) | `scripts/power_modes.sh`, runs 22 and 25f |
+| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 22, top run 30) | `scripts/scan_shift.sh` on each level's 6_final, `make signoff` (run 30) |
+| Clock insertion and skew | 595 ps, 100 ps | flat at SS on run 30: 456.5-595.5 ps, skew 139.1 ps (FAIL; 115.7 ps at TT, 107.0 ps at FF; run 25f 466.2-636.2 ps, 170.0 ps); tile alone 171.7-205.4 ps from its pin in run 22 on global-route parasitics (tile budget 200 ps) | `scripts/flat_timing.sh` under `make signoff`, runs 22 and 30; runs/tile_route.rst, section 13 |
+| Flat setup and hold over both levels | 0 | run 30: setup -475.4 ps (SS, func), hold -3.4 ps (FF, func), -7.2 ps (FF, shift): FAIL | `scripts/flat_timing.sh` under `make signoff`, runs 22 and 30 |
+| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL) and 37.2% of 136.0 mW on runs 22 and 30 (idle 22.0 mW, of it 19.0 mW clock; the same figures on run 25f) | `scripts/power_modes.sh` under `make signoff`, runs 22 and 30 |
 | Tile utilization | 60% +- 5 | 58.5% on the final layout | `scripts/check_utilization.py`, run 22 |
-| Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 25f), final netlists | `scripts/check_cells.py`, runs 22 and 25f |
-| SLVT share | at most 25% | 9.2% tile (run 22), 15.9% top (run 25f), final netlists | `scripts/check_cells.py`, runs 22 and 25f |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.878% VDD, 2.691% VSS at 190 mW fed over every M9 strap (run 25f); fed from the plan's bumps 6.161% and 6.371% on run 25f's grid, 2.299% and 2.452% on the committed grid rebuilt on that layout (FAIL until a layout with it is signed off) | `signoff run`, runs 22 and 25f; `signoff run --only power,ir`, runs/top_route.rst, section 16 |
+| Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
+| SLVT share | at most 25% | 9.2% tile (run 22), 16.2% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.238% VDD, 2.288% VSS at 129.4 mW fed from the plan's bumps (run 30, PASS); run 25f's older grid read 6.161% and 6.371% so fed | `signoff run`, runs 22 and 30; runs/top_route.rst, sections 16 and 20 |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS: 26 groups (setup +11.8 ps, hold +10.0 ps, power 7.63 mW); the same figures on run 29 (tile rebuilt by `make signoff` on a new machine) | `signoff run signoff/mpt_tile.toml --record`, run 22, commit 98f2509; run 29, commit 038f94c |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 25f, 22 groups pass (power 190.5 mW): failed routing, lvs, clocks on pending rows that no longer matched; open ir, slack, electrical, goals | `signoff run signoff/mpt_top.toml --record`, run 25f |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 30, 22 groups pass (power 129.4 mW): failed levels (run order, since fixed) and ir (a pending row that no longer matched, removed); open slack, clocks, electrical, goals | `signoff run signoff/mpt_top.toml --record` under `make signoff`, run 30, commit 99b9ba1 |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
