@@ -22,7 +22,7 @@ mpt_top,hold_slack_ns,-0.02564
 mpt_top,max_delays_ns,1
 mpt_top,multicycles,5
 mpt_top,period_ns,1
-mpt_top,power_mw,129.424
+mpt_top,power_mw,190.496
 mpt_top,setup_slack_ns,-0.475409
 mpt_top,synth_cells,48927
 mpt_top,timed_endpoints,56352

@@ -32,11 +32,32 @@ step() {
     fi
 }
 
+# A sign-off run passes only with the verdict SIGNOFF PASS: signoff also
+# ends with status 0 on SIGNOFF OPEN (open items under pending rows),
+# which is not signed off.
+signoff_run() {
+    local log
+    log=$(mktemp)
+    signoff run "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(grep -E '^SIGNOFF ' "$log" | tail -n 1)
+    rm -f "$log"
+    if [ "$status" -ne 0 ]; then
+        echo "signoff ended with status $status"
+        return 1
+    fi
+    if [[ $verdict != "SIGNOFF PASS"* ]]; then
+        echo "verdict: ${verdict:-none}; only SIGNOFF PASS is signed off"
+        return 1
+    fi
+}
+
 # The tile first: the top reads its views and its GDS.
 step flow_tile  make -s flow-tile THREADS="$threads"
 
 # The tile's sign-off beside the top's flow.
-step signoff_tile  signoff run signoff/mpt_tile.toml -j "$side" --record --out build/signoff/mpt_tile &
+step signoff_tile  signoff_run signoff/mpt_tile.toml -j "$side" --record --out build/signoff/mpt_tile &
 tile_signoff=$!
 step flow_top  make -s flow-top THREADS="$threads"
 
@@ -48,7 +69,7 @@ wait "$tile_signoff"
 # The own checks on the final layouts beside the top's sign-off.
 step own_checks  make -s -k final-checks THREADS="$side" &
 own_checks=$!
-step signoff_top  signoff run signoff/mpt_top.toml -j "$threads" --record --out build/signoff/mpt_top
+step signoff_top  signoff_run signoff/mpt_top.toml -j "$threads" --record --out build/signoff/mpt_top
 wait "$own_checks"
 
 # Every step must have left its result; a missing one counts as a failure.

@@ -38,18 +38,19 @@ on M6 and M7, the global-route repair's clock estimate at M5, the ECO
 stages with the DRT-1231 retry), streamed and signed off under `make
 signoff` with the own checks (runs/top_route.rst, sections 19 and 20).
 The tile's sign-off passed again (25 groups, run 22's figures). The top's
-is SIGNOFF FAIL with 22 groups passing: setup -475.4 ps at SS (44
+is SIGNOFF OPEN with 24 groups passing, not signed off: setup -475.4 ps at SS (44
 endpoints: 32 scan ports in func, whose budget the limit misstates; 8
 from m_axis_tready into clock-gate enables, -182.9 ps; 4 behind one net
 that the ECO stages left routed 731.9 um long for pins 100 um apart),
 output setup -258.3 ps (scan ports), hold -25.6 ps at FF (11
-endpoints), 154 slew and 18 capacitance misses at SS, port skew 84.2 ps;
-routing, drc, lvs and grid pass, and the IR drop is within its limit
-(2.24% on VDD and 2.29% on VSS fed from the plan's bumps; the group
-failed only on its pending row, which no longer matched and is removed).
-Its check 'levels' failed only because the top's
-sign-off started while the tile's was still running; it passed once the
-tile's run had ended, and scripts/signoff_all.sh now waits for it. The
+endpoints), 154 slew and 18 capacitance misses at SS, port skew 84.2 ps,
+all under pending rows; routing, drc, lvs, grid, levels and IR pass
+(2.30% on VDD and 2.42% on VSS at 190.5 mW, fed from the plan's bumps).
+The first `make signoff` on that layout gave SIGNOFF FAIL (22 groups):
+its check 'levels' failed because the top's sign-off started while the
+tile's was still running, and ir on a pending row that no longer
+matched; scripts/signoff_all.sh now waits for the tile's sign-off and
+counts a sign-off step as passed only on SIGNOFF PASS. The
 own checks: scan shift on every chain, gated flops, SLVT share and tile
 utilization pass; flat timing fails (insertion 456.5-595.5 ps, skew
 139.1 ps at SS, hold -7.2 ps in shift at FF) and so does idle power
@@ -75,9 +76,9 @@ runs/top_route.rst, section 14. Targets against measured results:
 | Tile utilization | 60% +- 5 | 58.5% on the final layout | `scripts/check_utilization.py`, run 22 |
 | Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
 | SLVT share | at most 25% | 9.2% tile (run 22), 16.2% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.238% VDD, 2.288% VSS at 129.4 mW fed from the plan's bumps (run 30, PASS); run 25f's older grid read 6.161% and 6.371% so fed | `signoff run`, runs 22 and 30; runs/top_route.rst, sections 16 and 20 |
+| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.304% VDD, 2.417% VSS at 190.5 mW fed from the plan's bumps (run 30, PASS); run 25f's older grid read 6.161% and 6.371% so fed | `signoff run` under `make signoff`, runs 22 and 30; runs/top_route.rst, sections 16 and 20 |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS: 26 groups (setup +11.8 ps, hold +10.0 ps, power 7.63 mW); the same figures on run 29 (tile rebuilt by `make signoff` on a new machine) | `signoff run signoff/mpt_tile.toml --record`, run 22, commit 98f2509; run 29, commit 038f94c |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL on run 30, 22 groups pass (power 129.4 mW): failed levels (run order, since fixed) and ir (a pending row that no longer matched, removed); open slack, clocks, electrical, goals | `signoff run signoff/mpt_top.toml --record` under `make signoff`, run 30, commit 99b9ba1 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN on run 30, 24 groups pass (power 190.5 mW): open slack, clocks, electrical, goals under pending rows; the first run at 99b9ba1 FAIL, 22 groups (levels by run order, ir on a stale pending row; both since fixed) | `signoff run signoff/mpt_top.toml --record` under `make signoff`, run 30, commit b1bee58 |
 
 Open items are listed in `signoff/pending` with their figures and causes.
 The interaction pass takes six cycles an edge because the size rule of the
@@ -117,7 +118,7 @@ Python 3.
 | `make tile-place`, `make top-place` | the flow of each level through placement |
 | `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-close`, `tile-swap`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout (`tile-eco`), the closing ECO on what that leaves (`tile-close`: slew, a few setup paths, the router's last markers), threshold swaps on its extracted result that change no wire (`tile-swap`), GDS and views from the routed database |
 | `make top-cts` to `top-final` | the same stages at the top, which merges the tile's GDS |
-| `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each (recorded in runs/signoff.csv), and the own checks on the final layouts (`scripts/signoff_all.sh`: the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off, at `SIDE_JOBS` jobs, 3 by default) |
+| `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each (recorded in runs/signoff.csv), and the own checks on the final layouts (`scripts/signoff_all.sh`: the tile's sign-off runs beside the top's flow, the top's sign-off starts once the tile's has ended, and the own checks run beside it, at `SIDE_JOBS` jobs, 3 by default; a sign-off step passes only on `SIGNOFF PASS`; neither `THREADS` nor `SIDE_JOBS` makes a flow stage run again) |
 
 Only a `SIGNOFF PASS` verdict of the `signoff` command counts as signed off.
 
