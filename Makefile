@@ -23,7 +23,7 @@ cases:
 model-test:
 	$(PYTHON) model/selftest.py
 	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
-	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=flat_bad --exclude=utilization_bad --exclude=power_bad --exclude=README.rst build/cases tests/cases
+	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=flat_bad --exclude=utilization_bad --exclude=power_bad --exclude=signoff_stub --exclude=README.rst build/cases tests/cases
 
 unit-test:
 	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
