@@ -512,9 +512,10 @@ edge facing the band. All tile pins lie on that edge, on M3 and M5, with the
 clock pin at its middle. North tiles are placed R0 and south tiles MX.
 
 The die is four tiles wide with channels of 8.64 um between them and margins
-of 4.32 um, 554.688 um in all. The band between the rows is 101.52 um high,
-which clears the 84 um SRAMs by 8.64 um on each side, so the die is
-554.688 x 287.280 um. Macros are placed R0 or MY so that their pins, all on
+of 4.32 um, 554.688 um in all. The band between the rows is 110.16 um high,
+which clears the 84 um SRAMs by 12.96 um on each side, so the die is
+554.688 x 295.920 um. The band's outer 4.32 um on each side has no rows: it
+is kept for the wires between the tiles' pin edges and the band's logic. Macros are placed R0 or MY so that their pins, all on
 one side on M4, face the logic that they serve. The edge stream, register
 port and scan pins are on the west edge, the AXI4-Streams on the east edge,
 and ``clk`` at the southwest corner. The columns are arranged as follows.

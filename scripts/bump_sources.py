@@ -20,7 +20,7 @@ import sys
 from pathlib import Path
 
 DIE_WIDTH = 554.688
-DIE_HEIGHT = 287.28
+DIE_HEIGHT = 295.92
 STAGES = Path(__file__).resolve().parent.parent / "flow" / "top" / "stages.mk"
 
 
@@ -34,7 +34,7 @@ def strap_pitch():
 
 STRAP_PITCH = strap_pitch()
 STRAP_HALF_WIDTH = 0.8
-STRAP_Y = (4.311, 282.969)
+STRAP_Y = (4.311, 291.609)
 FIRST_STRAP = {"VDD": 11.72, "VSS": 9.72}
 BUMP_PITCH = 50.0
 BUMP_ORIGIN = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}

@@ -159,10 +159,13 @@ dict for {column insts} [dict create 0 [lindex $columns 0] 1 [lindex $columns 1]
 # --------------------------------------------------------------------------
 
 # Standard cells live in the band only. Rows beside the tiles would leave
-# slivers without taps in the channels, so they are removed.
+# slivers without taps in the channels, so they are removed. Rows within
+# TOP_ROUTE_STRIP um of the band's edges are removed too, which leaves a
+# strip for wires only between the tiles' pin edges and the band's logic.
+set strip [expr {[info exists ::env(TOP_ROUTE_STRIP)] ? $::env(TOP_ROUTE_STRIP) : 0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] < $band_low || [microns [$box yMax]] > $band_high} {
+  if {[microns [$box yMin]] < $band_low + $strip - 1e-6 || [microns [$box yMax]] > $band_high - $strip + 1e-6} {
     odb::dbRow_destroy $row
   }
 }

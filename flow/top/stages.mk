@@ -25,10 +25,18 @@ export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)_f
 # --------------------------------------------------------------------------
 
 # Sizes in um. Tiles sit TOP_CHANNEL apart, and the band between the rows
-# clears the tallest SRAM by TOP_BAND_GAP on each side.
+# clears the tallest SRAM by TOP_BAND_GAP on each side. The band's outer
+# TOP_ROUTE_STRIP on each side has no rows, so that wires between the
+# tiles' pin edges and the band's logic have tracks that no cell takes.
+# Run 30 (TOP_BAND_GAP 8.64, no strip) routed its worst detours in the
+# rows between the band's macros and the tile rows around
+# u_tensor_store_0 to 2, and its ECO stages' new cells there nearly
+# tripled them (runs/top_route.rst, section 20); the wider band keeps
+# those rows and adds the strip.
 export TOP_MARGIN            = 4.32
 export TOP_CHANNEL           = 8.64
-export TOP_BAND_GAP          = 8.64
+export TOP_BAND_GAP          = 12.96
+export TOP_ROUTE_STRIP       = 4.32
 export TOP_PIN_CHANNEL       = 8.64
 export TOP_BACK_GAP          = 2.16
 export MACRO_HALO            = 2.16
@@ -91,12 +99,15 @@ export CTS_CLUSTER_DIAMETER  = 30
 export CTS_BUFFER_DISTANCE   = 120
 # Clock gates drive their registers directly (clock_leaves.tcl, as in
 # the tile): gates in groups of 10 within 30 um, a gate split in two where
-# its registers see more than CTS_GATE_SLEW ps at SS, and a BUFx2 in front
+# its registers see more than CTS_GATE_SLEW ps at SS on the placement
+# estimate (55 ps until run 30, whose routed wires took such a gate's
+# clone over the 60 ps clock-pin limit and drew a clock-pin buffer from
+# the closing ECO, the latest clock sink of that run), and a BUFx2 in front
 # of each leaf driver whose registers average more than CTS_PAD_MARGIN ps
 # ahead of the latest.
 export CTS_GATE_CLUSTER_SIZE = 10
 export CTS_GATE_DIAMETER     = 30
-export CTS_GATE_SLEW         = 55
+export CTS_GATE_SLEW         = 45
 export CTS_PAD_BUFFER        = BUFx2_ASAP7_75t_SL
 export CTS_PAD_MARGIN        = 24
 # At the top the pads aim at the registers' 90th percentile, in up to
