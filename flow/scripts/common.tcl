@@ -88,6 +88,16 @@ proc place_level_pins {} {
         set high [expr {min($high, [$box yMin])}]
       }
     }
+    # The region bounds the pins' centres, so a pin on the track next to a
+    # tile row's edge reached 10 nm past it (probe 31p: scan_out[63] from
+    # 91.520 um, the row's edge at 91.530 um). The region is kept half the
+    # widest side-pin layer's width clear of each edge.
+    set margin 0
+    foreach name $::env(PIN_LAYERS_HORIZONTAL) {
+      set margin [expr {max($margin, ([[[ord::get_db_tech] findLayer $name] getWidth] + 1) / 2)}]
+    }
+    set low [expr {$low + $margin}]
+    set high [expr {$high - $margin}]
     set span [format ":%.3f-%.3f" [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
   }
   foreach {edge patterns} $::env(PIN_GROUPS) {
