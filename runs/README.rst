@@ -52,7 +52,12 @@ with the closing ECO's figures on the extracted ECO route and the
 router's count, and its closing ECO, swaps and GDS with the flow's
 figures on the extracted closing route after swaps, hold at the worst corner (runs/top_route.rst, section 19). Run 30's
 sign-off row is sign-off's figures on that GDS under `make signoff`
-(hold at FF; runs/top_route.rst, section 20).
+(hold at FF; runs/top_route.rst, section 20). Run 31p is a probe of the
+taller band with route strips, on the tile's views from its placement
+(runs/top_route.rst, section 22): its global route with the stage's own
+figures after repair, and its detailed route with the ECO stage's
+figures on the extracted route before repair and the router's count;
+its hold figures come from tile pins whose views carry no clock tree.
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -107,4 +112,6 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 30     72ea829    top           ECO route     -628.4                    -11.9       0         0      159,350 die           top_route.rst
 30     72ea829    top           close, GDS    -475.4                    -13.7       0         0      159,350 die           top_route.rst
 30     72ea829    top           sign-off      -475.4       -5,491       -25.6       0         0      159,350 die           top_route.rst
+31p    72ea829    top           gl. route     -249.3       -2,249       -64.0       0                164,143 die           top_route.rst
+31p    72ea829    top           det. route    -206.3                    -53.2       0         0      164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

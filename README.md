@@ -57,9 +57,10 @@ utilization pass; flat timing fails (insertion 456.5-595.5 ps, skew
 (16.2% of full load). The committed top flow has since changed: the band
 is 8.64 um taller with a strip without rows along each tile row, and the
 tree splits clock gates at 45 ps (runs/top_route.rst, section 22). `make
-signoff` now builds that top, which has been taken to detailed route
-only on a probe with the tile's placement views, so run 30 (built at
-b1bee58) stays the top of record until it is rebuilt and signed off. Run 25f, the earlier top of record (setup
+signoff` now builds that top, which has been taken through its ECO
+only on a probe with the tile's placement views (1 detoured net after
+the ECO against run 30's 62), so run 30 (built at b1bee58) stays the top
+of record until it is rebuilt and signed off. Run 25f, the earlier top of record (setup
 -160.3 ps at sign-off, IR 6.16% from bumps on its older grid), can no
 longer be built from the committed files; its figures stay in
 runs/top_route.rst, section 14. Targets against measured results:
