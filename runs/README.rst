@@ -58,6 +58,9 @@ taller band with route strips, on the tile's views from its placement
 figures after repair, and its detailed route with the ECO stage's
 figures on the extracted route before repair and the router's count;
 its hold figures come from tile pins whose views carry no clock tree.
+Its ECO row is the closing ECO's figures on the extracted ECO route
+and the router's count. Run 31 is the committed flow of the taller band
+on the rebuilt tile, on global-route parasitics after repair.
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -114,4 +117,6 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 30     72ea829    top           sign-off      -475.4       -5,491       -25.6       0         0      159,350 die           top_route.rst
 31p    72ea829    top           gl. route     -249.3       -2,249       -64.0       0                164,143 die           top_route.rst
 31p    72ea829    top           det. route    -206.3                    -53.2       0         0      164,143 die           top_route.rst
+31p    72ea829    top           ECO route     -217.4                    -54.9       0         0      164,143 die           top_route.rst
+31     72ea829    top           gl. route     -94.6        -1,027       -37.5       0                164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

@@ -59,8 +59,10 @@ is 8.64 um taller with a strip without rows along each tile row, and the
 tree splits clock gates at 45 ps (runs/top_route.rst, section 22). `make
 signoff` now builds that top, which has been taken through its ECO
 only on a probe with the tile's placement views (1 detoured net after
-the ECO against run 30's 62), so run 30 (built at b1bee58) stays the top
-of record until it is rebuilt and signed off. Run 25f, the earlier top of record (setup
+the ECO against run 30's 62) and, as run 31, through global route on
+the rebuilt tile (setup -94.6 ps against run 30's -222.4 ps there), so
+run 30 (built at b1bee58) stays the top of record until it is rebuilt
+and signed off. Run 25f, the earlier top of record (setup
 -160.3 ps at sign-off, IR 6.16% from bumps on its older grid), can no
 longer be built from the committed files; its figures stay in
 runs/top_route.rst, section 14. Targets against measured results:
