@@ -440,6 +440,17 @@ operand register that drives ``op_tensor_b`` and ``nu_tensor``.
 5.4 Tensor streams
 ------------------
 
+Each stream port lands in a register or is driven from one. A register slice
+of two entries sits between each stream and its unit: the edge stream and the
+tensor input have an input slice, the tensor output an output slice. An input
+slice drives its port's ready from a register and takes the port's valid and
+data into registers whose clock-gate enables come from the slice's own state
+and the unit's ready. The output slice drives valid, data and last from
+registers, and ``m_axis_tready`` only selects the next state of flops without
+a clock gate. No stream port therefore reaches a clock-gate enable or more
+than a few gates of logic. Each slice adds one cycle of latency and keeps the
+stream's full rate, one beat a cycle.
+
 Pass 1 takes 576 beats on the tensor input and pass 7 sends 576 beats on the
 tensor output. Beat ``q`` carries value ``n = q mod 9`` of atom ``a = q / 9``
 for all eight channels, channel ``c`` in bits ``16c+15:16c``. ``tlast`` is on
@@ -542,9 +553,30 @@ from its clock pin to its flops at SS, which leaves the top about 395 ps.
 Clock gates are the kit's integrated gate behind a wrapper, with ``scan_en``
 on the test enable. Each lane, register group, column port and bank adder
 has its own gate, and a tile's idle state is folded into the enables of its
-gates, so that no flop sits behind two gates in series and at least 90% of
-flops are gated. Lane, column-path and bank-adder operands are held while
-idle.
+gates, and at least 90% of flops are gated. Lane, column-path and bank-adder
+operands are held while idle.
+
+Each tile's clock pin is driven by a tile gate of its own in the band
+(``u_tile_gate_0`` to ``u_tile_gate_7``), so that the tile's tree stops while
+the block idles between passes and layers. A tile's flops thus sit behind two
+gates in series, the tile gate and their own gate in the tile. The tile gate's
+enable is a register at the top (``tile_clock_on``), which opens the gate
+while any of these holds and for eight cycles after:
+
+* ``rst_n`` or the tile's column reset is asserted;
+* a command is pending or the sequencer is busy;
+* a register transfer is pending on the ``clk`` side, or a weight write or
+  weight swap is on its way to the tiles;
+* the tile's ``busy`` output is high.
+
+Every signal into a tile that can change while its gate is closed reaches
+the tile at least one cycle after the enable register is set, so the first
+edge that the tile sees after a closed period already samples it. The
+gates' test enable is ``scan_en``, so every tile shifts with its gate
+closed. Each tile gate stands beside its tile's clock pin in place of the
+pin buffer of the tile branch, which keeps the insertion delay to the tile
+pin. The tile's own gates take their enables from flops in the tile, which
+hold their value while the tile gate is closed.
 
 The block has one supply pair. A tile has M1 and M2 rails, M5 straps and a
 ring on M4 and M5, with its supply pins on M5. M4 straps across the rows were
