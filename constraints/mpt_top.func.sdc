@@ -10,7 +10,7 @@ set edge_budget      400
 set stream_budget    500
 set config_budget    4500
 set reset_budget     500
-set scan_budget      500
+set scan_budget      0
 set edge_load        4
 
 source [file join [file dirname [info script]] mpt_top.sdc]

@@ -48,6 +48,16 @@ output_ns = [0.0, 4.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Scan ports are static in func (scan_en held at 0); they are timed as
+# paths inside the block, with no outside delay. Their shift budget is below.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -77,6 +87,14 @@ fakeram_256x128 = 3.0
 fakeram7_64x256 = 2.5
 fakeregfile_128x64 = 1.5
 
+# Six cycles an edge at LANES = 6, which the size rule sets (requirements:
+# six to four cycles an edge for six to nine lanes), plus the pass's fill.
 [[goal]]
 figure = "bench_edge_cycles"
-max = 5.1
+max = 6.1
+
+# Outline from 60% tile utilization: four 130.032 x 87.210 um tiles a row,
+# channels of at most 10 um, and the band that the 84 um SRAMs need.
+[[goal]]
+figure = "die_area_um2"
+max = 165400
