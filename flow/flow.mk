@@ -185,8 +185,9 @@ TOP_VIEWS = $(TILE_BUILD)/abstract.stamp
 
 top-synth:
 	$(call run_stage,top,synth,$(FLOW_ROOT)/top/config.mk $(RTL_FILES),$(TOP_BUILD)/1_synth.v,\
-	  $(call orfs_synth,top) clean_synth > /dev/null && \
-	  $(call orfs_synth,top) $(call orfs_netlist,top) > $(TOP_BUILD)/logs/synth.log 2>&1 && \
+	  (cd $(RTL_DIR) && \
+	   $(call orfs_synth,top) clean_synth > /dev/null && \
+	   $(call orfs_synth,top) $(call orfs_netlist,top) > $(TOP_BUILD)/logs/synth.log 2>&1) && \
 	  cp $(call orfs_netlist,top) $(TOP_BUILD)/1_synth.v)
 
 top-floorplan: top-synth tile-abstract

@@ -14,8 +14,12 @@ RTL_DIR ?= $(MPT_ROOT)/rtl
 export PLATFORM             = asap7
 export DESIGN_NAME          = mpt_top
 export DESIGN_NICKNAME      = mpt_top
-export VERILOG_FILES        = $(sort $(wildcard $(RTL_DIR)/*.v))
-export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
+# Synthesis runs in the RTL folder and reads the sources by file name. Yosys
+# names the instances of inlined functions after the source path
+# ($func$FILE:LINE$...), so absolute paths gave a different netlist in each
+# checkout folder.
+export VERILOG_FILES        = $(notdir $(sort $(wildcard $(RTL_DIR)/*.v)))
+export VERILOG_INCLUDE_DIRS = .
 export SDC_FILE             = $(MPT_ROOT)/constraints/mpt_top.func.sdc
 
 # The tile is hardened on its own and placed here as a macro.
