@@ -141,3 +141,85 @@ proc split_slow_clock_nets {delay span buffer prefix {skip {}}} {
   puts "Clock split: $total buffers in all"
   return $total
 }
+
+# --------------------------------------------------------------------------
+# Clock gates whose registers lie far apart
+# --------------------------------------------------------------------------
+
+# Splitting by count left gate nets whose few registers spread over up to
+# 154 um (half perimeter, run 31's tree stage), and the closing ECO then
+# put a buffer at such registers' clock pins for slew. Each gate whose
+# registers' box is wider than span um (half perimeter) is split along
+# the longer side until every group fits, each group on a copy of the gate
+# at its centre.
+proc clock_span_groups {sinks span} {
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [sink_point $iterm] x y
+    lappend keyed [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lsort -integer -index $axis $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low  [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 2}]
+  set high [lmap item [lrange $keyed $half end] {lindex $item 2}]
+  return [concat [clock_span_groups $low $span] [clock_span_groups $high $span]]
+}
+
+proc split_wide_gates {pattern span} {
+  set block [ord::get_db_block]
+  set span [expr {$span * [$block getDbUnitsPerMicron]}]
+  set split 0
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match $pattern [$master getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    set groups [clock_span_groups $sinks $span]
+    if {[llength $groups] < 2} continue
+    incr split
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block $master "[$inst getName]_near$index"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_near$index"]
+      $copy_net setSigType CLOCK
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "GCLK"} {
+          [$copy findITerm $pin] connect $copy_net
+        } elseif {[$iterm getNet] ne "NULL"} {
+          [$copy findITerm $pin] connect [$iterm getNet]
+        }
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [group_centre $group] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr made
+    }
+    lassign [group_centre [lindex $groups 0]] x y
+    $inst setLocation $x $y
+  }
+  puts "Clock gates split by span: $split, copies made: $made"
+  return $made
+}

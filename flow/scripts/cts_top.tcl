@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates: $gates as $::env(CTS_CLOCK_GATE)"
 
-if {[clone_clock_gates ICG* $::env(CTS_GATE_MAX_SINKS)]} {
+source $::env(FLOW_ROOT)/scripts/clock_split.tcl
+set cloned [clone_clock_gates ICG* $::env(CTS_GATE_MAX_SINKS)]
+incr cloned [split_wide_gates ICG* $::env(CTS_GATE_MAX_SPAN)]
+if {$cloned} {
   global_connect
   detailed_placement
 }
@@ -42,23 +45,47 @@ if {[clone_clock_gates ICG* $::env(CTS_GATE_MAX_SINKS)]} {
 # The SRAMs are hung on the register tree once it is built, and the tiles
 # get a tree of their own from the clock port, so that their registers,
 # which sit about 180 ps below the tile pin, are clocked near the band's.
+#
+# A tile whose clock pin is driven by a tile gate keeps that net, and the
+# gate's clock input is taken off instead: the gate then stands in for
+# the tile's pin buffer.
 set sram_pins {}
 set tile_pins {}
+set tile_gates [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getName] ne "clk"} continue
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
     if {[$master getName] eq $::env(TILE_DESIGN)} {
+      if {[[$iterm getMTerm] getName] ne "clk"} continue
+      if {[$net getName] ne "clk"} {
+        set gate NULL
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+          }
+        }
+        if {$gate eq "NULL" || [[[$gate findITerm CLK] getNet] getName] ne "clk"} {
+          error "[$inst getName]/clk is on [$net getName], which no clock gate on clk drives"
+        }
+        [$gate findITerm CLK] disconnect
+        $gate swapMaster [[ord::get_db] findMaster $::env(CTS_TILE_GATE)]
+        dict set tile_gates $iterm $gate
+        lappend tile_pins $iterm
+        continue
+      }
       lappend tile_pins $iterm
+    } elseif {[$net getName] ne "clk"} {
+      continue
     } else {
       lappend sram_pins $iterm
     }
     $iterm disconnect
   }
 }
-puts "Clock pins taken off the tree: [llength $sram_pins] SRAM, [llength $tile_pins] tile"
+puts "Clock pins taken off the tree: [llength $sram_pins] SRAM, [llength $tile_pins] tile, [dict size $tile_gates] of them behind a tile gate"
 
 # --------------------------------------------------------------------------
 # Trunk and taps
@@ -123,7 +150,7 @@ proc feed_length {x y input_net} {
 # (across first, then up or down). steps, where given, sets the number of
 # steps, so that siblings at different distances from their parent get
 # the same number of repeaters.
-proc clock_buffer {name x y input_net {steps 0}} {
+proc clock_repeaters {name x y input_net {steps 0}} {
   set span [expr {$::env(CTS_TOP_TRUNK_SPAN) * $::dbu}]
   lassign [dict get $::driver_at [$input_net getName]] x0 y0
   set length [feed_length $x $y $input_net]
@@ -143,7 +170,11 @@ proc clock_buffer {name x y input_net {steps 0}} {
     }
     set net [single_buffer ${name}_rep$k $rx $ry $net]
   }
-  return [single_buffer $name $x $y $net]
+  return $net
+}
+
+proc clock_buffer {name x y input_net {steps 0}} {
+  return [single_buffer $name $x $y [clock_repeaters $name $x $y $input_net $steps]]
 }
 
 # Number of steps that the longest of these feeds needs.
@@ -285,7 +316,15 @@ foreach pins $groups {x y parent} $feeds {
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    $iterm connect [clock_buffer clkbuf_tile_[[$iterm getInst] getName] $px $py $group_net]
+    set name clkbuf_tile_[[$iterm getInst] getName]
+    if {[dict exists $tile_gates $iterm]} {
+      set gate [dict get $tile_gates $iterm]
+      [$gate findITerm CLK] connect [clock_repeaters $name $px $py $group_net]
+      $gate setLocation [expr {round($px)}] [expr {round($py)}]
+      $gate setPlacementStatus PLACED
+    } else {
+      $iterm connect [clock_buffer $name $px $py $group_net]
+    }
   }
   incr index
 }
@@ -328,8 +367,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Clock nets whose wires are still slow on the placement estimate are
-# split (clock_split.tcl).
-source $::env(FLOW_ROOT)/scripts/clock_split.tcl
+# split.
 # The trunk's own spans are left alone: the estimate takes every clock
 # wire as M5 at its least width, while the trunk runs under its wider rule.
 if {[split_slow_clock_nets $::env(CTS_TOP_SPLIT_DELAY) $::env(CTS_TOP_SPLIT_SPAN) \

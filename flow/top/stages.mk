@@ -68,10 +68,11 @@ export TIE_SEPARATION        = 0
 
 # Chains as {clock first_port_bit last_port_bit}. Bits 0 to 63 belong to
 # the tiles and are wired in the RTL.
-# The eight clk chains hold about 1,170 flops each, a little over the
-# planned 1,000, because the ports give the top eight clk chains.
+# The eight clk chains hold about 1,260 flops each, over the planned
+# 1,000, because the ports give the top eight clk chains and the stream
+# slices and tile gate enables add about 700 flops.
 export SCAN_CHAINS           = clk 64 71 cfg_clk 72 72
-export SCAN_CHAIN_MAX        = 1200
+export SCAN_CHAIN_MAX        = 1300
 
 # --------------------------------------------------------------------------
 # Placement
@@ -89,6 +90,9 @@ export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L
 # As in the tile, in ps and um. The band is 555 um long, so the trunk
 # buffers stand further apart.
 export CTS_CLOCK_GATE        = ICGx5_ASAP7_75t_SL
+# The tile gates drive one tile pin each in place of a BUFx16f: 17.3 ps
+# at SS against 26.3 ps for the ICGx5.
+export CTS_TILE_GATE         = ICGx8DC_ASAP7_75t_SL
 export CTS_GATE_MAX_SINKS    = 20
 export CTS_ROOT_BUFFER       = BUFx16f_ASAP7_75t_SL
 export CTS_BUFFERS           = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
@@ -105,6 +109,9 @@ export CTS_BUFFER_DISTANCE   = 120
 # the closing ECO, the latest clock sink of that run), and a BUFx2 in front
 # of each leaf driver whose registers average more than CTS_PAD_MARGIN ps
 # ahead of the latest.
+# A gate copy's registers lie within CTS_GATE_MAX_SPAN um (half
+# perimeter) of each other (split_wide_gates).
+export CTS_GATE_MAX_SPAN     = 30
 export CTS_GATE_CLUSTER_SIZE = 10
 export CTS_GATE_DIAMETER     = 30
 export CTS_GATE_SLEW         = 45
