@@ -441,15 +441,32 @@ operand register that drives ``op_tensor_b`` and ``nu_tensor``.
 ------------------
 
 Each stream port lands in a register or is driven from one. A register slice
-of two entries sits between each stream and its unit: the edge stream and the
-tensor input have an input slice, the tensor output an output slice. An input
-slice drives its port's ready from a register and takes the port's valid and
-data into registers whose clock-gate enables come from the slice's own state
-and the unit's ready. The output slice drives valid, data and last from
-registers, and ``m_axis_tready`` only selects the next state of flops without
-a clock gate. No stream port therefore reaches a clock-gate enable or more
-than a few gates of logic. Each slice adds one cycle of latency and keeps the
-stream's full rate, one beat a cycle.
+of two entries sits between each stream and its unit. The edge stream and the
+tensor input have an input slice, and the tensor output has an output slice.
+Each slice adds one cycle of latency and keeps the stream's full rate of one
+beat a cycle.
+
+An input slice is a queue of two entries. An entry is written on a clock
+whose gate is enabled by the slice's registered ready and its write pointer,
+so the port's data go into the free entry in every cycle in which ready is
+high. The port's valid steers only flops without a clock gate, which are the
+write pointer, the fill count, the ready register and the pass window. Ready
+is high in a cycle only if the window is open and the slice has room after
+the transfers of the cycle before. The window opens with the unit's start
+and closes at the edge that takes a record with bit 60 set (edge stream) or
+the 576th beat counted at the port (tensor input), whatever ``s_axis_tlast``
+holds, so no record or beat of the next domain or load is taken.
+
+The output slice drives ``m_axis_tvalid``, ``m_axis_tdata`` and
+``m_axis_tlast`` from registers, and ``m_axis_tready`` only selects the next
+state of flops without a clock gate. Pass 7 ends when the beat with ``tlast``
+is taken at the port, so BUSY stays set while a beat waits in the slice.
+
+Both ready registers, both windows and ``m_axis_tvalid`` are cleared by the
+``rst_n`` pin as well as by the registered core reset. They are therefore low
+from the first cycle of a reset and stay low after it until a pass opens its
+window (section 6). No stream port reaches a clock-gate enable, and every
+port reaches a flop through at most a few gates.
 
 Pass 1 takes 576 beats on the tensor input and pass 7 sends 576 beats on the
 tensor output. Beat ``q`` carries value ``n = q mod 9`` of atom ``a = q / 9``
@@ -559,24 +576,63 @@ operands are held while idle.
 Each tile's clock pin is driven by a tile gate of its own in the band
 (``u_tile_gate_0`` to ``u_tile_gate_7``), so that the tile's tree stops while
 the block idles between passes and layers. A tile's flops thus sit behind two
-gates in series, the tile gate and their own gate in the tile. The tile gate's
-enable is a register at the top (``tile_clock_on``), which opens the gate
-while any of these holds and for eight cycles after:
+gates in series, the tile gate and their own gate in the tile.
 
-* ``rst_n`` or the tile's column reset is asserted;
-* a command is pending or the sequencer is busy;
-* a register transfer is pending on the ``clk`` side, or a weight write or
-  weight swap is on its way to the tiles;
+The tile gate takes the place of the pin buffer of the tile branch and must
+not make the tile pin later. The tree stage takes the gates' clock pins off
+``clk`` before it hangs the band's sinks on the trunk, places each gate at its
+tile's pin, feeds it from the group buffer and gives it the kit's
+``ICGx8DC_ASAP7_75t_SL``. The leaf gates' cell swap, cloning, splitting and
+padding leave the tile gates alone. On the pin's load of about 6 fF the
+``ICGx8DC`` switches 3.6 to 3.9 ps sooner than the ``BUFx16f_ASAP7_75t_SL``
+that it replaces at SS, TT and FF (17.3 against 21.2 ps at SS), and its larger
+clock pin costs the group buffer 2 to 4 ps, so by estimate the tile pins keep
+their arrival within about 1 ps and the top keeps its 395 ps. The leaf gates'
+``ICGx5_ASAP7_75t_SL`` would add about 6 ps at SS and the wrapper's
+``ICGx1_ASAP7_75t_R`` about 40 ps.
+
+The enable of tile gate ``t`` is a flop at the top (``tile_clock_on[t]``),
+placed beside the gate, which drives the gate's enable pin with no logic
+between. ``rst_n`` sets it. Its next value is high while any of the following
+holds and for eight cycles after:
+
+* the ``rst_n`` pin, the registered core reset or the tile's column reset is
+  low;
+* a write to WEIGHTS is in its access cycle, or ``weight_write[t]`` is high;
+* a write to CONTROL with a pass code is in its access cycle, or
+  ``command_valid`` is high;
+* the sequencer is busy;
 * the tile's ``busy`` output is high.
 
-Every signal into a tile that can change while its gate is closed reaches
-the tile at least one cycle after the enable register is set, so the first
-edge that the tile sees after a closed period already samples it. The
-gates' test enable is ``scan_en``, so every tile shifts with its gate
-closed. Each tile gate stands beside its tile's clock pin in place of the
-pin buffer of the tile branch, which keeps the insertion delay to the tile
-pin. The tile's own gates take their enables from flops in the tile, which
-hold their value while the tile gate is closed.
+Each term is a ``clk`` register, or is decoded from ``clk`` registers, one
+stage ahead of the tile input that it covers. ``tile_clock_on`` is thus set
+at the edge that first launches that input, and the tile's first edge after
+a closed period samples it. A weight write, for example, is decoded in the
+cycle after the synchronized request is first seen. The next edge sets
+``tile_clock_on`` and launches ``weight_write``, and the tile's first edge
+takes the write one cycle later. Reads and writes to STATUS or RADIAL_TABLE
+reach no tile and leave the gates closed, so a host that polls STATUS does
+not restart the tiles' trees. The column reset term keeps the gate open for
+the edge that takes the release of ``rst_n`` into the tile's own reset
+register. Without that edge the tile would stay in reset while its gate is
+closed and drop the first weight write after it.
+
+Some of the tile's own gates take their enables straight from its inputs
+(``op_valid``, ``wt_write``, ``wt_index`` and ``wt_swap``), the others from
+its flops. While the tile gate is closed its output is low, so every leaf
+gate's latch is transparent and passes no edge. At the first edge after the
+tile gate opens each leaf latch closes on the enable of that cycle, at the
+edge at which the tile's flops sample their inputs, so the two gates in
+series give no glitch and no stale enable. The tile's outputs hold while its
+gate is closed. The gate closes only after ``busy`` has been low for eight
+cycles, so ``upd_valid`` and ``res_valid`` are then low, and ``nu_ready`` is
+read only in node-update passes, which keep the gate open.
+
+The enable flop is clocked with the band's registers, 100 to 200 ps after the
+gate's clock pin. The gate's setup check loses that much of the cycle and its
+hold check gains it. The tile gates' test enable is ``scan_en``. In ``shift``
+every tile gate passes the clock whatever ``tile_clock_on`` holds, so all 64
+tile chains shift.
 
 The block has one supply pair. A tile has M1 and M2 rails, M5 straps and a
 ring on M4 and M5, with its supply pins on M5. M4 straps across the rows were
