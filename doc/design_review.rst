@@ -126,7 +126,10 @@ and gates are in the RTL. Test names are the testbench's runs
      - Each tile instance draws its measured full-load power at its M5
        supply pins in the top's analysis, and a run in which any tile draws
        no current fails.
-     - Top IR analysis (not yet run)
+     - Top IR analysis of run 30 (``signoff run`` under ``make
+       signoff``): with each tile drawing its measured power the top drew
+       190.5 mW, against 129.4 mW in a run that counted no tile current,
+       and dropped 2.30% on VDD and 2.42% on VSS
    * - G1
      - A term taken from the tile's own input pulse opens the gate one edge
        late. A weight write whose request the synchronizer shows at edge S
