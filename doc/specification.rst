@@ -565,7 +565,10 @@ middle of the band and a balanced distribution to the eight tile clock pins
 and the band's sinks, allowing for the tiles' own insertion delay. Insertion
 delay from the corner pin is at most 595 ps and skew at most 100 ps,
 measured flat over both levels at every corner. The tile's budget is 200 ps
-from its clock pin to its flops at SS, which leaves the top about 395 ps.
+from its clock pin to its flops at SS, which leaves the top about 395 ps. On
+the routed tile of run 31, with its extracted parasitics, the tree reaches
+its registers 160.4 to 197.1 ps after the pin at SS, 122.5 to 150.9 ps at TT
+and 101.9 to 127.8 ps at FF.
 
 Clock gates are the kit's integrated gate behind a wrapper, with ``scan_en``
 on the test enable. Each lane, register group, column port and bank adder
