@@ -227,12 +227,12 @@ top-droute: top-groute
 	  $(TOP_BUILD)/5_route.odb,$(call openroad_stage,top,droute))
 
 # Setup and hold misses left after routing are repaired on the routed
-# database, and only the nets of changed cells are routed again.
-# The top's ECO clears from its first run the registers listed in
-# flow/top/eco_clear.txt, on which earlier runs of it stopped.
+# database. The top's ECO then routes again from the guides
+# (ECO_ROUTE_FROM_GUIDES), and its closing ECO reroutes only the nets of
+# changed cells.
 top-eco: top-droute
-	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_ROOT)/top/eco_clear.txt,\
-	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call eco_stage,top,eco,--clear $(FLOW_ROOT)/top/eco_clear.txt))
+	$(call run_stage,top,eco,$(TOP_INPUTS) $(TOP_BUILD)/droute.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_split.tcl $(FLOW_SCRIPTS)/eco_route.tcl,\
+	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
 top-close: top-eco
 	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh,\

@@ -151,6 +151,17 @@ if {[info exists ::env(ECO_CLEAR_INSTS)]} {
     }
   }
 }
+# With ECO_ROUTE_FROM_GUIDES set, every net loses its wires and the route
+# starts from the guides, as the first detailed route does. Routing on
+# from the routed top stopped with DRT-1231 (eco_route.tcl) on pins that
+# the ECO had not touched: a worker takes in a routed net's pin whose
+# access points all lie outside the worker's box.
+if {[info exists ::env(ECO_ROUTE_FROM_GUIDES)] && $::env(ECO_ROUTE_FROM_GUIDES)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

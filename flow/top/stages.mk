@@ -178,10 +178,16 @@ export ECO_CLOCK_BUFFER      = BUFx16f_ASAP7_75t_SL
 # Buffer removal in the ECO's timing repair stopped the incremental route
 # with GRT-0703 on run 16 (eco.tcl).
 export ECO_SKIP_BUFFER_REMOVAL = 1
-# Instances whose nets the ECO and the closing ECO reroute along with their
-# own: on run 25 the ECO's route stopped with DRT-1231 on these registers'
-# SE pins (eco_route.tcl), and on run 25f the closing ECO's on the first.
-# A name not in the database is reported and left out.
+# The ECO reroutes the whole top from its guides (eco.tcl). Routing on
+# from the routed top, run 30's ECO stopped four times on DRT-1231 and
+# probe 31p's once, each at a register's SE or SI pin that the ECO had not
+# touched, and each stop cost a run of the stage.
+export ECO_ROUTE_FROM_GUIDES = 1
+# Instances whose nets the closing ECO reroutes along with its own, since
+# it routes on from the ECO's route: on run 25 the ECO's route stopped
+# with DRT-1231 on these registers' SE pins (eco_route.tcl), and on run
+# 25f the closing ECO's on the first. A name not in the database is
+# reported and left out.
 export ECO_CLEAR_INSTS       = {u_geometry.g_basis\[1\].g_entry\[2\].basis\[15\]$$_DFF_P_} \
                                {u_feeder_column_1.g_slot\[2\].g_part\[2\].north_b\[11\]$$_DFF_P_}
 # The closing ECO, as at the tile (eco_close.tcl).
