@@ -28,6 +28,11 @@ OP_FIGURE = 0x08
 OP_CYCLES = 0x09
 OP_END = 0xFF
 
+# Stream patterns of EDGES, LOAD and STORE
+PATTERN_PLAIN = 0
+PATTERN_ALTERNATE = 1
+PATTERN_FULL_RATE = 2
+
 
 # Products of an edge in the embedding and the interaction passes
 EMBED_PRODUCTS = 33
@@ -172,31 +177,33 @@ class Case:
         self.spend(TRANSFER_CYCLES)
         self.pass_shape = None
 
-    def edges(self, records, gap=0):
+    def edges(self, records, gap=0, pattern=PATTERN_PLAIN):
         first = len(self.records)
         self.records.extend(records)
         if self.pass_shape is not None:
             raise RuntimeError("stream pass sent in more than one part in case %s" % self.name)
         self.block.edges(records)
+        if pattern == PATTERN_ALTERNATE:
+            gap = max(gap, 1)
         spacing = max(EMBED_INTERVAL, gap + 1)
         self.pass_shape = (self.block.edge_count, EMBED_INTERVAL, spacing, len(records), 0)
-        self.operation(OP_EDGES, gap << 64 | len(records) << 32 | first)
+        self.operation(OP_EDGES, pattern << 80 | gap << 64 | len(records) << 32 | first)
         self.spend(len(records) * max(gap + 1, EMBED_INTERVAL))
         self.pass_start = self.cycles
         self.pass_work = PASS_DRAIN_CYCLES
 
-    def load(self, beats, stall=0):
+    def load(self, beats, stall=0, pattern=PATTERN_PLAIN):
         first = len(self.beats_in)
         self.beats_in.extend(beats)
         self.block.load(beats)
-        self.operation(OP_LOAD, stall << 64 | len(beats) << 32 | first)
-        self.spend(len(beats) * (2 if stall else 1))
+        self.operation(OP_LOAD, pattern << 80 | stall << 64 | len(beats) << 32 | first)
+        self.spend(len(beats) * (2 if stall or pattern == PATTERN_ALTERNATE else 1))
 
-    def store(self, count=mpt.TENSOR_BEATS, stall=0):
+    def store(self, count=mpt.TENSOR_BEATS, stall=0, pattern=PATTERN_PLAIN):
         first = len(self.beats_out)
         self.beats_out.extend(self.block.store(count))
-        self.operation(OP_STORE, stall << 64 | count << 32 | first)
-        self.spend(count * (2 if stall else 1))
+        self.operation(OP_STORE, pattern << 80 | stall << 64 | count << 32 | first)
+        self.spend(count * (2 if stall or pattern == PATTERN_ALTERNATE else 1))
 
     def idle(self, cycles):
         self.operation(OP_IDLE, cycles)
@@ -210,14 +217,14 @@ class Case:
         self.start(code)
         self.wait_idle()
 
-    def run_store(self, stall=0):
+    def run_store(self, stall=0, pattern=PATTERN_PLAIN):
         self.start(mpt.STORE)
-        self.store(stall=stall)
+        self.store(stall=stall, pattern=pattern)
         self.wait_idle()
 
-    def run_load(self, beats, stall=0):
+    def run_load(self, beats, stall=0, pattern=PATTERN_PLAIN):
         self.start(mpt.LOAD)
-        self.load(beats, stall)
+        self.load(beats, stall, pattern)
         self.wait_idle()
 
     # Files

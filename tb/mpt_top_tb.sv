@@ -41,6 +41,11 @@ module mpt_top_tb;
     localparam logic [7:0] OP_CYCLES    = 8'h09;
     localparam logic [7:0] OP_END       = 8'hFF;
 
+    // Stream patterns of EDGES, LOAD and STORE
+    localparam int PATTERN_PLAIN     = 0;
+    localparam int PATTERN_ALTERNATE = 1;
+    localparam int PATTERN_FULL_RATE = 2;
+
     // Case file depths
     localparam int PROGRAM_DEPTH = 32768;
     localparam int EDGE_DEPTH    = 16384;
@@ -60,6 +65,7 @@ module mpt_top_tb;
     localparam int TRANSFER_CYCLES  = 64;
     localparam int RESET_CYCLES     = 60;
     localparam int QUIET_CYCLES     = 200;
+    localparam int TAIL_CYCLES      = 16;
     localparam int MAX_ERRORS       = 20;
 
     // cfg_clk starts at an odd offset so that its edges never coincide with
@@ -553,8 +559,12 @@ module mpt_top_tb;
     // Drivers change inputs at falling edges of clk and read edge_ready,
     // s_axis_tready and the m_axis outputs there, so a beat offered with
     // ready high is taken at the next rising edge.
-    task automatic send_edges(input int first, input int count, input int gap);
+    task automatic send_edges(input int first, input int count, input int gap, input int pattern = PATTERN_PLAIN);
         int stalled;
+        if (pattern == PATTERN_ALTERNATE) begin
+            send_edges_toggled(first, count);
+            return;
+        end
         @(negedge clk);
         for (int index = first; index < first + count; index++) begin
             edge_valid = 1'b1;
@@ -578,10 +588,69 @@ module mpt_top_tb;
         edge_valid = 1'b0;
     endtask
 
-    task automatic send_beats(input int first, input int count, input int stall);
+    // edge_valid toggles every cycle whatever edge_ready does, and a record
+    // stays on edge_data until it is taken. The intake's pace makes
+    // edge_ready fall and rise, and both mismatched phases must occur, or
+    // the slice was never made to hold a record.
+    task automatic send_edges_toggled(input int first, input int count);
+        int index;
+        int stalled;
+        int refused;
+        int unused;
+        index   = first;
+        stalled = 0;
+        refused = 0;
+        unused  = 0;
+        @(negedge clk);
+        edge_valid = 1'b1;
+        while (index < first + count) begin
+            edge_data = edge_records[index];
+            if (edge_valid && edge_ready) begin
+                index   = index + 1;
+                stalled = 0;
+            end else begin
+                if (edge_valid) begin
+                    refused = refused + 1;
+                end else if (edge_ready) begin
+                    unused = unused + 1;
+                end
+                stalled = stalled + 1;
+                if (stalled > STALL_CYCLES) begin
+                    fail_stuck($sformatf("edge record %0d not taken within %0d cycles", index, STALL_CYCLES));
+                    edge_valid = 1'b0;
+                    return;
+                end
+            end
+            @(negedge clk);
+            edge_valid = ~edge_valid;
+        end
+        edge_valid = 1'b0;
+        $display("edge records %0d to %0d, edge_valid toggled: %0d cycles refused by edge_ready, %0d cycles ready with no record",
+                 first, first + count - 1, refused, unused);
+        if (refused == 0 || unused == 0) begin
+            fail($sformatf("edge records %0d to %0d never met edge_ready in both phases (%0d refused, %0d unused)",
+                           first, first + count - 1, refused, unused));
+        end
+    endtask
+
+    // A full-rate stretch must move one beat every cycle
+    task automatic check_rate(input string stream, input int first, input int count, input int span,
+                              input int pattern);
+        $display("%s beats %0d to %0d: %0d beats in %0d cycles", stream, first, first + count - 1, count, span);
+        if (pattern == PATTERN_FULL_RATE && span != count) begin
+            fail($sformatf("%s beats %0d to %0d at full rate took %0d cycles, expected %0d",
+                           stream, first, first + count - 1, span, count));
+        end
+    endtask
+
+    task automatic send_beats(input int first, input int count, input int stall, input int pattern = PATTERN_PLAIN);
         logic [31:0] state;
         int          stalled;
-        state = stall;
+        int          first_taken;
+        int          last_taken;
+        state       = stall;
+        first_taken = 0;
+        last_taken  = 0;
         @(negedge clk);
         for (int index = first; index < first + count; index++) begin
             if (stall != 0) begin
@@ -605,24 +674,46 @@ module mpt_top_tb;
                     return;
                 end
             end
+            if (index == first) begin
+                first_taken = cycle;
+            end
+            last_taken = cycle;
             @(negedge clk);
+            if (pattern == PATTERN_ALTERNATE) begin
+                s_axis_tvalid = 1'b0;
+                @(negedge clk);
+            end
         end
         s_axis_tvalid = 1'b0;
         s_axis_tlast  = 1'b0;
+        if (pattern != PATTERN_PLAIN) begin
+            check_rate("input", first, count, last_taken - first_taken + 1, pattern);
+        end
     endtask
 
-    task automatic take_beats(input int first, input int count, input int stall);
+    // Stores with a pattern take a whole pass 7, so no beat may follow
+    // their last one.
+    task automatic take_beats(input int first, input int count, input int stall, input int pattern = PATTERN_PLAIN);
         logic [31:0] state;
         int          index;
         int          stalled;
         int          mismatches;
-        state      = stall;
-        index      = first;
-        stalled    = 0;
-        mismatches = 0;
+        int          first_taken;
+        int          last_taken;
+        logic        phase;
+        state       = stall;
+        index       = first;
+        stalled     = 0;
+        mismatches  = 0;
+        first_taken = 0;
+        last_taken  = 0;
+        phase       = 1'b1;
         @(negedge clk);
         while (index < first + count) begin
-            if (stall != 0) begin
+            if (pattern == PATTERN_ALTERNATE) begin
+                m_axis_tready = phase;
+                phase         = ~phase;
+            end else if (stall != 0) begin
                 state = next_random(state);
                 m_axis_tready = (state[2:0] >= 3'd3);
             end else begin
@@ -637,8 +728,12 @@ module mpt_top_tb;
                                        m_axis_tdata, m_axis_tlast));
                     end
                 end
-                index   = index + 1;
-                stalled = 0;
+                if (index == first) begin
+                    first_taken = cycle;
+                end
+                last_taken = cycle;
+                index      = index + 1;
+                stalled    = 0;
             end else begin
                 stalled = stalled + 1;
                 if (stalled > STALL_CYCLES) begin
@@ -647,6 +742,18 @@ module mpt_top_tb;
                 end
             end
             @(negedge clk);
+        end
+        if (pattern != PATTERN_PLAIN) begin
+            repeat (TAIL_CYCLES) begin
+                m_axis_tready = phase | (pattern == PATTERN_FULL_RATE);
+                phase         = ~phase;
+                if (m_axis_tvalid !== 1'b0) begin
+                    fail($sformatf("m_axis_tvalid high after output beat %0d, the last of the pass", first + count - 1));
+                    break;
+                end
+                @(negedge clk);
+            end
+            check_rate("output", first, count, last_taken - first_taken + 1, pattern);
         end
         m_axis_tready = 1'b0;
         if (mismatches > 8) begin
@@ -731,21 +838,21 @@ module mpt_top_tb;
                         $readmemh({case_directory, "/edges.hex"}, edge_records);
                         edges_loaded = 1'b1;
                     end
-                    send_edges(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]));
+                    send_edges(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]), int'(word[95:80]));
                 end
                 OP_LOAD: begin
                     if (!inputs_loaded) begin
                         $readmemh({case_directory, "/tensors_in.hex"}, input_beats);
                         inputs_loaded = 1'b1;
                     end
-                    send_beats(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]));
+                    send_beats(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]), int'(word[95:80]));
                 end
                 OP_STORE: begin
                     if (!outputs_loaded) begin
                         $readmemh({case_directory, "/expected_out.hex"}, expected_beats);
                         outputs_loaded = 1'b1;
                     end
-                    take_beats(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]));
+                    take_beats(int'(word[31:0]), int'(word[63:32]), int'(word[79:64]), int'(word[95:80]));
                 end
                 OP_IDLE: begin
                     repeat (int'(word[31:0])) @(negedge clk);
