@@ -50,7 +50,7 @@
       "+test=node_large",
       "+test=groups",
       "+test=runs",
-      "+test=streams",
+      "+test=slices",
       "+test=regport",
       "+test=reset_core",
       "+test=reset_cfg"

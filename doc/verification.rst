@@ -41,8 +41,12 @@ node_large      node update with large and saturated sums, X = 0.5 I and        
 groups          two channel groups with the weight swap, WEIGHTS_READY set late       R5, N3
                 on a 100-edge domain
 runs            runs of one edge, FIGURE edge_cycles                                  R7
-streams         starvation on ``s_axis``, back-pressure on ``m_axis``, tlast out
-                of place
+slices          the streams case (starvation on ``s_axis``, back-pressure on
+                ``m_axis``, tlast out of place), then the register slices with
+                ``edge_valid`` toggled every cycle, ``m_axis_tready`` on
+                alternate cycles for a whole pass 7, ``s_axis_tvalid`` on
+                alternate cycles, and loads and stores at full rate, which must
+                move one beat a cycle, on edges whose order shows in the sums
 regport         back-to-back transfers with changing data, writes during a pass,      R4
                 CMD_ERROR, TABLE_ERROR, write-1-to-clear
 reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in the     R4, N2
@@ -52,6 +56,13 @@ reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in     
 basis_limits    table entries whose slopes carry both basis values past full scale,  
                 high and low, so that the basis saturation is exercised
 ==============  ====================================================================  =============
+
+Sign-off allows a testbench twelve runs, so the streams case runs at the
+start of the slices run. A beat that a slice loses or repeats shifts every
+later beat, which the comparison with the model's beats finds, and a lost or
+repeated edge changes EDGE_COUNT and the sums. The run checks no latency,
+because the specification gives none for a whole stream path, and it passes
+on the RTL of commit 72ea829, which has no slices yet.
 
 3 Coverage
 ==========

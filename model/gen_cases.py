@@ -976,8 +976,110 @@ def case_basis_limits():
     return case
 
 
+def node_results(records, table, weights):
+    """Pass 5 results of an embedding pass over records, from empty banks."""
+    decoded = [mpt.decode_record(word) for word in records if not word & mpt.NO_EDGE_BIT]
+    banks = [[[0] * mpt.VALUES for _ in range(mpt.ATOMS)] for _ in range(mpt.CHANNELS)]
+    for tile, updates in enumerate(mpt.message_pass(decoded, table, weights)):
+        mpt.apply_updates(banks[tile], updates)
+    return [[mpt.node_update(sums) for sums in bank] for bank in banks]
+
+
+def chain_domain(rng, plus, minus, start):
+    """Pair edges, then a chain of edges (a, a + 1) whose order shows in the sums.
+
+    Edges in entry plus give scalar messages of +100 and edges in entry minus
+    of -100. Each pair edge (2k, 2k + 1) adds +100 to both its atoms. Atom a
+    then takes the chain's messages of edges (a - 1, a) and (a, a + 1), whose
+    entries alternate. Its scalar sum saturates at 128 and ends at 28 when the
+    positive message comes first, and ends at 100 when the negative one does.
+    A swap of two chain edges reverses that order at their common atom.
+    """
+    records = [mpt.edge_record(2 * k, 2 * k + 1, *entry_displacement(rng, plus))
+               for k in range(mpt.ATOMS // 2)]
+    entries = (start, minus if start == plus else plus)
+    records += [mpt.edge_record(atom, atom + 1, *entry_displacement(rng, entries[atom % 2]))
+                for atom in range(mpt.ATOMS - 1)]
+    return close_list(records)
+
+
+def check_chain_order(records, table, weights):
+    """Every swap of two neighbouring chain edges must change the pass 5 results."""
+    results = node_results(records, table, weights)
+    chain = len(records) - (mpt.ATOMS - 1)
+    for index in range(chain, len(records) - 1):
+        swapped = list(records)
+        swapped[index], swapped[index + 1] = swapped[index + 1] & ~mpt.END_BIT, swapped[index]
+        swapped[-1] |= mpt.END_BIT
+        if node_results(swapped, table, weights) == results:
+            raise RuntimeError("slices: a swap of records %d and %d leaves the results unchanged"
+                               % (index, index + 1))
+
+
+def case_slices():
+    rng = random.Random(1012)
+    case = Case("slices")
+
+    # Bases 0 and 1 are +6.25 in entry 8 and -6.25 in entry 10. Weights of
+    # 7.99976 on both give scalar filters of +-100.0 in every channel, and
+    # the other two filters take small random weights.
+    plus, minus = 8, 10
+    table = [None] * mpt.TABLE_ENTRIES
+    for idx, sign in ((plus, 1), (minus, -1)):
+        table[idx] = [(sign * q12(6.25), 0)] * 2 + [(q12(rng.uniform(-1.0, 1.0)), q12(rng.uniform(-1.0, 1.0)))
+                                                    for _ in range(mpt.BASES - 2)]
+    weights = []
+    for _ in range(2):
+        group = []
+        for channel in range(mpt.CHANNELS):
+            scalar = [32767] * 2 + [0] * (mpt.BASES - 2)
+            group.append(scalar + [q12(rng.uniform(-0.5, 0.5)) for _ in range(mpt.WEIGHTS - mpt.BASES)])
+        weights.append(group)
+    toggled = chain_domain(rng, plus, minus, plus)
+    full_rate = chain_domain(rng, plus, minus, minus)
+    check_chain_order(toggled, table, weights[0])
+    check_chain_order(full_rate, table, weights[1])
+
+    # The case follows the streams case in the same run, so it rewrites
+    # every state that it uses
+    case.clear_status()
+    case.write_table(table, (plus, minus))
+    case.write_weights(weights[0])
+    case.ready()
+    case.read(mpt.STATUS, ~mpt.SWEEP)
+
+    case.note("edge_valid toggled every cycle, m_axis_tready on alternate cycles")
+    case.start(mpt.EMBED_STREAM)
+    case.edges(toggled, pattern=PATTERN_ALTERNATE)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store(pattern=PATTERN_ALTERNATE)
+
+    case.note("edges at full rate, store at full rate")
+    case.write_weights(weights[1])
+    case.ready()
+    case.start(mpt.EMBED_STREAM)
+    case.edges(full_rate)
+    case.wait_idle()
+    case.read(mpt.EDGE_COUNT)
+    case.read(mpt.STATUS)
+    case.run(mpt.UPDATE_EMBED)
+    case.run_store(pattern=PATTERN_FULL_RATE)
+
+    case.note("s_axis_tvalid on alternate cycles, then loads and stores at full rate")
+    case.run_load(tensor_beats(random_tensors(rng, 2.0)), pattern=PATTERN_ALTERNATE)
+    case.read(mpt.STATUS)
+    case.run_store(pattern=PATTERN_ALTERNATE)
+    case.run_load(tensor_beats(random_tensors(rng, 2.0)), pattern=PATTERN_FULL_RATE)
+    case.read(mpt.STATUS)
+    case.run_store(pattern=PATTERN_FULL_RATE)
+    return case
+
+
 CASES = (case_workload, case_quarter, case_idle, case_framing, case_node_large, case_groups,
-         case_runs, case_streams, case_smoke, case_regport, case_basis_limits)
+         case_runs, case_streams, case_smoke, case_regport, case_basis_limits, case_slices)
 
 
 def main():

@@ -1331,6 +1331,13 @@ module mpt_top_tb;
         case (test_name)
             "reset_core": reset_core_test();
             "reset_cfg":  reset_cfg_test();
+
+            // Sign-off allows twelve runs, so the streams case runs here
+            // ahead of the slices case.
+            "slices": begin
+                run_case("streams");
+                run_case("slices");
+            end
             default:      run_case(test_name);
         endcase
 
