@@ -25,8 +25,9 @@ model-test:
 	rm -rf build/cases && $(PYTHON) model/gen_cases.py --out build/cases
 	diff -r --exclude='unit_*' --exclude=floorplan_bad --exclude=reset_x --exclude=cells_bad --exclude=scan_shift --exclude=flat_bad --exclude=utilization_bad --exclude=power_bad --exclude=signoff_stub --exclude=README.rst build/cases tests/cases
 
+# Every unit test runs, whatever an earlier one gives
 unit-test:
-	for test in tests/unit/*/run.sh; do bash $$test || exit 1; done
+	status=0; for test in tests/unit/*/run.sh; do bash $$test || status=1; done; exit $$status
 
 # Four-state reset check, which must pass on the RTL and fail on a copy
 # with one control register's reset removed

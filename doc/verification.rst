@@ -64,6 +64,45 @@ repeated edge changes EDGE_COUNT and the sums. The run checks no latency,
 because the specification gives none for a whole stream path, and it passes
 on the RTL of commit 72ea829, which has no slices yet.
 
+2.1 Tile clock gates
+--------------------
+
+The tile gates of the specification (section 8) are checked by
+``tests/unit/tile_gate``, which CI runs with the unit tests. Its bench
+instantiates the top-level testbench, probes ``u_tile_gate_0`` to
+``u_tile_gate_7``, ``tile_clock_on`` and the tile ports by hierarchical
+name, and repeats every run of the table above. The testbench itself never
+reaches inside the design, as sign-off requires, so that it runs unchanged
+on netlists, where synthesis has flattened and renamed these nets. A tile's
+gate counts as open at an edge when the tile's clock pin is high an eighth
+of a period after the edge. A fault counts in the testbench's errors. The
+checks are listed below.
+
+============  ==============================================================  ==============
+Check         Condition                                                       Runs
+============  ==============================================================  ==============
+Transfers     The gate passes every edge at which the tile samples            all
+              ``op_valid``, ``nu_valid``, ``wt_write``, ``wt_swap``,
+              ``res_valid`` or ``busy`` high, a completed ``upd_valid`` and
+              ``upd_ready`` handshake, or an input that changed in the
+              cycle before.
+Wiring        Each gate's enable equals its bit of ``tile_clock_on`` (one     all
+              bit for all tiles, or one each), its test enable is
+              ``scan_en``, and its output is the tile's clock pin.
+Closing       In every stretch of 1,000 or more quiet cycles (no pass, no     all, reported
+              register transfer and no stream offered), each gate is          in idle and
+              closed for more than half the cycles. The idle run must         quarter
+              hold such a stretch, and every gate must close in it.
+Opening       Every tile receives operands and is busy, so that the           quarter,
+              transfer check had something to check.                          workload
+============  ==============================================================  ==============
+
+The idle and quarter runs print ``FIGURE tile_gate_closed_N``, the share of
+cycles in which gate ``N`` was closed, and ``FIGURE tile_gate_idle_closed_N``
+over the idle stretches where there are any. On the RTL of commit 72ea829,
+which has no tile gates yet, the bench stops at its build on the missing
+names, so the check fails.
+
 3 Coverage
 ==========
 
