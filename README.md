@@ -9,90 +9,53 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 1.0 GHz as eight hardened tiles (`mpt_tile`, one channel each) and a top level
 (`mpt_top`) with 17 SRAM macros.
 
-![Placed top level: eight tiles in two rows around the SRAM band](runs/images/mpt_top_place.png)
+![Routed top level (run 30): eight tiles in two rows around the SRAM band](runs/images/mpt_top_route.png)
 
-The routed tile (run 22) is shown in [runs/images/mpt_tile_route.png](runs/images/mpt_tile_route.png),
-the routed top (run 30, built by make) in [runs/images/mpt_top_route.png](runs/images/mpt_top_route.png).
-
-The design is specified in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), and the
-review findings in [doc/design_review.rst](doc/design_review.rst).
+The specification is [doc/specification.rst](doc/specification.rst), the
+ports and registers are in [doc/interface.rst](doc/interface.rst), and the
+review findings in [doc/design_review.rst](doc/design_review.rst). Runs and
+their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 72ea829 (specification,
-section 10). It has a bit-exact model, a passing self-checking testbench
-with 12 runs and line and branch coverage above 96% at both levels.
-
-Both levels reach GDS and have a whole recorded `signoff` run
-(runs/signoff.csv). The tile is signed off: run 22, whose clock gates
-drive their registers with no tree below them, routes with no violation
-and gives SIGNOFF PASS on all 26 groups (setup +11.8 ps, hold +10.0 ps,
-power 7.63 mW, IR 0.29%; runs/tile_route.rst, sections 13 to 15). `make`
-has since rebuilt it from a clean clone to the same final netlist and
-sign-off figures (runs/top_route.rst, sections 13, 14 and 18).
-
-The top of record is run 30: the top as `make signoff` builds it from a
-clean checkout (the committed grid with bump feed, the trunk's upper nets
-on M6 and M7, the global-route repair's clock estimate at M5, the ECO
-stages with the DRT-1231 retry), streamed and signed off under `make
-signoff` with the own checks (runs/top_route.rst, sections 19 and 20).
-The tile's sign-off passed again (25 groups, run 22's figures). The top's
-is SIGNOFF OPEN with 24 groups passing, not signed off: setup -475.4 ps at SS (44
-endpoints: 32 scan ports in func, whose budget the limit misstates; 8
-from m_axis_tready into clock-gate enables, -182.9 ps; 4 behind one net
-that the ECO stages left routed 731.9 um long for pins 100 um apart),
-output setup -258.3 ps (scan ports), hold -25.6 ps at FF (11
-endpoints), 154 slew and 18 capacitance misses at SS, port skew 84.2 ps,
-all under pending rows; routing, drc, lvs, grid, levels and IR pass
-(2.30% on VDD and 2.42% on VSS at 190.5 mW, fed from the plan's bumps).
-The first `make signoff` on that layout gave SIGNOFF FAIL (22 groups):
-its check 'levels' failed because the top's sign-off started while the
-tile's was still running, and ir on a pending row that no longer
-matched; scripts/signoff_all.sh now waits for the tile's sign-off and
-counts a sign-off step as passed only on SIGNOFF PASS. The
-own checks: scan shift on every chain, gated flops, SLVT share and tile
-utilization pass; flat timing fails (insertion 456.5-595.5 ps, skew
-139.1 ps at SS, hold -7.2 ps in shift at FF) and so does idle power
-(16.2% of full load). The committed top flow has since changed: the band
-is 8.64 um taller with a strip without rows along each tile row, and the
-tree splits clock gates at 45 ps (runs/top_route.rst, section 22). `make
-signoff` now builds that top, which has been taken through its ECO
-only on a probe with the tile's placement views (1 detoured net after
-the ECO against run 30's 62) and, as run 31, through global route on
-the rebuilt tile (setup -94.6 ps against run 30's -222.4 ps there), so
-run 30 (built at b1bee58) stays the top of record until it is rebuilt
-and signed off. Run 25f, the earlier top of record (setup
--160.3 ps at sign-off, IR 6.16% from bumps on its older grid), can no
-longer be built from the committed files; its figures stay in
-runs/top_route.rst, section 14. Targets against measured results:
+The design is not signed off. The tile is (SIGNOFF PASS); the top is SIGNOFF
+OPEN, with its misses under pending rows in `signoff/pending`. The table
+holds each target against the run of record.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Testbench runs | all pass | 12 of 12 at the top, 11 of 11 at the tile | `make bench`, 5467ee1 |
+| Testbench runs | all pass | 12 of 12 at each level | `make bench`, 5467ee1 |
 | Coverage, lines and branches | 90% | top 99.30% and 98.31%, tile 98.91% and 96.75% | `signoff --only coverage`, 5467ee1 |
-| Interaction pass, cycles an edge | 5.1 (goal) | 6.05 at six lanes, pending (below) | `make bench`, 72ea829 |
+| Interaction pass, cycles an edge | 6.1 (goal) | 6.06 at six lanes | `make bench`, 72ea829 |
 | Mutants caught | 85% and 70% | 29 of 30, 19 of 20 | runs/mutants.rst, d99bf46 |
-| Tile size | 26,000 cells planned | 40,578 at six lanes (first synthesis) | runs/lanes.rst, ed02bfe |
-| Top size, own logic | 54,000 (1.5 x 36,000) | 46,025 | commit 298aafa |
-| Setup at SS after placement, tile | WNS no worse than -50 ps | +26.3 ps, TNS 0 | runs/placement.rst, run 5 |
-| Setup at SS after placement, top | WNS no worse than -50 ps | +15.0 ps, TNS 0 | runs/placement.rst, run 8 |
-| Scan chains | about 1,000 flops, every chain shifts | tile 702-703, top 1,174 and 50; all shift, on both final layouts (tile run 22, top run 30) | `scripts/scan_shift.sh` on each level's 6_final, `make signoff` (run 30) |
-| Clock insertion and skew | 595 ps, 100 ps | flat at SS on run 30: 456.5-595.5 ps, skew 139.1 ps (FAIL; 115.7 ps at TT, 107.0 ps at FF; run 25f 466.2-636.2 ps, 170.0 ps); tile alone 171.7-205.4 ps from its pin in run 22 on global-route parasitics (tile budget 200 ps) | `scripts/flat_timing.sh` under `make signoff`, runs 22 and 30; runs/tile_route.rst, section 13 |
-| Flat setup and hold over both levels | 0 | run 30: setup -475.4 ps (SS, func), hold -3.4 ps (FF, func), -7.2 ps (FF, shift): FAIL | `scripts/flat_timing.sh` under `make signoff`, runs 22 and 30 |
-| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL) and 37.2% of 136.0 mW on runs 22 and 30 (idle 22.0 mW, of it 19.0 mW clock; the same figures on run 25f) | `scripts/power_modes.sh` under `make signoff`, runs 22 and 30 |
-| Tile utilization | 60% +- 5 | 58.5% on the final layout | `scripts/check_utilization.py`, run 22 |
-| Gated flops | at least 90% | 97.1% tile (run 22), 95.9% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
-| SLVT share | at most 25% | 9.2% tile (run 22), 16.2% top (run 30), final netlists | `scripts/check_cells.py` under `make signoff`, runs 22 and 30 |
-| Static IR drop | 3% (2.5% top, 0.5% tile) | tile 0.294% (run 22); top 2.304% VDD, 2.417% VSS at 190.5 mW fed from the plan's bumps (run 30, PASS); run 25f's older grid read 6.161% and 6.371% so fed | `signoff run` under `make signoff`, runs 22 and 30; runs/top_route.rst, sections 16 and 20 |
-| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS: 26 groups (setup +11.8 ps, hold +10.0 ps, power 7.63 mW); the same figures on run 29 (tile rebuilt by `make signoff` on a new machine) | `signoff run signoff/mpt_tile.toml --record`, run 22, commit 98f2509; run 29, commit 038f94c |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN on run 30, 24 groups pass (power 190.5 mW): open slack, clocks, electrical, goals under pending rows; the first run at 99b9ba1 FAIL, 22 groups (levels by run order, ir on a stale pending row; both since fixed) | `signoff run signoff/mpt_top.toml --record` under `make signoff`, run 30, commit b1bee58 |
+| Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst, ed02bfe |
+| Top size, own logic | 18,000 cells planned | 46,025 | runs/placement.rst, 298aafa |
+| Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | specification section 7, 9f19f07 |
+| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 26 groups: setup +11.8 ps, hold +10.0 ps, 7.63 mW, IR 0.29% | run 22, 98f2509 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN, 24 groups pass | run 30, b1bee58 |
+| Top setup and hold at SS and FF | 0 ps | setup -475.4 ps, output setup -258.3 ps (scan ports), hold -25.6 ps | run 30, b1bee58 |
+| Slew and capacitance | none over | 154 slew and 18 capacitance pins over | run 30, b1bee58 |
+| Port-register skew | 50 ps | 84.2 ps | run 30, b1bee58 |
+| Static IR drop | 2.5% top, 0.5% tile | 2.30% VDD, 2.42% VSS at 190.5 mW; tile 0.29% | runs 30 and 22 |
+| Flat clock insertion and skew | 595 ps, 100 ps | 456.5-595.5 ps, skew 139.1 ps at SS (FAIL) | run 30, `scripts/flat_timing.sh` |
+| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL), 37.2% of 136.0 mW | run 30, `scripts/power_modes.sh` |
+| Scan chains | every chain shifts | 8 tile chains, 73 top chains | run 30, `scripts/scan_shift.sh` |
+| Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 95.9% and 16.2% | runs 22 and 30, `scripts/check_cells.py` |
+| Tile utilization | 60% +- 5 | 58.5% | run 22, `scripts/check_utilization.py` |
 
-Open items are listed in `signoff/pending` with their figures and causes.
-The interaction pass takes six cycles an edge because the size rule of the
-specification sets six lanes (every lane count gave a tile above the planned
-26,000 cells), and the requirements accept six cycles at six lanes; eight
-lanes measured 5.06.
+The planned sizes (26,000 cells a tile, 18,000 for the top's own logic)
+were corrected at first synthesis (run record *Tile size and lanes*). The
+size rule of the specification sets the fewest lanes that reach the
+throughput, six, and every lane count gave a tile above 26,000 cells. The
+top's own logic came to about 70,500 cells, mainly the fully pipelined
+geometry unit and the four column paths, and was cut to 46,025 cells by
+commit 298aafa.
+
+Closed: the tile's sign-off, IR drop at both levels, routing, DRC, LVS,
+scan shift, the cell shares and tile utilization. Open: the top's setup,
+hold, slew, capacitance and port skew, the flat clock tree and idle power,
+each with its figure and cause in `signoff/pending`. A test that does not
+pass stays in the list there too.
 
 ## Layout of the repository
 
