@@ -45,9 +45,9 @@ module mpt_top (
 
     // rst_n is registered here for the top's units and again for each
     // column, whose feeder column, column and two tiles share the copy. The
-    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid and the
-    // clk side of the register port, which must follow it from its first
-    // cycle.
+    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid, the clk
+    // side of the register port and the tile clock enables, which must
+    // follow it from its first cycle.
     //
     // A release reaches the top's units one cycle after the pin, the columns
     // after two and the tile logic after three, and nothing can start in
@@ -836,11 +836,109 @@ module mpt_top (
     );
 
     // =======================================================================
+    // Tile clock gates
+    // =======================================================================
+
+    // A term taken from a tile input would open the gate one edge late and
+    // lose a weight write. Every term is therefore a clk register, or a
+    // decode of one, a stage ahead of the tile input that it covers. Reads
+    // and STATUS or RADIAL_TABLE writes reach no tile and open no gate.
+    wire weights_access = access & access_write
+                        & (access_address[11:7] == 5'b01000) & (access_address[6:5] != 2'b11);
+    wire command_access = access & access_write
+                        & (access_address == 12'h000) & (access_data[2:0] != 3'd0);
+    wire tiles_open     = ~rst_n | ~core_rst_n | weights_access | command_access
+                        | command_valid | busy;
+
+    // Enable flops and hold counters, one copy per tile and each kept, so
+    // that every copy can be placed beside its gate. The enable drives the
+    // gate with no logic between.
+    reg [7:0] tile_clock_on;
+
+    genvar gate_tile;
+    generate
+        for (gate_tile = 0; gate_tile < 8; gate_tile = gate_tile + 1) begin : g_tile_clock
+            wire open = tiles_open | ~column_rst_n[gate_tile % 4]
+                      | weight_write[gate_tile] | tile_busy[gate_tile];
+
+            reg [3:0] hold;
+
+            (* keep *)
+            always @(posedge clk) begin
+                tile_clock_on[gate_tile] <= open | (hold != 4'd0);
+                if (open)
+                    hold <= 4'd8;
+                else if (hold != 4'd0)
+                    hold <= hold - 4'd1;
+            end
+        end
+    endgenerate
+
+    // Gates at the tile clock pins
+    wire [7:0] tile_clk;
+
+    mpt_clock_gate u_tile_gate_0 (
+        .clk       (clk),
+        .enable    (tile_clock_on[0]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[0])
+    );
+
+    mpt_clock_gate u_tile_gate_1 (
+        .clk       (clk),
+        .enable    (tile_clock_on[1]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[1])
+    );
+
+    mpt_clock_gate u_tile_gate_2 (
+        .clk       (clk),
+        .enable    (tile_clock_on[2]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[2])
+    );
+
+    mpt_clock_gate u_tile_gate_3 (
+        .clk       (clk),
+        .enable    (tile_clock_on[3]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[3])
+    );
+
+    mpt_clock_gate u_tile_gate_4 (
+        .clk       (clk),
+        .enable    (tile_clock_on[4]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[4])
+    );
+
+    mpt_clock_gate u_tile_gate_5 (
+        .clk       (clk),
+        .enable    (tile_clock_on[5]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[5])
+    );
+
+    mpt_clock_gate u_tile_gate_6 (
+        .clk       (clk),
+        .enable    (tile_clock_on[6]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[6])
+    );
+
+    mpt_clock_gate u_tile_gate_7 (
+        .clk       (clk),
+        .enable    (tile_clock_on[7]),
+        .scan_en   (scan_en),
+        .gated_clk (tile_clk[7])
+    );
+
+    // =======================================================================
     // Tiles
     // =======================================================================
 
     mpt_tile u_tile_0 (
-        .clk          (clk),
+        .clk          (tile_clk[0]),
         .rst_n        (column_rst_n[0]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[7:0]),
@@ -874,7 +972,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_1 (
-        .clk          (clk),
+        .clk          (tile_clk[1]),
         .rst_n        (column_rst_n[1]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[15:8]),
@@ -908,7 +1006,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_2 (
-        .clk          (clk),
+        .clk          (tile_clk[2]),
         .rst_n        (column_rst_n[2]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[23:16]),
@@ -942,7 +1040,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_3 (
-        .clk          (clk),
+        .clk          (tile_clk[3]),
         .rst_n        (column_rst_n[3]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[31:24]),
@@ -976,7 +1074,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_4 (
-        .clk          (clk),
+        .clk          (tile_clk[4]),
         .rst_n        (column_rst_n[0]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[39:32]),
@@ -1010,7 +1108,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_5 (
-        .clk          (clk),
+        .clk          (tile_clk[5]),
         .rst_n        (column_rst_n[1]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[47:40]),
@@ -1044,7 +1142,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_6 (
-        .clk          (clk),
+        .clk          (tile_clk[6]),
         .rst_n        (column_rst_n[2]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[55:48]),
@@ -1078,7 +1176,7 @@ module mpt_top (
     );
 
     mpt_tile u_tile_7 (
-        .clk          (clk),
+        .clk          (tile_clk[7]),
         .rst_n        (column_rst_n[3]),
         .scan_en      (scan_en),
         .scan_in      (scan_in[63:56]),
