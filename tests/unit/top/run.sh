@@ -1,6 +1,6 @@
 #!/bin/sh
 # ---------------------------------------------------------------------------
-# run.sh  Build and run the top smoke and register port benches
+# run.sh  Build and run the top's unit benches
 # ---------------------------------------------------------------------------
 
 # Usage: tests/unit/top/run.sh [plusargs for the smoke run]
@@ -17,11 +17,20 @@ sources="rtl/mpt_top.v rtl/mpt_cfg_port.v rtl/mpt_cfg_core.v rtl/mpt_cfg_registe
          rtl/mpt_sram_1p.v rtl/mpt_regfile.v rtl/mpt_sync.v rtl/mpt_clock_gate.v
          tb/models/*.v"
 
-for bench in tb_top_smoke tb_cfg_resets; do
+for bench in tb_top_smoke tb_cfg_resets tb_tile_gates; do
     verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Irtl -Itb/models \
         --top-module $bench --Mdir "$build/obj_$bench" -o $bench \
         tests/unit/top/lint.vlt tests/unit/top/$bench.v $sources > "$build/$bench.build.log" 2>&1
 done
 
-"$build/obj_tb_cfg_resets/tb_cfg_resets" | grep -v '^- '
-"$build/obj_tb_top_smoke/tb_top_smoke" "$@" | grep -v '^- '
+"$build/obj_tb_cfg_resets/tb_cfg_resets" | grep -v '^- ' | tee "$build/tb_cfg_resets.log"
+"$build/obj_tb_tile_gates/tb_tile_gates" | grep -v '^- ' | tee "$build/tb_tile_gates.log"
+"$build/obj_tb_top_smoke/tb_top_smoke" "$@" | grep -v '^- ' | tee "$build/tb_top_smoke.log"
+
+# Each bench ends on a line that counts its errors
+for bench in tb_cfg_resets tb_tile_gates tb_top_smoke; do
+    if ! grep -q 'finished without errors' "$build/$bench.log"; then
+        echo "$bench failed"
+        exit 1
+    fi
+done
