@@ -443,13 +443,16 @@ module tb_tile_gates;
 
         // Scan shift passes the clock through closed gates
         monitor = 1'b0;
-        edges_before = tile_edges[7];
+        edges_before = tile_edges[0] + tile_edges[1] + tile_edges[2] + tile_edges[3]
+                     + tile_edges[4] + tile_edges[5] + tile_edges[6] + tile_edges[7];
         @(negedge clk);
         scan_en = 1'b1;
         repeat (16) @(negedge clk);
         scan_en = 1'b0;
         @(negedge clk);
-        expect_value("tile 7 edges in 16 shift cycles", tile_edges[7] - edges_before, 16);
+        expect_value("tile edges in 16 shift cycles",
+                     tile_edges[0] + tile_edges[1] + tile_edges[2] + tile_edges[3]
+                     + tile_edges[4] + tile_edges[5] + tile_edges[6] + tile_edges[7] - edges_before, 128);
 
         if (errors == 0)
             $display("tile gates finished without errors");
