@@ -144,10 +144,12 @@ and gates are in the RTL. Test names are the testbench's runs
        Section 8 lists them and says why enables from the ports are safe
        behind a closed tile gate.
      - ``idle`` and ``groups``: weights written while the gates are closed,
-       then a message pass checked against the model. An assertion that
-       ``tile_clock_on[t]`` is high in every cycle in which tile ``t`` is
-       offered ``op_valid``, ``nu_valid``, ``wt_write``, ``wt_swap`` or a low
-       ``rst_n``.
+       then a message pass checked against the model.
+       ``tests/unit/top/tb_tile_gates.v``: the cycle relations of section 8,
+       and an assertion that ``tile_clock_on[t]`` is high in every cycle in
+       which tile ``t`` is offered ``op_valid``, ``nu_valid``, ``wt_write``,
+       ``wt_swap`` or a low ``rst_n``. It fails on RTL whose WEIGHTS term is
+       taken from ``weight_write``.
    * - G2
      - The tree stage swaps every clock gate to ``ICGx5_ASAP7_75t_SL``. On
        the tile pin's 6 fF that cell switches in 26.3 ps at SS against
@@ -238,7 +240,8 @@ and gates are in the RTL. Test names are the testbench's runs
      - In ``shift`` every tile gate passes the clock whatever
        ``tile_clock_on`` holds (section 8).
      - ``scripts/scan_shift.sh`` on the top with ``tile_clock_on`` shifted
-       to 0
+       to 0 (not yet run). ``tests/unit/top/tb_tile_gates.v`` gives every
+       tile an edge in each cycle of ``scan_en`` with the enables low.
    * - G9
      - With any register transfer as a term, a host that polls STATUS every
        four ``cfg_clk`` cycles while the block idles opens every tile gate
@@ -249,5 +252,6 @@ and gates are in the RTL. Test names are the testbench's runs
      - Minor
      - Only WEIGHTS writes and CONTROL writes with a pass code open the
        gates (section 8).
-     - ``idle``: an assertion that the gates stay closed through the
-       STATUS reads of a WAIT_IDLE on an idle block
+     - ``tests/unit/top/tb_tile_gates.v``: no tile edge through reads,
+       STATUS, RADIAL_TABLE and unlisted writes and a CONTROL write without
+       a pass code on an idle block

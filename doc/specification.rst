@@ -592,30 +592,46 @@ their arrival within about 1 ps and the top keeps its 395 ps. The leaf gates'
 ``ICGx1_ASAP7_75t_R`` about 40 ps.
 
 The enable of tile gate ``t`` is a flop at the top (``tile_clock_on[t]``),
-placed beside the gate, which drives the gate's enable pin with no logic
-between. ``rst_n`` sets it. Its next value is high while any of the following
-holds and for eight cycles after:
+placed beside the gate and clocked by ``clk`` without a gate. Nothing else
+drives the gate's enable pin. The kit's flops have only an inverted output,
+so synthesis puts one inverter between the flop and the pin. The flop's next
+value is high while any of the following holds and for eight cycles after,
+which a four-bit hold counter beside it counts:
 
-* the ``rst_n`` pin, the registered core reset or the tile's column reset is
-  low;
+* the ``rst_n`` pin, the registered core reset or the tile's column reset
+  (column ``t mod 4``) is low;
 * a write to WEIGHTS is in its access cycle, or ``weight_write[t]`` is high;
 * a write to CONTROL with a pass code is in its access cycle, or
   ``command_valid`` is high;
 * the sequencer is busy;
 * the tile's ``busy`` output is high.
 
-Each term is a ``clk`` register, or is decoded from ``clk`` registers, one
-stage ahead of the tile input that it covers. ``tile_clock_on`` is thus set
-at the edge that first launches that input, and the tile's first edge after
-a closed period samples it. A weight write, for example, is decoded in the
-cycle after the synchronized request is first seen. The next edge sets
-``tile_clock_on`` and launches ``weight_write``, and the tile's first edge
-takes the write one cycle later. Reads and writes to STATUS or RADIAL_TABLE
+If edge L is the last edge that samples a term high, the enable falls at
+L + 9, so L + 9 is the tile's last edge and L + 10 the first that it does not
+see. Each copy of the flop and its counter is kept in synthesis, so that it
+can be placed at its own gate.
+
+Apart from the ``rst_n`` pin and the tile's ``busy``, every term is a ``clk``
+register of the top or a decode of such registers, and no ``cfg_clk``
+register reaches the enable. For each tile input the earliest term is one
+stage ahead of that input. ``tile_clock_on`` is thus set at the edge that
+first launches the input, and the tile's first edge after a closed period
+samples it. A weight write, for example, is decoded in the cycle after the
+synchronized request is first seen. The next edge sets ``tile_clock_on`` and
+launches ``weight_write``, and the tile's first edge takes the write one
+cycle later. A write to CONTROL with a pass code sets ``tile_clock_on`` at
+the edge after its access cycle, together with ``command_valid``. Reads,
+writes to STATUS or RADIAL_TABLE and writes to CONTROL without a pass code
 reach no tile and leave the gates closed, so a host that polls STATUS does
-not restart the tiles' trees. The column reset term keeps the gate open for
-the edge that takes the release of ``rst_n`` into the tile's own reset
-register. Without that edge the tile would stay in reset while its gate is
-closed and drop the first weight write after it.
+not restart the tiles' trees.
+
+The ``rst_n`` pin sets the enable at the first edge that samples it low, and
+the tile's own reset register takes the low column reset two edges later.
+After a release first sampled at edge R, the column reset rises at R + 1 and
+is the last term, so the gate stays open to R + 10, past the edge R + 2 at
+which the tile's own reset register takes the release. Without that edge the
+tile would stay in reset while its gate is closed and drop the first weight
+write after it.
 
 Some of the tile's own gates take their enables straight from its inputs
 (``op_valid``, ``wt_write``, ``wt_index`` and ``wt_swap``), the others from
@@ -652,17 +668,33 @@ then go unmeasured.
 Every flop is replaced by the kit's scan flop after synthesis, and the chains
 are stitched by location after global placement, one set for each clock
 domain. The tile has eight chains of 702 or 703 flops, brought out through
-the top as chains 0 to 63. The top's own ``clk`` flops form chains 64 to 71
-of 1,174 flops each, a little over the planned 1,000 because the ports give
-the top eight ``clk`` chains, and its 50 ``cfg_clk`` flops form chain 72. No
+the top as chains 0 to 63. The top's own ``clk`` flops form chains 64 to 71.
+With the stream slices (section 5.4) and the tile gates' 40 enable and
+counter flops (section 8) they hold about 1,260 flops each, over the planned
+1,000 because the ports give the top eight ``clk`` chains, and the scan
+stage allows up to 1,300 a chain. The 50 ``cfg_clk`` flops form chain 72. No
 chain ends on a synchronizer's first stage. In ``shift`` the clock gates pass
 the clock through their test enable, which ``scan_en`` drives.
 
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 72ea829, the last change to ``rtl/``. The
-testbench passes every run on it, and its line and branch coverage is above
-90% at both levels (Coppermine-MPT verification, section 3). A later change to the RTL
-needs a reason from a report, a review finding or a failing test, which its
-commit message gives.
+The RTL is frozen at commit 72ea829. The testbench passes every run on it,
+and its line and branch coverage is above 90% at both levels
+(Coppermine-MPT verification, section 3). A later change to the RTL needs a
+reason from a report, a review finding or a failing test, which its commit
+message gives.
+
+The changes made after the freeze are listed below.
+
+=======  ==========================  =================================================================
+Commit   Change                      Reason
+=======  ==========================  =================================================================
+e562d1d  Tile clock gates            The power-modes check on run 30 measured idle power at 16.2% of
+         (section 8)                 full load against the 15% limit, 22.0 of 136.0 mW of cells, of
+                                     which 19.0 mW was clock power above the leaf gates, mostly in the
+                                     tiles' trees (Top global routing trial, section 20).
+=======  ==========================  =================================================================
+
+The testbench passes every run on the changed RTL, and the top's line and
+branch coverage stays above 90%.

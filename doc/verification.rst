@@ -19,7 +19,10 @@ cases, drives all four interfaces, checks the protocol rules as assertions,
 and ends each run with BENCH PASS or BENCH FAIL under a watchdog. The tile is
 tested where it stands, in all eight instances, by the same testbench. Unit
 tests in ``tests/unit`` compare the tile, the geometry unit and the column
-path with the model on their own.
+path with the model on their own. A unit bench of the top
+(``tests/unit/top/tb_tile_gates.v``) checks the tile clock gates against the
+cycle relations of the specification (section 8) and asserts in every cycle
+that no tile is offered an input behind a closed gate.
 
 2 Testbench runs
 ================
