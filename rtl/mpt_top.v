@@ -45,9 +45,9 @@ module mpt_top (
 
     // rst_n is registered here for the top's units and again for each
     // column, whose feeder column, column and two tiles share the copy. The
-    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid, the clk
-    // side of the register port and the tile clock enables, which must
-    // follow it from its first cycle.
+    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid and the
+    // clk side of the register port, which must follow it from its first
+    // cycle.
     //
     // A release reaches the top's units one cycle after the pin, the columns
     // after two and the tile logic after three, and nothing can start in
@@ -842,7 +842,8 @@ module mpt_top (
     // A term taken from a tile input would open the gate one edge late and
     // lose a weight write. Every term is therefore a clk register, or a
     // decode of one, a stage ahead of the tile input that it covers. Reads
-    // and STATUS or RADIAL_TABLE writes reach no tile and open no gate.
+    // and STATUS or RADIAL_TABLE writes reach no tile and open no gate. The
+    // raw rst_n pin opens every gate from the first cycle of a reset.
     wire weights_access = access & access_write
                         & (access_address[11:7] == 5'b01000) & (access_address[6:5] != 2'b11);
     wire command_access = access & access_write
