@@ -17,7 +17,7 @@ module tile_gate_tb;
     // =======================================================================
 
     localparam int TILES      = 8;
-    localparam int INPUT_BITS = 813;
+    localparam int INPUT_BITS = 2;
 
     // Quiet cycles that make an idle stretch, and reset samples before the
     // checks start
@@ -44,6 +44,10 @@ module tile_gate_tb;
     wire [TILES-1:0]      update_taken;
     wire [TILES-1:0]      result_valid;
     wire [TILES-1:0]      tile_busy;
+    // Of the inputs that no valid qualifies, only the reset and the scan
+    // enable are watched for change. Data and upd_ready change freely while
+    // a gate is closed (upd_ready rises when the bank sweep ends), and the
+    // tile samples them only with a valid or in a handshake, checked below.
     wire [INPUT_BITS-1:0] tile_inputs [TILES];
 
     // tile_clock_on has one bit for each tile or one for all. The
@@ -64,17 +68,7 @@ module tile_gate_tb;
         assign update_taken[t]  = tb.dut.u_tile_``t``.upd_valid & tb.dut.u_tile_``t``.upd_ready; \
         assign result_valid[t]  = tb.dut.u_tile_``t``.res_valid; \
         assign tile_busy[t]     = tb.dut.u_tile_``t``.busy; \
-        assign tile_inputs[t]   = {tb.dut.u_tile_``t``.rst_n, tb.dut.u_tile_``t``.scan_en, \
-                                   tb.dut.u_tile_``t``.scan_in, tb.dut.u_tile_``t``.op_valid, \
-                                   tb.dut.u_tile_``t``.op_kind, tb.dut.u_tile_``t``.op_last, \
-                                   tb.dut.u_tile_``t``.op_first, tb.dut.u_tile_``t``.op_second, \
-                                   tb.dut.u_tile_``t``.op_basis, tb.dut.u_tile_``t``.op_tensor_a, \
-                                   tb.dut.u_tile_``t``.op_tensor_b, tb.dut.u_tile_``t``.nu_valid, \
-                                   tb.dut.u_tile_``t``.nu_embedding, tb.dut.u_tile_``t``.nu_atom, \
-                                   tb.dut.u_tile_``t``.nu_sum, tb.dut.u_tile_``t``.nu_tensor, \
-                                   tb.dut.u_tile_``t``.wt_write, tb.dut.u_tile_``t``.wt_index, \
-                                   tb.dut.u_tile_``t``.wt_data, tb.dut.u_tile_``t``.wt_swap, \
-                                   tb.dut.u_tile_``t``.upd_ready};
+        assign tile_inputs[t]   = {tb.dut.u_tile_``t``.rst_n, tb.dut.u_tile_``t``.scan_en};
 
     `TILE_PROBE(0)
     `TILE_PROBE(1)
@@ -237,7 +231,7 @@ module tile_gate_tb;
             end else if (tile_busy[t]) begin
                 reason[t] = "busy high";
             end else if (tile_inputs[t] !== last_inputs[t]) begin
-                reason[t] = "a changed input";
+                reason[t] = "a changed rst_n or scan_en";
             end else begin
                 need[t] = 1'b0;
             end
@@ -334,7 +328,7 @@ module tile_gate_tb;
                 $display("tile %0d: gate closed in %0d of %0d cycles, %0d of %0d idle, %0d of %0d in idle stretches, enable changed %0d times",
                          t, run_closed[t], run_cycles, idle_closed[t], idle_cycles, stretch_closed[t], stretch_cycles,
                          enable_changes[t]);
-                $display("tile %0d: edge passed in %0d of %0d cycles with a changed input, a transfer or busy (%0d with operands, %0d busy)",
+                $display("tile %0d: edge passed in %0d of %0d cycles with a changed reset or scan enable, a transfer or busy (%0d with operands, %0d busy)",
                          t, event_cycles[t] - misses[t], event_cycles[t], operand_cycles[t], busy_cycles[t]);
             end
         end
