@@ -5,13 +5,12 @@
 module mpt_edge_intake (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         port_rst_n,
     input  wire         scan_en,
 
-    // Edge stream
-    input  wire         edge_valid,
-    output reg          edge_ready,
-    input  wire [63:0]  edge_data,
+    // Edge stream, from its slice
+    input  wire         stream_valid,
+    output reg          stream_ready,
+    input  wire [63:0]  stream_data,
 
     input  wire         start,
 
@@ -33,8 +32,8 @@ module mpt_edge_intake (
 
     localparam integer DEPTH = 4;
 
-    // Port register
-    wire       accept = edge_valid & edge_ready;
+    // Record register
+    wire       accept = stream_valid & stream_ready;
     reg        record_valid;
     reg [63:0] record;
     reg        active;
@@ -48,7 +47,7 @@ module mpt_edge_intake (
     );
 
     always @(posedge record_clk) begin
-        record <= edge_data;
+        record <= stream_data;
     end
 
     // Record rules
@@ -96,17 +95,15 @@ module mpt_edge_intake (
 
     // Control
     wire [2:0] fill      = count + {2'd0, record_valid} + {2'd0, accept};
-    wire       ready_now = active & ~(accept & edge_data[60]) & ~start;
+    wire       ready_now = active & ~(accept & stream_data[60]) & ~start;
 
-    // The pin's reset clears the ready from the first cycle, and it stays
-    // low until the unit's own registered reset has ended.
     always @(posedge clk) begin
-        if (!port_rst_n | !rst_n)
-            edge_ready <= 1'b0;
+        if (!rst_n)
+            stream_ready <= 1'b0;
         else if (start)
-            edge_ready <= 1'b1;
+            stream_ready <= 1'b1;
         else
-            edge_ready <= ready_now & (fill <= 3'd1);
+            stream_ready <= ready_now & (fill <= 3'd1);
     end
 
     always @(posedge clk) begin
@@ -129,7 +126,7 @@ module mpt_edge_intake (
         end else begin
             record_valid <= accept;
             overflow_set <= record_valid & carries_edge & ~room_left;
-            if (accept & edge_data[60])
+            if (accept & stream_data[60])
                 active <= 1'b0;
             if (push)
                 write_pointer <= write_pointer + 2'd1;

@@ -5,14 +5,13 @@
 module mpt_tensor_input (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         port_rst_n,
     input  wire         scan_en,
 
-    // AXI4-Stream
-    input  wire         s_axis_tvalid,
-    output reg          s_axis_tready,
-    input  wire [127:0] s_axis_tdata,
-    input  wire         s_axis_tlast,
+    // AXI4-Stream, from its slice
+    input  wire         beat_valid,
+    output reg          beat_ready,
+    input  wire [127:0] beat_data,
+    input  wire         beat_last,
 
     input  wire         start,
     output reg          done,
@@ -35,7 +34,7 @@ module mpt_tensor_input (
     reg        final_beat;
     reg        active;
 
-    wire accept = s_axis_tvalid & s_axis_tready;
+    wire accept = beat_valid & beat_ready;
     wire data_clk;
 
     // Position two beats ahead, from the held next position
@@ -55,25 +54,21 @@ module mpt_tensor_input (
     );
 
     always @(posedge data_clk) begin
-        store_data    <= s_axis_tdata;
+        store_data    <= beat_data;
         store_address <= {atom, slot};
     end
 
-    // Port ready
-    // The pin's reset clears it from the first cycle, and it stays low
-    // until the unit's own registered reset has ended.
+    // Ready to the slice
     always @(posedge clk) begin
-        if (!port_rst_n | !rst_n)
-            s_axis_tready <= 1'b0;
+        if (!rst_n)
+            beat_ready <= 1'b0;
         else if (start)
-            s_axis_tready <= 1'b1;
+            beat_ready <= 1'b1;
         else
-            s_axis_tready <= active & ~(accept & final_beat);
+            beat_ready <= active & ~(accept & final_beat);
     end
 
-    // Beat position, on a clock gated by the accept itself, so that the
-    // late s_axis_tvalid reaches the gate's enable and never the counters'
-    // data inputs, where synthesis would fold it into the increment.
+    // Beat position
     wire position_clk;
 
     mpt_clock_gate u_position_gate (
@@ -117,7 +112,7 @@ module mpt_tensor_input (
         end else begin
             store_enable    <= {3{accept}} & (3'b001 << bank);
             done            <= accept & final_beat;
-            tlast_error_set <= accept & (s_axis_tlast != final_beat);
+            tlast_error_set <= accept & (beat_last != final_beat);
             if (accept & final_beat)
                 active <= 1'b0;
         end

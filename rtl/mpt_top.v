@@ -45,9 +45,9 @@ module mpt_top (
 
     // rst_n is registered here for the top's units and again for each
     // column, whose feeder column, column and two tiles share the copy. The
-    // raw pin drives only edge_ready, s_axis_tready, m_axis_tvalid and the
-    // clk side of the register port, which must follow it from its first
-    // cycle.
+    // raw pin drives only edge_ready and s_axis_tready in their slices,
+    // m_axis_tvalid and the clk side of the register port, which must
+    // follow it from its first cycle.
     //
     // A release reaches the top's units one cycle after the pin, the columns
     // after two and the tile logic after three, and nothing can start in
@@ -223,6 +223,29 @@ module mpt_top (
     // Edge intake and edge buffer
     // =======================================================================
 
+    wire         edge_start = pass_start & (pass_code == 3'd2);
+    wire         record_valid;
+    wire         record_ready;
+    wire [63:0]  record_data;
+
+    mpt_stream_slice #(
+        .WIDTH (64),
+        .BEATS (0)
+    ) u_edge_slice (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .port_rst_n (rst_n),
+        .scan_en    (scan_en),
+        .start      (edge_start),
+        .port_valid (edge_valid),
+        .port_ready (edge_ready),
+        .port_data  (edge_data),
+        .port_end   (edge_data[60]),
+        .unit_valid (record_valid),
+        .unit_ready (record_ready),
+        .unit_data  (record_data)
+    );
+
     wire         intake_enable;
     wire [7:0]   intake_address;
     wire [255:0] intake_data;
@@ -235,12 +258,11 @@ module mpt_top (
     mpt_edge_intake u_edge_intake (
         .clk            (clk),
         .rst_n          (core_rst_n),
-        .port_rst_n     (rst_n),
         .scan_en        (scan_en),
-        .edge_valid     (edge_valid),
-        .edge_ready     (edge_ready),
-        .edge_data      (edge_data),
-        .start          (pass_start & (pass_code == 3'd2)),
+        .stream_valid   (record_valid),
+        .stream_ready   (record_ready),
+        .stream_data    (record_data),
+        .start          (edge_start),
         .buffer_enable  (intake_enable),
         .buffer_address (intake_address),
         .buffer_data    (intake_data),
@@ -384,16 +406,39 @@ module mpt_top (
     wire [2:0]   unload_enable;
     wire [7:0]   unload_address;
 
+    // Tensor input, with tlast carried above the data
+    wire         load_start = pass_start & (pass_code == 3'd1);
+    wire         input_valid;
+    wire         input_ready;
+    wire [128:0] input_beat;
+
+    mpt_stream_slice #(
+        .WIDTH (129),
+        .BEATS (576)
+    ) u_tensor_input_slice (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .port_rst_n (rst_n),
+        .scan_en    (scan_en),
+        .start      (load_start),
+        .port_valid (s_axis_tvalid),
+        .port_ready (s_axis_tready),
+        .port_data  ({s_axis_tlast, s_axis_tdata}),
+        .port_end   (1'b0),
+        .unit_valid (input_valid),
+        .unit_ready (input_ready),
+        .unit_data  (input_beat)
+    );
+
     mpt_tensor_input u_tensor_input (
         .clk             (clk),
         .rst_n           (core_rst_n),
-        .port_rst_n      (rst_n),
         .scan_en         (scan_en),
-        .s_axis_tvalid   (s_axis_tvalid),
-        .s_axis_tready   (s_axis_tready),
-        .s_axis_tdata    (s_axis_tdata),
-        .s_axis_tlast    (s_axis_tlast),
-        .start           (pass_start & (pass_code == 3'd1)),
+        .beat_valid      (input_valid),
+        .beat_ready      (input_ready),
+        .beat_data       (input_beat[127:0]),
+        .beat_last       (input_beat[128]),
+        .start           (load_start),
         .done            (load_done),
         .tlast_error_set (tlast_error_set),
         .store_enable    (load_enable),
