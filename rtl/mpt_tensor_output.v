@@ -5,17 +5,15 @@
 module mpt_tensor_output (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         port_rst_n,
     input  wire         scan_en,
 
-    // AXI4-Stream
-    output reg          m_axis_tvalid,
-    input  wire         m_axis_tready,
-    output reg  [127:0] m_axis_tdata,
-    output reg          m_axis_tlast,
+    // AXI4-Stream, to its slice
+    output reg          beat_valid,
+    input  wire         beat_ready,
+    output reg  [127:0] beat_data,
+    output reg          beat_last,
 
     input  wire         start,
-    output reg          done,
 
     // Tensor store read, one SRAM a beat
     output reg  [2:0]   store_enable,
@@ -45,7 +43,7 @@ module mpt_tensor_output (
 
     wire final_beat  = (atom == 6'd63) & (bank == 2'd2) & (slot == 2'd2);
     wire requesting  = (store_enable != 3'd0);
-    wire output_free = ~m_axis_tvalid | m_axis_tready;
+    wire output_free = ~beat_valid | beat_ready;
     wire pop         = output_free & filled[0];
 
     // Queue room for a new read: the held entries plus the reads in flight
@@ -136,8 +134,7 @@ module mpt_tensor_output (
         end
     endgenerate
 
-    // Queue fill as a thermometer code, so that the late m_axis_tready only
-    // selects a shift and is never folded into an adder
+    // Queue fill as a thermometer code
     always @(posedge clk) begin
         if (!rst_n | start) begin
             write_pointer <= 2'd0;
@@ -152,7 +149,7 @@ module mpt_tensor_output (
         end
     end
 
-    // Read pointer, on a clock gated by the pop itself for the same reason
+    // Read pointer
     wire pointer_clk;
 
     mpt_clock_gate u_pointer_gate (
@@ -181,27 +178,21 @@ module mpt_tensor_output (
     );
 
     always @(posedge output_clk) begin
-        m_axis_tdata <= head[127:0];
+        beat_data <= head[127:0];
         if (!rst_n)
-            m_axis_tlast <= 1'b0;
+            beat_last <= 1'b0;
         else
-            m_axis_tlast <= head[128];
+            beat_last <= head[128];
     end
 
-    // Port valid
-    // The pin's reset clears it from the first cycle, and it stays low
-    // until the unit's own registered reset has ended.
+    // Valid to the slice
     always @(posedge clk) begin
-        if (!port_rst_n | !rst_n) begin
-            m_axis_tvalid <= 1'b0;
-            done          <= 1'b0;
-        end else begin
-            if (pop)
-                m_axis_tvalid <= 1'b1;
-            else if (m_axis_tready)
-                m_axis_tvalid <= 1'b0;
-            done <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
-        end
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else if (pop)
+            beat_valid <= 1'b1;
+        else if (beat_ready)
+            beat_valid <= 1'b0;
     end
 
 endmodule

@@ -45,8 +45,8 @@ module mpt_top (
 
     // rst_n is registered here for the top's units and again for each
     // column, whose feeder column, column and two tiles share the copy. The
-    // raw pin drives only edge_ready and s_axis_tready in their slices,
-    // m_axis_tvalid and the clk side of the register port, which must
+    // raw pin drives only edge_ready, s_axis_tready and m_axis_tvalid in the
+    // stream slices and the clk side of the register port, which must
     // follow it from its first cycle.
     //
     // A release reaches the top's units one cycle after the pin, the columns
@@ -446,20 +446,43 @@ module mpt_top (
         .store_data      (load_data)
     );
 
+    // Tensor output
+    wire         output_valid;
+    wire         output_ready;
+    wire [127:0] output_data;
+    wire         output_last;
+
     mpt_tensor_output u_tensor_output (
         .clk           (clk),
         .rst_n         (core_rst_n),
-        .port_rst_n    (rst_n),
         .scan_en       (scan_en),
-        .m_axis_tvalid (m_axis_tvalid),
-        .m_axis_tready (m_axis_tready),
-        .m_axis_tdata  (m_axis_tdata),
-        .m_axis_tlast  (m_axis_tlast),
+        .beat_valid    (output_valid),
+        .beat_ready    (output_ready),
+        .beat_data     (output_data),
+        .beat_last     (output_last),
         .start         (pass_start & (pass_code == 3'd7)),
-        .done          (store_done),
         .store_enable  (unload_enable),
         .store_address (unload_address),
         .store_data    (tensor_word)
+    );
+
+    // A store ends when its last beat is taken at the port.
+    mpt_stream_output_slice #(
+        .WIDTH (128)
+    ) u_tensor_output_slice (
+        .clk        (clk),
+        .rst_n      (core_rst_n),
+        .port_rst_n (rst_n),
+        .scan_en    (scan_en),
+        .unit_valid (output_valid),
+        .unit_ready (output_ready),
+        .unit_data  (output_data),
+        .unit_last  (output_last),
+        .port_valid (m_axis_tvalid),
+        .port_ready (m_axis_tready),
+        .port_data  (m_axis_tdata),
+        .port_last  (m_axis_tlast),
+        .last_taken (store_done)
     );
 
     // Only one pass owns the tensor store at a time

@@ -27,8 +27,8 @@ if [ $fault -eq 1 ]; then
     rm -rf "$rtl"
     mkdir -p "$rtl"
     cp rtl/*.v rtl/*.vh "$rtl"/
-    sed -i "0,/m_axis_tvalid <= 1'b0;/{//d}" "$rtl/mpt_tensor_output.v"
-    if cmp -s rtl/mpt_tensor_output.v "$rtl/mpt_tensor_output.v"; then
+    sed -i "0,/port_valid <= 1'b0;/{//d}" "$rtl/mpt_stream_output_slice.v"
+    if cmp -s rtl/mpt_stream_output_slice.v "$rtl/mpt_stream_output_slice.v"; then
         echo "RESET_X FAIL: the fault was not applied"
         exit 1
     fi
