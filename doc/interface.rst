@@ -52,25 +52,38 @@ chain 72 is the ``cfg_clk`` chain. In function ``scan_en`` is 0 and
 2 Streams
 =========
 
+Each stream passes through a register slice of two entries (*Coppermine-MPT
+specification*, section 5.4), so every stream input lands in a register and
+every stream output is driven by one. The latency added by each slice is
+listed below. Every slice keeps the full rate of one transfer a cycle.
+
+==============  ========================  ==================================  =============
+Stream          From                      To                                  Added latency
+==============  ========================  ==================================  =============
+Edge stream     record taken at the port  record register of the edge intake  1 cycle
+Tensor input    beat taken at the port    tensor store write                  1 cycle
+Tensor output   tensor store read         beat offered on ``m_axis_tvalid``   1 cycle
+==============  ========================  ==================================  =============
+
 2.1 Edge stream
 ---------------
 
 A record is taken in a cycle in which ``edge_valid`` and ``edge_ready`` are
 both high. ``edge_ready`` is high only during pass 2, from its first cycle
 until the record that ends the domain has been taken, and only while the
-intake has room. It is low during and after ``rst_n``. Record fields and
-framing are given in the specification (*Coppermine-MPT specification*,
-section 3.2).
+edge slice has room. It is low during and after ``rst_n``. Record fields and
+framing are given in the specification (section 3.2).
 
 2.2 Tensor input and output
 ---------------------------
 
-Both follow AXI4-Stream. ``s_axis_tready`` is high only during pass 1 and
-``m_axis_tvalid`` only during pass 7. Beat order is given in the
-specification (section 5.4). Once ``m_axis_tvalid`` is high it stays high,
-with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until the beat is
-taken. Starvation on ``s_axis`` and back-pressure on ``m_axis`` stall the
-pass and lose nothing.
+Both follow AXI4-Stream. ``s_axis_tready`` is high only during pass 1, from
+its first cycle until beat 575 has been taken, and ``m_axis_tvalid`` only
+during pass 7. Beat order is given in the specification (section 5.4). Once
+``m_axis_tvalid`` is high it stays high, with ``m_axis_tdata`` and
+``m_axis_tlast`` unchanged, until the beat is taken. Pass 7 ends, and BUSY
+clears, only after beat 575 has been taken at the port. Starvation on
+``s_axis`` and back-pressure on ``m_axis`` stall the pass and lose nothing.
 
 3 Register port
 ===============

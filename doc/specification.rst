@@ -442,14 +442,27 @@ operand register that drives ``op_tensor_b`` and ``nu_tensor``.
 
 Each stream port lands in a register or is driven from one. A register slice
 of two entries sits between each stream and its unit: the edge stream and the
-tensor input have an input slice, the tensor output an output slice. An input
-slice drives its port's ready from a register and takes the port's valid and
-data into registers whose clock-gate enables come from the slice's own state
-and the unit's ready. The output slice drives valid, data and last from
-registers, and ``m_axis_tready`` only selects the next state of flops without
-a clock gate. No stream port therefore reaches a clock-gate enable or more
-than a few gates of logic. Each slice adds one cycle of latency and keeps the
-stream's full rate, one beat a cycle.
+tensor input have an input slice (``u_edge_slice``, ``u_tensor_input_slice``),
+the tensor output an output slice (``u_tensor_output_slice``). An input slice
+drives its port's ready from a register and takes the port's valid and data
+into registers. Its free entry is written in every cycle in which the port is
+ready, so the entries' clock-gate enables come from the slice's own state
+alone, and an entry counts as held only when the port's valid was high. The
+output slice drives valid, data and last from registers. Its output register
+has no clock gate, and ``m_axis_tready`` only selects the next state of that
+register and of other flops without a clock gate. Its second entry is written
+on a push from the unit while the output register holds a beat, with an
+enable from the slice's state and the unit's valid. No stream port therefore
+reaches a clock-gate enable or more than a few gates of logic. Each slice adds
+one cycle of latency and keeps the stream's full rate, one beat a cycle.
+
+Because the slice takes transfers ahead of its unit, the input slice itself
+closes its port after the last transfer of a pass: the record with bit 60 set
+on the edge stream, and beat 575 on the tensor input. The tensor input slice
+finds beat 575 from the beats that it has passed on to its unit and those that
+it holds, so that the port's valid enters no counter. The end of pass 7 is
+taken from the output slice, once its last beat has left the port
+(*Coppermine-MPT interface*, section 2.2).
 
 Pass 1 takes 576 beats on the tensor input and pass 7 sends 576 beats on the
 tensor output. Beat ``q`` carries value ``n = q mod 9`` of atom ``a = q / 9``
@@ -605,8 +618,14 @@ the clock through their test enable, which ``scan_en`` drives.
 10 RTL freeze
 =============
 
-The RTL is frozen at commit 72ea829, the last change to ``rtl/``. The
-testbench passes every run on it, and its line and branch coverage is above
-90% at both levels (Coppermine-MPT verification, section 3). A later change to the RTL
-needs a reason from a report, a review finding or a failing test, which its
-commit message gives.
+The RTL is frozen at commit 72ea829. The testbench passes every run on it,
+and its line and branch coverage is above 90% at both levels (Coppermine-MPT
+verification, section 3). A later change to the RTL needs a reason from a
+report, a review finding or a failing test, which its commit message gives.
+
+The stream slices of section 5.4 were added after the freeze, in commits
+4e11842 and 7e0f8a2. The top's sign-off setup report on run 30 showed
+``m_axis_tready``, with its 500 ps outside delay, reaching the enables of the
+tensor output's clock gates at -182.9 ps at SS, and the input handshakes also
+drove clock-gate enables. The edge intake and both tensor units now face their
+slices, and the tiles and the top's other units are unchanged.

@@ -20,9 +20,12 @@ review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen at 72ea829 (specification,
-section 10). It has a bit-exact model, a passing self-checking testbench
-with 12 runs and line and branch coverage above 96% at both levels.
+The design is not signed off. The RTL is frozen at 72ea829, with register
+slices on the three streams added after it for the top's sign-off setup
+report (specification, sections 5.4 and 10). It has a bit-exact model, a
+passing self-checking testbench with 12 runs and line and branch coverage
+above 96% at both levels. No top layout has been built with the slices
+yet, so every figure of the top's layout below is from the RTL without them.
 
 Both levels reach GDS and have a whole recorded `signoff` run
 (runs/signoff.csv). The tile is signed off: run 22, whose clock gates
