@@ -442,25 +442,32 @@ operand register that drives ``op_tensor_b`` and ``nu_tensor``.
 
 Each stream port lands in a register or is driven from one. A register slice
 of two entries sits between each stream and its unit. The edge stream and the
-tensor input have an input slice, and the tensor output has an output slice.
-Each slice adds one cycle of latency and keeps the stream's full rate of one
-beat a cycle.
+tensor input have an input slice (``u_edge_slice``, ``u_tensor_input_slice``),
+and the tensor output has an output slice (``u_tensor_output_slice``). Each
+slice adds one cycle of latency and keeps the stream's full rate of one beat a
+cycle.
 
 An input slice is a queue of two entries. An entry is written on a clock
 whose gate is enabled by the slice's registered ready and its write pointer,
 so the port's data go into the free entry in every cycle in which ready is
-high. The port's valid steers only flops without a clock gate, which are the
-write pointer, the fill count, the ready register and the pass window. Ready
-is high in a cycle only if the window is open and the slice has room after
-the transfers of the cycle before. The window opens with the unit's start
-and closes at the edge that takes a record with bit 60 set (edge stream) or
-the 576th beat counted at the port (tensor input), whatever ``s_axis_tlast``
-holds, so no record or beat of the next domain or load is taken.
+high, and the entry counts as held only when the port's valid was high. The
+port's valid steers only flops without a clock gate, which are the write
+pointer, the held flags, the ready register and the pass window. Ready is
+high in a cycle only if the window is open and the slice has room after the
+transfers of the cycle before. The window opens with the unit's start and
+closes at the edge that takes a record with bit 60 set (edge stream) or the
+576th beat of the load (tensor input), whatever ``s_axis_tlast`` holds, so no
+record or beat of the next domain or load is taken. The tensor input slice
+finds the 576th beat from the beats that it has passed on and those that it
+holds, so that the port's valid enters no counter.
 
 The output slice drives ``m_axis_tvalid``, ``m_axis_tdata`` and
-``m_axis_tlast`` from registers, and ``m_axis_tready`` only selects the next
-state of flops without a clock gate. Pass 7 ends when the beat with ``tlast``
-is taken at the port, so BUSY stays set while a beat waits in the slice.
+``m_axis_tlast`` from an output register without a clock gate, and
+``m_axis_tready`` only selects the next state of that register and of other
+flops without a clock gate. Its second entry is written on a push from the
+unit while the output register holds a beat. Pass 7 ends when the beat with
+``tlast`` is taken at the port, so BUSY stays set while a beat waits in the
+slice.
 
 Both ready registers, both windows and ``m_axis_tvalid`` are cleared by the
 ``rst_n`` pin as well as by the registered core reset. They are therefore low
@@ -693,11 +700,16 @@ The changes made after the freeze are listed below.
 =======  ==========================  =================================================================
 Commit   Change                      Reason
 =======  ==========================  =================================================================
+4e11842  Stream slices               The top's sign-off setup report on run 30 showed
+7e0f8a2  (section 5.4)               ``m_axis_tready``, with its 500 ps outside delay, reaching the
+                                     enables of the tensor output's clock gates at -182.9 ps at SS,
+                                     and the input handshakes also drove clock-gate enables.
 e562d1d  Tile clock gates            The power-modes check on run 30 measured idle power at 16.2% of
          (section 8)                 full load against the 15% limit, 22.0 of 136.0 mW of cells, of
                                      which 19.0 mW was clock power above the leaf gates, mostly in the
                                      tiles' trees (Top global routing trial, section 20).
 =======  ==========================  =================================================================
 
-The testbench passes every run on the changed RTL, and the top's line and
-branch coverage stays above 90%.
+The edge intake and both tensor units now face their slices, and the tiles
+are unchanged. The testbench passes every run on the changed RTL, and the
+top's line and branch coverage stays above 90%.
