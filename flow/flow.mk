@@ -83,12 +83,16 @@ TOP_INPUTS    = $(FLOW_ROOT)/top/config.mk $(FLOW_ROOT)/top/stages.mk $(wildcard
 
 tile-synth:
 	$(call run_stage,tile,synth,$(FLOW_ROOT)/tile/config.mk $(RTL_FILES),$(TILE_BUILD)/1_synth.v,\
-	  $(call orfs_synth,tile) clean_synth > /dev/null && \
-	  $(call orfs_synth,tile) $(call orfs_netlist,tile) > $(TILE_BUILD)/logs/synth.log 2>&1 && \
+	  (cd $(RTL_DIR) && \
+	   $(call orfs_synth,tile) clean_synth > /dev/null && \
+	   $(call orfs_synth,tile) $(call orfs_netlist,tile) > $(TILE_BUILD)/logs/synth.log 2>&1) && \
 	  cp $(call orfs_netlist,tile) $(TILE_BUILD)/1_synth.v)
 
+# The floorplans take the netlist's content, not the synthesis stamp, so
+# that an RTL change that leaves a level's netlist as it was does not run
+# that level's flow again (each level's synthesis reads every RTL file).
 tile-floorplan: tile-synth
-	$(call run_stage,tile,floorplan,$(TILE_INPUTS) $(TILE_BUILD)/synth.stamp $(FLOW_SCRIPTS)/floorplan_tile.tcl,\
+	$(call run_stage,tile,floorplan,$(TILE_INPUTS) $(TILE_BUILD)/1_synth.v $(FLOW_SCRIPTS)/floorplan_tile.tcl,\
 	  $(TILE_BUILD)/2_floorplan.odb,$(call openroad_stage,tile,floorplan_tile))
 
 tile-scan: tile-floorplan
@@ -191,7 +195,7 @@ top-synth:
 	  cp $(call orfs_netlist,top) $(TOP_BUILD)/1_synth.v)
 
 top-floorplan: top-synth tile-abstract
-	$(call run_stage,top,floorplan,$(TOP_INPUTS) $(TOP_BUILD)/synth.stamp $(TOP_VIEWS) $(FLOW_SCRIPTS)/floorplan_top.tcl,\
+	$(call run_stage,top,floorplan,$(TOP_INPUTS) $(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(FLOW_SCRIPTS)/floorplan_top.tcl,\
 	  $(TOP_BUILD)/2_floorplan.odb,$(call openroad_stage,top,floorplan_top))
 
 top-scan: top-floorplan

@@ -14,8 +14,10 @@ RTL_DIR ?= $(MPT_ROOT)/rtl
 export PLATFORM             = asap7
 export DESIGN_NAME          = mpt_tile
 export DESIGN_NICKNAME      = mpt_tile
-export VERILOG_FILES        = $(sort $(wildcard $(RTL_DIR)/*.v))
-export VERILOG_INCLUDE_DIRS = $(RTL_DIR)
+# As at the top, synthesis runs in the RTL folder and reads the sources by
+# file name, so that the netlist is the same in any checkout folder.
+export VERILOG_FILES        = $(notdir $(sort $(wildcard $(RTL_DIR)/*.v)))
+export VERILOG_INCLUDE_DIRS = .
 export SDC_FILE             = $(MPT_ROOT)/constraints/mpt_tile.func.sdc
 
 # --------------------------------------------------------------------------
