@@ -40,7 +40,7 @@ define run_stage
 	  rm -f $$stamp; \
 	  start=$$(date +%s); \
 	  $(5) && echo $$hash > $$stamp && \
-	  echo "$(1)-$(2): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/$(1)/logs/runtimes.txt; \
+	  echo "$(1)-$(2): $$(( $$(date +%s) - start )) s at $(FLOW_THREADS) threads" | tee -a $(FLOW_BUILD)/$(1)/logs/runtimes.txt; \
 	fi; \
 	test -f $$stamp
 endef
