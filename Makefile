@@ -12,6 +12,7 @@ THREADS ?= 8
 all: bench
 
 include flow/flow.mk
+include flow/views.mk
 
 # --------------------------------------------------------------------------
 # Model and cases
