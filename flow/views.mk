@@ -24,7 +24,7 @@ VIEW_MODES   = func shift
 
 CHECK_VIEWS  = $(PYTHON) $(MPT_ROOT)/scripts/check_views.py
 
-.PHONY: views views-stages
+.PHONY: views views-stages views-timing
 
 # --------------------------------------------------------------------------
 # Views
@@ -76,3 +76,23 @@ views-stages:
 	$(call view_sdc,func)
 	$(call view_sdc,shift)
 
+# --------------------------------------------------------------------------
+# Liberty views against flat timing
+# --------------------------------------------------------------------------
+
+# The comparison at SS, TT and FF, then the fast view set against the slow
+# flat figures, which must fail. Both run whatever the first gives.
+VIEW_TIMING     = bash $(MPT_ROOT)/scripts/view_timing.sh
+VIEW_TIMING_OUT ?= $(MPT_ROOT)/build/view_timing
+
+views-timing:
+	@status=0; \
+	$(VIEW_TIMING) --views $(VIEWS_DIR) --out $(VIEW_TIMING_OUT) || status=1; \
+	if $(VIEW_TIMING) --views $(VIEWS_DIR) --corners slow --liberty slow=$(VIEWS_DIR)/mpt_top_fast.lib \
+	     --reference $(VIEW_TIMING_OUT) --out $(VIEW_TIMING_OUT)_bad > /dev/null \
+	   || ! grep -q ' FAIL$$' $(VIEW_TIMING_OUT)_bad/table.txt; then \
+	  echo "views-timing: the fast view passed against slow flat figures"; status=1; \
+	else \
+	  echo "views-timing: the fast view fails against slow flat figures ($(VIEW_TIMING_OUT)_bad/table.txt)"; \
+	fi; \
+	exit $$status

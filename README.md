@@ -127,6 +127,7 @@ Python 3.
 | `make tile-cts`, `tile-groute`, `tile-droute`, `tile-eco`, `tile-close`, `tile-swap`, `tile-final`, `tile-views` | the tile's clock tree, routing, repair on the routed layout (`tile-eco`), the closing ECO on what that leaves (`tile-close`: slew, a few setup paths, the router's last markers), threshold swaps on its extracted result that change no wire (`tile-swap`), GDS and views from the routed database |
 | `make top-cts` to `top-final` | the same stages at the top, which merges the tile's GDS |
 | `make views` | the hand-off views of the top in `build/views` from the final databases in `FLOW_BUILD`, which are only read: GDS, LEF, Liberty at SS, TT and FF, netlists and SPEF of both levels, SDC of each mode, the tile's abstract and Liberty, checksums and a README; a check of the folder, which must fail on a LEF without VDD |
+| `make views-timing` | the top's Liberty views against flat timing of both netlists with SPEF at each corner (`scripts/view_timing.sh`), and the fast view against the slow flat figures, which must fail |
 | `make signoff` | both levels rebuilt to GDS, the whole `signoff` run of each (recorded in runs/signoff.csv), and the own checks on the final layouts (`scripts/signoff_all.sh`: the tile's sign-off runs beside the top's flow, the top's sign-off starts once the tile's has ended, and the own checks run beside it, at `SIDE_JOBS` jobs, 3 by default; a sign-off step passes only on `SIGNOFF PASS`; neither `THREADS` nor `SIDE_JOBS` makes a flow stage run again) |
 
 Only a `SIGNOFF PASS` verdict of the `signoff` command counts as signed off.
