@@ -56,7 +56,9 @@ scan-shift:
 FLAT_BAD = tests/cases/flat_bad
 
 flat-timing:
-	bash scripts/flat_timing.sh
+	bash scripts/flat_timing.sh; status=$$?; \
+	  $(PYTHON) scripts/clock_groups.py --def $(FLOW_BUILD)/top/6_final.def > build/flat_timing/clock_groups.txt; \
+	  groups=$$?; cat build/flat_timing/clock_groups.txt; exit $$(( status || groups ))
 	! bash scripts/flat_timing.sh --top-netlist $(FLAT_BAD)/top.v --tile-netlist $(FLAT_BAD)/tile.v \
 	  --top-spef $(FLAT_BAD)/top.spef --tile-spef $(FLAT_BAD)/tile.spef --mode func=$(FLAT_BAD)/func.sdc \
 	  --tiles 2 --corners slow --out build/flat_timing_bad

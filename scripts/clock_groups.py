@@ -69,7 +69,7 @@ def group_of(name, places, column_width, columns):
         return f"{tile.group(1)}, pin and tree"
     if instance not in places:
         sys.exit(f"{instance} is not placed in the DEF")
-    if pin == "clk":
+    if pin in ("clk", "rclk", "wclk"):
         return "SRAM clock pins"
     column = min(columns - 1, int(places[instance] // column_width))
     return f"column {column}, band registers"
@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--columns", type=int, default=4)
     arguments = parser.parse_args()
 
+    if not Path(arguments.def_path).is_file():
+        sys.exit(f"missing {arguments.def_path}")
     places, die_width = read_places(arguments.def_path)
     column_width = die_width / arguments.columns
     for corner in arguments.corners.split():
