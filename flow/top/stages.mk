@@ -131,9 +131,14 @@ export CTS_PAD_REFERENCE     = 0.9
 # for each CTS_TOP_TRUNK_SPAN (um). CTS_TOP_TRUNK_NDR (layer and um) would
 # route them at twice the spacing, which gave no gain at global route and
 # took its first route from 9 to 21 minutes (run 23d), so it is empty.
+# The tiles hang in four groups, one a column, so that each group's net
+# runs straight across the band to its two pins. With two groups, run 31
+# routed the west half of the eastern group's net around column 2: tiles
+# 2 and 6 were clocked 41 and 52 ps after tiles 3 and 7, from pin buffers
+# as far from the group buffer.
 export CTS_TOP_FANOUTS       = 2 4
 export CTS_TOP_TILE_LEVEL    = 0
-export CTS_TOP_TILE_GROUPS   = 2
+export CTS_TOP_TILE_GROUPS   = 4
 export CTS_TOP_TRUNK_SPAN    = 140
 export CTS_TOP_TRUNK_NDR     =
 # After the tree, clock nets other than the trunk's whose wires take more
