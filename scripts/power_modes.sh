@@ -4,8 +4,9 @@
 # ---------------------------------------------------------------------------
 
 # Usage: scripts/power_modes.sh [--stage NAME] [--tile-stage NAME] [--top-stage NAME]
-#                               [--flow DIR] [--out DIR] [--cases DIR] [--loads LIST]
-#                               [--reference DIR]
+#                               [--flow DIR] [--tile-flow DIR] [--top-flow DIR] [--out DIR]
+#                               [--cases DIR] [--loads LIST] [--reference DIR] [--jobs N]
+#                               [--scope PATH] [--reports]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,28 +14,42 @@ stage=6_final
 tile_stage=
 top_stage=
 flow=build/flow
+tile_flow=
+top_flow=
 out=build/power_modes
 cases=tests/cases
 loads="idle quarter full"
 reference=
+jobs=3
+scope=power_modes_window/tb/dut
+reports=
 while [ $# -gt 0 ]; do
     case $1 in
         --stage)      stage=$2; shift ;;
         --tile-stage) tile_stage=$2; shift ;;
         --top-stage)  top_stage=$2; shift ;;
         --flow)       flow=$2; shift ;;
+        --tile-flow)  tile_flow=$2; shift ;;
+        --top-flow)   top_flow=$2; shift ;;
         --out)        out=$2; shift ;;
         --cases)      cases=$2; shift ;;
         --loads)      loads=$2; shift ;;
         --reference)  reference=$2; shift ;;
+        --jobs)       jobs=$2; shift ;;
+        --scope)      scope=$2; shift ;;
+        --reports)    reports=1 ;;
         *)            echo "usage: $0 [--stage NAME] [--tile-stage NAME] [--top-stage NAME] [--flow DIR]" \
-                           "[--out DIR] [--cases DIR] [--loads LIST] [--reference DIR]" >&2
+                           "[--tile-flow DIR] [--top-flow DIR] [--out DIR] [--cases DIR] [--loads LIST]" \
+                           "[--reference DIR] [--jobs N] [--scope PATH] [--reports]" >&2
                       exit 2 ;;
     esac
     shift
 done
 tile_stage=${tile_stage:-$stage}
 top_stage=${top_stage:-$stage}
+tile_flow=${tile_flow:-$flow}
+top_flow=${top_flow:-$flow}
+[[ $jobs =~ ^[1-9][0-9]*$ ]] || { echo "--jobs takes a count, not '$jobs'" >&2; exit 2; }
 if [ -n "$reference" ] && [ "$(realpath -m "$reference")" = "$(realpath -m "$out")" ]; then
     echo "the reference and the output folder must differ" >&2
     exit 2
@@ -81,7 +96,7 @@ done
 macros=("$library"/{fakeram7_256x256,fakeram7_64x256,fakeram_256x128,fakeregfile_128x64}.lib)
 
 for file in "${liberty[@]}" "${macros[@]}" constraints/mpt_top.func.sdc tb/mpt_top_tb.sv \
-        scripts/power_modes_window.sv tb/models/{fakeram7_256x256,fakeram7_64x256,fakeram_256x128,fakeregfile_128x64}.v; do
+        scripts/power_modes_window.sv ${reports:+scripts/power_reports.tcl} tb/models/{fakeram7_256x256,fakeram7_64x256,fakeram_256x128,fakeregfile_128x64}.v; do
     [ -f "$file" ] || fail "missing file: $file"
 done
 for load in $loads; do
@@ -92,7 +107,7 @@ for command in verilator sta openroad python3; do
 done
 
 mkdir -p "$out"
-rm -rf "$out"/{netlists,obj,idle,quarter,full,*.log,*.txt}
+rm -rf "$out"/{netlists,obj,idle,quarter,full,*.log,*.txt,*.seconds}
 start=$SECONDS
 
 # A level's netlist is written from the stage's database, without the
@@ -105,9 +120,10 @@ mkdir -p "$netlists"
 spef=()
 for level in tile top; do
     level_stage=$tile_stage
-    [ $level = top ] && level_stage=$top_stage
-    netlist=$flow/$level/$level_stage.v
-    database=$flow/$level/$level_stage.odb
+    level_flow=$tile_flow
+    [ $level = top ] && level_stage=$top_stage && level_flow=$top_flow
+    netlist=$level_flow/$level/$level_stage.v
+    database=$level_flow/$level/$level_stage.odb
     if [ -n "$reference" ]; then
         [ -f "$netlists/$level.v" ] || fail "missing file: $netlists/$level.v"
     elif [ -f "$database" ]; then
@@ -122,12 +138,12 @@ for level in tile top; do
     else
         fail "missing file: $database (nor $netlist)"
     fi
-    echo "Netlist $level: $level_stage"
+    echo "Netlist $level: $level_flow/$level/$level_stage"
 
     # Parasitics are read when both levels have them, and the final stage must.
-    [ -f "$flow/$level/$level_stage.spef" ] && spef+=("$flow/$level/$level_stage.spef")
-    if [ "$level_stage" = 6_final ] && [ ! -f "$flow/$level/$level_stage.spef" ]; then
-        fail "missing file: $flow/$level/$level_stage.spef"
+    [ -f "$level_flow/$level/$level_stage.spef" ] && spef+=("$level_flow/$level/$level_stage.spef")
+    if [ "$level_stage" = 6_final ] && [ ! -f "$level_flow/$level/$level_stage.spef" ]; then
+        fail "missing file: $level_flow/$level/$level_stage.spef"
     fi
 done
 case ${#spef[@]} in
@@ -135,6 +151,11 @@ case ${#spef[@]} in
     2) echo "Parasitics: ${spef[*]}" ;;
     *) fail "parasitics for one level only: ${spef[*]}" ;;
 esac
+{
+    echo "tile $tile_flow/tile/$tile_stage"
+    echo "top $top_flow/top/$top_stage"
+    [ -n "$reference" ] && echo "reference $reference"
+} > "$out/inputs.txt"
 
 # ---------------------------------------------------------------------------
 # Simulator
@@ -158,7 +179,7 @@ else
     # Names that begin with an underscore are traced too, since most cell
     # instances of a synthesized netlist have such names.
     if ! verilator --binary --timing --trace --trace-underscore -Wno-fatal -Wno-lint -Wno-style \
-            -Wno-MULTIDRIVEN --top-module power_modes_window --Mdir "$out/obj" -j 4 -o power_sim \
+            -Wno-MULTIDRIVEN --top-module power_modes_window --Mdir "$out/obj" -j "$jobs" -o power_sim \
             scripts/power_modes_window.sv tb/mpt_top_tb.sv "$netlists/top.v" "$netlists/tile.v" \
             tb/models/{fakeram7_256x256,fakeram7_64x256,fakeram_256x128,fakeregfile_128x64}.v \
             "$netlists/cells.v" > "$out/build.log" 2>&1; then
@@ -166,6 +187,7 @@ else
         fail "Verilator did not build the netlists"
     fi
     simulator=$out/obj/power_sim
+    echo $((SECONDS - start)) > "$out/build.seconds"
     echo "Simulator: built in $((SECONDS - start)) s"
 fi
 
@@ -176,23 +198,34 @@ fi
 measure() {
     local load=$1
     local folder=$out/$load
+    local begin=$SECONDS
     mkdir -p "$folder"
     timeout 1800 "$simulator" +cases="$cases" +test="${run[$load]}" ${rule[$load]} \
         +power_dump="$folder/activity.vcd" > "$folder/simulation.log" 2>&1
     echo $? > "$folder/simulation.status"
+    echo $((SECONDS - begin)) > "$folder/simulation.seconds"
     grep -q '^POWER_WINDOW from_ns' "$folder/simulation.log" && [ -s "$folder/activity.vcd" ] || return
 
+    begin=$SECONDS
     POWER_OUT=$folder POWER_LIBERTY="${liberty[*]} ${macros[*]}" \
         POWER_TILE_NETLIST=$netlists/tile.v POWER_TOP_NETLIST=$netlists/top.v \
-        POWER_SDC=constraints/mpt_top.func.sdc POWER_SCOPE=power_modes_window/tb/dut \
+        POWER_SDC=constraints/mpt_top.func.sdc POWER_SCOPE=$scope POWER_REPORTS=$reports \
         POWER_VCD=$folder/activity.vcd POWER_TOP_SPEF="${spef[1]:-}" POWER_TILE_SPEF="${spef[0]:-}" \
-        timeout 1800 sta -no_splash -exit -threads 1 scripts/power_modes.tcl > "$folder/sta.log" 2>&1
+        timeout 3600 sta -no_splash -exit -threads 1 scripts/power_modes.tcl > "$folder/sta.log" 2>&1
     echo $? > "$folder/sta.status"
+    echo $((SECONDS - begin)) > "$folder/sta.seconds"
     rm -f "$folder/activity.vcd"
 }
 
+# Loads run --jobs at a time, each simulation and sta session on one thread.
+running=0
 for load in $loads; do
+    if [ $running -ge "$jobs" ]; then
+        wait -n
+        running=$((running - 1))
+    fi
     measure "$load" &
+    running=$((running + 1))
 done
 wait
 
