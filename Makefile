@@ -6,7 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-test unit-test reset-x check-cells scan-shift flat-timing utilization power-modes final-checks final-scan final-cells
+.PHONY: all cases model-test unit-test reset-x check-cells scan-shift flat-timing utilization power-modes power-reports final-checks final-scan final-cells
 .PHONY: bench mutants early ci signoff
 
 all: bench
@@ -76,6 +76,20 @@ power-modes:
 	bash scripts/power_modes.sh --stage $(POWER_STAGE) --flow $(FLOW_BUILD) --out build/power_modes
 	! bash scripts/power_modes.sh --stage $(POWER_STAGE) --flow $(FLOW_BUILD) --out build/power_modes_bad \
 	  --cases tests/cases/power_bad --loads idle --reference build/power_modes
+
+# Power reports of the top database at idle, quarter rate and full load,
+# and an activity that annotates no pin, which must fail. The levels'
+# databases may come from other flow folders (TILE_FLOW, TOP_FLOW).
+TILE_FLOW  ?= $(FLOW_BUILD)
+TOP_FLOW   ?= $(FLOW_BUILD)
+POWER_JOBS ?= 2
+POWER_REPORTS = bash scripts/power_reports.sh --stage $(POWER_STAGE) --tile-flow $(TILE_FLOW) \
+  --top-flow $(TOP_FLOW) --jobs $(POWER_JOBS)
+
+power-reports:
+	$(POWER_REPORTS) --out build/power_reports
+	! $(POWER_REPORTS) --out build/power_reports_bad --loads idle --reference build/power_reports \
+	  --scope power_modes_window/tb/absent
 
 # Own checks on the final layouts of both levels
 FINAL_CELLS = $(FLOW_BUILD)/tile/6_final.v $(FLOW_BUILD)/top/6_final.v

@@ -213,6 +213,40 @@ In the second row 13.7 mW of the idle power is the tiles' clock trees, which
 switch above the closed clock gates. Full load is the embedding stream,
 and the interaction pass is not measured.
 
+``scripts/power_reports.sh`` writes the power reports of the top database.
+It runs ``scripts/power_modes.sh`` with ``--reports``, so the reports rest
+on the same simulation, activity and sta session of each load, which then
+also writes a breakdown of every instance's power. Each load's report
+gives the groups (clock tree, registers, combinational logic), each tile
+instance and the band (the top's own cells) apart, the share of pins that
+the simulation annotates, and at idle and quarter rate the share of full
+load against its limit. The SRAMs' Liberty views carry no power, so every
+SRAM is counted at the power that the IR analysis gives it (section 8 of
+the specification, ``[power.macro_mw]`` of the top's limits), the same at
+every load. The shares are of standard-cell power alone, as the targets
+state them.
+
+The clock group is split by level of the tree. The levels are the top's
+trunk (``clkbuf_trunk_*``), the tile branch (``clkbuf_tiles_group*``,
+``clkbuf_tile_*`` and the tile gates ``u_tile_gate_*``), the top's local
+trees (the tree builder's buffers and dummy loads, ``clkbuf_sram_*``,
+split and pad buffers), the tree of ``cfg_clk``, the top's leaf gates, the
+tiles' trees and the tiles' leaf gates. A cell's power holds the switching
+of the net that it drives, so a gate's row includes its registers' clock
+pins. A clock cell that no rule places gets a row of its own. report_power
+keeps a register's clock pin power inside the register's internal power.
+It is measured last, with every other register pin held at its duty and
+without toggles, and given beside the levels, not added to them. Each
+report lists the cell names of every level as found in the netlists.
+
+The reports fail when a file, a partition, a level or a register clock
+figure is missing, when the partitions or the levels differ from
+report_power's groups by more than 0.1%, when a partition has no annotated
+pin, and on every fault that fails the power modes except the two limits,
+which the power modes judge. ``make power-reports`` then runs the idle load
+again with the activity read under a scope that holds no instance, which
+must fail.
+
 5 Checks on the final layouts
 =============================
 

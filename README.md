@@ -121,6 +121,7 @@ Python 3.
 | `make bench` | `signoff` lock, design and bench checks at both levels |
 | `make reset-x`, `make check-cells`, `make scan-shift` | the project's own checks: four-state reset, gated-flop and SLVT shares, scan shift through every chain |
 | `make flat-timing`, `make utilization`, `make power-modes` | the project's own checks on the final layouts: flat timing, insertion delay and skew over both levels in sta, tile utilization, standard-cell power at idle, quarter rate and full load |
+| `make power-reports` | the power reports of the top database at idle, quarter rate and full load in `build/power_reports` (groups, tile instances and band, annotated pins, shares of full load, clock power by tree level), on the power modes' simulation; `TILE_FLOW` and `TOP_FLOW` name other flow folders, `POWER_JOBS` the loads run at once (2) |
 | `make cases` | regenerate `tests/cases` from the model |
 | `python3 scripts/bump_sources.py` | regenerate `signoff/mpt_top.bumps.toml`, the top's supply feed points for the IR analysis (the plan's bumps, a point on M9 every 50 um for each rail), from the M9 pitch in `flow/top/stages.mk` |
 | `make tile-place`, `make top-place` | the flow of each level through placement |
