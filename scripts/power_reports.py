@@ -350,7 +350,8 @@ def main():
                 "PASS" if share <= RATIO_LIMITS[load] else "FAIL"))
     lines.append("")
     lines.append("Seconds: " + ", ".join(
-        "%s %s" % (load, " ".join("%s %s" % (step, value) for step, value in results[load]["times"].items()))
+        "%s %s" % (load, " ".join("%s %s" % (step, value) for step, value in results[load]["times"].items()
+                                  if value is not None))
         for load in LOADS if load in results))
     lines += ["Report: %s" % name for name in written]
     lines += problems
