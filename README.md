@@ -15,6 +15,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review findings in [doc/design_review.rst](doc/design_review.rst). Runs and
 their records are in [runs/](runs/README.rst).
+The chip team's integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
