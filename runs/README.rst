@@ -60,7 +60,13 @@ figures on the extracted route before repair and the router's count;
 its hold figures come from tile pins whose views carry no clock tree.
 Its ECO row is the closing ECO's figures on the extracted ECO route
 and the router's count. Run 31 is the committed flow of the taller band
-on the rebuilt tile, on global-route parasitics after repair.
+on the rebuilt tile: its global route on its own parasitics after
+repair, its detailed route with the ECO stage's figures on the extracted
+route before repair, its ECO with the closing ECO's figures on the
+extracted ECO route, its close with the swap stage's figures on the
+extracted closing route after swaps (hold at the worst corner), and
+sign-off's figures on its GDS (hold at FF), with the tile's sign-off
+of the same tile (runs/top_route.rst, section 25).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -119,4 +125,9 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 31p    72ea829    top           det. route    -206.3                    -53.2       0         0      164,143 die           top_route.rst
 31p    72ea829    top           ECO route     -217.4                    -54.9       0         0      164,143 die           top_route.rst
 31     72ea829    top           gl. route     -94.6        -1,027       -37.5       0                164,143 die           top_route.rst
+31     72ea829    top           det. route    -110.1                    -40.0       0         0      164,143 die           top_route.rst
+31     72ea829    top           ECO route     -107.5                    -37.7       0         0      164,143 die           top_route.rst
+31     72ea829    top           close, GDS    -108.4                    -53.6       0         0      164,143 die           top_route.rst
+31     72ea829    top           sign-off      -39.5        -213         -33.6       0         0      164,143 die           top_route.rst
+31     72ea829    tile          sign-off      +11.8        0            +10.0       0         0      11,340 die            top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

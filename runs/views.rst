@@ -58,7 +58,8 @@ mpt_top.func.sdc      1,743 lines, port budgets against the clock pins of
                       u_feeder_column_2.g_slot[1].g_part[1].north_b[14] (clk)
 mpt_top.shift.sdc     1,890 lines, against u_cfg_port.u_ready_sync.stage_2 and
                       u_feeder_column_3.north_pending
-mpt_top.v, mpt_tile.v final netlists of both levels
+mpt_top.v,            final netlists of both levels
+mpt_tile.v
 mpt_top.spef          145 MB, one RC corner (below)
 mpt_tile.spef         88 MB
 mpt_tile.lef,         the tile views that the top's flow read (supply pins on M5)
@@ -163,12 +164,12 @@ hold at that pin than the tile needs).
 
 - abstract.tcl must time the tile on its SPEF (read 6_final.spef, or
   write and read the SPEF after extract_parasitics, and drop the SDC's
-  loads as views.tcl does). The tile's abstract stage and the whole top
-  then run again, and the top's clock tree balances against the tile's
-  real insertion delay. Until then the top's sign-off times every path
-  into and out of a tile on these views.
-- The [[rebuilt]] entries are prepared, not applied: views/*.lef,
-  views/*.lib and views/*.sdc against build/views, which validate and
+  loads as views.tcl does). It does since commit 391b38c; the tile's
+  abstract stage and the whole top then run again (run 32), and until a
+  top is built on such views its sign-off times every path into and out
+  of a tile on views without wires.
+- The [[rebuilt]] entries are prepared, not applied: ``views/*.lef``,
+  ``views/*.lib`` and ``views/*.sdc`` against build/views, which validate and
   passed (10 of 10) with a copy of these views; a changed SDC line and a
   Liberty value 2% off failed. ``make signoff`` does not yet run ``make
   views`` ahead of the top's sign-off, which the check needs.

@@ -9,40 +9,47 @@ with the chip's matrix engine over AXI4-Stream. It is built in ASAP7 at
 1.0 GHz as eight hardened tiles (`mpt_tile`, one channel each) and a top level
 (`mpt_top`) with 17 SRAM macros.
 
-![Routed top level (run 30): eight tiles in two rows around the SRAM band](runs/images/mpt_top_route.png)
+![Routed top level (run 31): eight tiles in two rows around the SRAM band](runs/images/mpt_top_route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-review findings in [doc/design_review.rst](doc/design_review.rst). Runs and
-their records are in [runs/](runs/README.rst).
-The chip team's integration notes are in [doc/integration.rst](doc/integration.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the
+review findings in [doc/design_review.rst](doc/design_review.rst), and the
+notes for chip integration in [doc/integration.rst](doc/integration.rst).
+Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The tile is (SIGNOFF PASS); the top is SIGNOFF
-OPEN, with its misses under pending rows in `signoff/pending`. The table
-holds each target against the run of record.
+The design is not signed off. The tile is (SIGNOFF PASS). The top of
+record, run 31, was signed off whole and gave SIGNOFF FAIL, because three
+pending rows of the run before it no longer matched anything; with the
+rows rewritten its misses stand under pending rows in `signoff/pending`.
+Run 31 was built from the RTL of 72ea829. The RTL has since gained
+register slices on the three streams and a clock gate at each tile's
+clock pin (specification, sections 5.4, 8 and 10), which no layout holds
+yet; the testbench, coverage and mutants pass on it. The table holds
+each target against the run of record.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Testbench runs | all pass | 12 of 12 at each level | `make bench`, 5467ee1 |
-| Coverage, lines and branches | 90% | top 99.30% and 98.31%, tile 98.91% and 96.75% | `signoff --only coverage`, 5467ee1 |
-| Interaction pass, cycles an edge | 6.1 (goal) | 6.06 at six lanes | `make bench`, 72ea829 |
-| Mutants caught | 85% and 70% | 29 of 30, 19 of 20 | runs/mutants.rst, d99bf46 |
+| Testbench runs | all pass | 12 of 12 at each level, and the tile gate bench on every run | `make bench`, `make unit-test`, 1e44e48 |
+| Coverage, lines and branches | 90% | top 99.32% and 98.37%, tile 98.91% and 96.75% | CI's `signoff --only coverage`, 2ea9316 |
+| Interaction pass, cycles an edge | 6.1 (goal) | 6.05 at six lanes | `make bench`, 1e44e48 |
+| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 19 of 20 control (95%) | CI's `signoff --only mutants`, 2ea9316 |
 | Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst, ed02bfe |
-| Top size, own logic | 18,000 cells planned | 46,025 | runs/placement.rst, 298aafa |
-| Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | specification section 7, 9f19f07 |
-| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 26 groups: setup +11.8 ps, hold +10.0 ps, 7.63 mW, IR 0.29% | run 22, 98f2509 |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | OPEN, 24 groups pass | run 30, b1bee58 |
-| Top setup and hold at SS and FF | 0 ps | setup -475.4 ps, output setup -258.3 ps (scan ports), hold -25.6 ps | run 30, b1bee58 |
-| Slew and capacitance | none over | 154 slew and 18 capacitance pins over | run 30, b1bee58 |
-| Port-register skew | 50 ps | 84.2 ps | run 30, b1bee58 |
-| Static IR drop | 2.5% top, 0.5% tile | 2.30% VDD, 2.42% VSS at 190.5 mW; tile 0.29% | runs 30 and 22 |
-| Flat clock insertion and skew | 595 ps, 100 ps | 456.5-595.5 ps, skew 139.1 ps at SS (FAIL) | run 30, `scripts/flat_timing.sh` |
-| Idle and quarter-rate power | 15%, 40% of full load | 16.2% (FAIL), 37.2% of 136.0 mW | run 30, `scripts/power_modes.sh` |
-| Scan chains | every chain shifts | 8 tile chains, 73 top chains | run 30, `scripts/scan_shift.sh` |
-| Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 95.9% and 16.2% | runs 22 and 30, `scripts/check_cells.py` |
-| Tile utilization | 60% +- 5 | 58.5% | run 22, `scripts/check_utilization.py` |
+| Top size, own logic | 18,000 cells planned | 46,025 (run 31), 48,927 with the slices and gates | runs/placement.rst, 298aafa |
+| Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | run 31, c7e3749 |
+| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 25 groups: setup +11.8 ps, hold +10.0 ps, 7.63 mW, IR 0.29% | run 31, c7e3749 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL, 24 groups pass (three stale pending rows); open: slack, slew, port skew | run 31, c7e3749 |
+| Top setup and hold at SS, TT and FF | 0 ps | setup -39.5 ps (SS), hold -33.6 ps (FF) | run 31, c7e3749 |
+| Slew and capacitance | none over | 10 slew pins over at SS, capacitance passes | run 31, c7e3749 |
+| Port-register skew | 50 ps | 95.2 ps | run 31, c7e3749 |
+| Static IR drop | 2.5% top, 0.5% tile | 2.38% VDD, 2.42% VSS at 190.4 mW; tile 0.29% | run 31, c7e3749 |
+| Flat clock insertion and skew | 595 ps, 100 ps | 446.2-588.2 ps, skew 142.0 ps at SS (FAIL) | run 31, `scripts/flat_timing.sh` |
+| Flat setup and hold | 0 ps | setup -92.9 ps (SS), hold -13.9 ps (FF) (FAIL) | run 31, `scripts/flat_timing.sh` |
+| Idle and quarter-rate power | 15%, 40% of full load | 16.4% (FAIL), 37.4% of 136.09 mW | run 31, `make power-reports` |
+| Scan chains | every chain shifts | 64 tile chains, 73 top chains | run 31, `scripts/scan_shift.sh` |
+| Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 95.9% and 16.4% | run 31, `scripts/check_cells.py` |
+| Tile utilization | 60% +- 5 | 58.5% | run 31, `scripts/check_utilization.py` |
 
 The planned sizes (26,000 cells a tile, 18,000 for the top's own logic)
 were corrected at first synthesis (run record *Tile size and lanes*). The
@@ -52,11 +59,14 @@ top's own logic came to about 70,500 cells, mainly the fully pipelined
 geometry unit and the four column paths, and was cut to 46,025 cells by
 commit 298aafa.
 
-Closed: the tile's sign-off, IR drop at both levels, routing, DRC, LVS,
-scan shift, the cell shares and tile utilization. Open: the top's setup,
-hold, slew, capacitance and port skew, the flat clock tree and idle power,
-each with its figure and cause in `signoff/pending`. A test that does not
-pass stays in the list there too.
+Closed on run 31: the tile's sign-off, IR drop at both levels, routing,
+DRC, LVS, the power grid, scan shift, the cell shares and tile
+utilization. Open, each with its figure and cause in `signoff/pending`:
+the top's setup (the stream slices remove its cause), hold and port skew
+(registers behind the closing ECO's clock-pin buffers), slew, the flat
+clock tree, flat timing through the tiles (their views had no wire
+delay), idle power (the tile gates stop the tiles' trees) and the views'
+agreement with flat timing.
 
 ## Layout of the repository
 
