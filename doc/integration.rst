@@ -29,12 +29,12 @@ on a layout.
 Run    Commit     Level   Contents
 =====  =========  ======  ===================================================
 22     98f2509    tile    the tile of record, SIGNOFF PASS
-30     b1bee58    top     the top of record, routed, with a whole sign-off
-                          run (SIGNOFF OPEN), on the former outline of
-                          159,350 um2
-31     c7e3749    top     the committed outline, routed to GDS, with flat
-                          timing, scan shift and power modes but no
-                          sign-off
+30     b1bee58    top     routed, with a whole sign-off run (SIGNOFF OPEN),
+                          on the former outline of 159,350 um2
+31     c7e3749    top     the top of record: the committed outline, routed
+                          to GDS, with a whole sign-off run (SIGNOFF FAIL,
+                          24 groups passing, on three stale pending rows),
+                          flat timing, scan shift and power reports
 =====  =========  ======  ===================================================
 
 Timing figures rest on the SRAMs' typical-only views under a 10% derate, and
@@ -126,13 +126,12 @@ measured drops are listed below.
 =========  =======  ================================  =======
 Level      Limit    Static IR drop                    Run
 =========  =======  ================================  =======
-Top        2.5%     2.304% VDD, 2.417% VSS at         30
-                    190.5 mW
+Top        2.5%     2.381% VDD, 2.420% VSS at         31
+                    190.4 mW
 Tile       0.5%     0.294%                            22
 =========  =======  ================================  =======
 
-Run 30 is on the former outline. The IR drop of run 31's outline has not
-been measured.
+Run 30, on the former outline, dropped 2.304% and 2.417% at 190.5 mW.
 
 4 Clocks
 ========
@@ -165,7 +164,7 @@ front end (50 flops). It has no insertion or skew limit.
 Every port except the clocks is registered inside the block. Each budget is
 the part of the clock period that the chip takes outside the pin, counted
 from the mean clock arrival at the block's port registers, and the minimum
-is 0 in every case. The mean arrival was 471.0 ps at SS on run 30. Every
+is 0 in every case. The mean arrival was 454.7 ps at SS on run 31. Every
 input is driven by a ``BUFx4_ASAP7_75t_R``. Clock uncertainty is 30 ps for
 setup and 10 ps for hold on ``clk``, 300 ps and 10 ps on ``cfg_clk``, under
 5% OCV.
@@ -364,25 +363,27 @@ Quarter rate passes and idle fails in both runs. Of the idle power, 19.0 mW
 tile clock gates of the current RTL are meant to stop the tiles' trees at
 idle, and their effect has not been measured on a layout.
 
-For the supply, the top's sign-off on run 30 gave 190.5 mW on the workload,
+For the supply, the top's sign-off on run 31 gave 190.4 mW on the workload,
 with each tile drawing its own 7.634 mW (run 22) and the SRAMs at the
 estimates of section 3. This is the power at which its IR drop was judged.
 
 10 Views
 ========
 
-The flow builds these views of the top: the GDS, with the tile's GDS merged
-in, the DEF, the netlist without fill cells, and the SPEF. The constraints
-are kept by mode, one SDC for ``func`` and one for ``shift``. The kit's SRAMs
-are abstracts with no layout, so their cells are empty in the GDS. No LEF
-abstract or Liberty timing model of ``mpt_top`` is built yet.
+``make views`` writes the hand-off set of the top from its final database:
+the GDS, with the tile's GDS merged in, a LEF abstract with the supply pins
+on M9, Liberty timing models at SS, TT and FF, the netlists and SPEF of both
+levels, and one SDC for ``func`` and one for ``shift``. The kit's SRAMs are
+abstracts with no layout, so their cells are empty in the GDS. On run 31
+the Liberty views agree with flat timing within 1 ps on the top's own
+paths, and miss it on paths through a tile, whose views were then timed
+without wire delay (*Coppermine-MPT runs*, views record).
 
 11 Open items
 =============
 
-Each item that the block still misses is listed below with its figure. The
-sign-off figures are run 30's at SS, TT and FF, and run 31 has not been
-signed off.
+Each item that the block still misses is listed below with its figure,
+from run 31 at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -392,36 +393,20 @@ signed off.
      - Figure
      - Run
    * - Setup
-     - -475.4 ps at SS (44 of 27,938 endpoints, -5.49 ns in all), -339.6 ps
-       at TT (26), -246.7 ps at FF (15). The worst paths run from
-       ``u_feeder.neighbour_load[2]`` over a detoured net into
-       ``u_feeder_column_3``. Others are ``scan_in`` ports into the tiles
-       and ``m_axis_tready`` into the tensor output's clock-gate enables.
-     - 30
-   * - Output setup
-     - -258.3 ps at SS (22 of 238 outputs, all ``scan_out``), -179.0 ps at
-       TT, -130.7 ps at FF, under the former 500 ps scan budget in ``func``
-     - 30
+     - -39.5 ps at SS (8 of 27,948 endpoints), all from ``m_axis_tready``
+       into the tensor output's clock-gate enables; TT and FF pass
+     - 31
    * - Hold
-     - -20.1 ps at SS, -18.8 ps at TT, -25.6 ps at FF, worst
-       ``s_axis_tdata[27]`` into ``u_tensor_input.store_data[27]``
-     - 30
+     - -32.4 ps at SS, -28.9 ps at TT, -33.6 ps at FF (3 endpoints each),
+       ``s_axis_tdata`` into ``u_tensor_input.store_data``
+     - 31
    * - Slew
-     - 154 pins over 320 ps at SS, 137 at TT, 126 at FF, worst 2.163 ns
-     - 30
-   * - Capacitance
-     - 18 pins over at every corner, worst 53.2 fF against 23.0 fF
-     - 30
+     - 10 pins over 320 ps at SS, 3 at TT and FF, worst 381.3 ps
+     - 31
    * - Port-register skew
-     - 84.2 ps at SS against 50 ps (7 of 387 port registers over),
-       71.5 ps at TT, 65.2 ps at FF
-     - 30
-   * - Flat clock tree
-     - Insertion 456.5 to 595.5 ps at SS against 595 ps. Skew 139.1 ps at
-       SS, 115.7 ps at TT and 107.0 ps at FF against 100 ps. Hold -3.4 ps
-       in ``func`` at FF, and -4.9, -2.4 and -7.2 ps in ``shift`` at SS, TT
-       and FF.
-     - 30
+     - 95.2 ps at SS against 50 ps (9 of 388 port registers over),
+       79.3 ps at TT, 70.4 ps at FF
+     - 31
    * - Flat clock tree
      - Insertion within 595 ps, skew 142.0, 128.8 and 122.8 ps at SS, TT
        and FF (section 4). Setup -92.9 ps at SS (-1,019.2 ps in all),
@@ -430,14 +415,12 @@ signed off.
        ``shift`` at SS, TT and FF.
      - 31
    * - Idle power
-     - 16.2% of full load against 15% on run 30 and 16.4% on run 31
-       (section 9)
-     - 30, 31
-   * - Edge rate goal
-     - 6.05 cycles an edge at six lanes in run 30's sign-off (6.06 in the
-       bench at 72ea829). The item was written against a goal of 5.1
-       cycles, and the goal now stands at 6.1.
-     - 30
+     - 16.4% of full load against 15% (section 9)
+     - 31
+   * - Views
+     - the top's Liberty against flat timing: 14 of 102 figures off, all
+       on paths through a tile
+     - 31
 
 The flat timing of run 31 read the functional constraints with the scan
 ports' budget of 1 ps. The layout of the current RTL, with its stream
