@@ -25,8 +25,9 @@ pending rows of the run before it no longer matched anything; with the
 rows rewritten its misses stand under pending rows in `signoff/pending`.
 Run 31 was built from the RTL of 72ea829. The RTL has since gained
 register slices on the three streams and a clock gate at each tile's
-clock pin (specification, sections 5.4, 8 and 10), which no layout holds
-yet; the testbench, coverage and mutants pass on it. The table holds
+clock pin (specification, sections 5.4, 8 and 10), which run 32 has taken
+only through global route so far (runs/top_route.rst, section 26); the
+testbench, coverage and mutants pass on it. The table holds
 each target against the run of record.
 
 | Target | Limit | Measured | Run and commit |
