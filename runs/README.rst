@@ -67,8 +67,9 @@ extracted ECO route, its close with the swap stage's figures on the
 extracted closing route after swaps (hold at the worst corner), and
 sign-off's figures on its GDS (hold at FF), with the tile's sign-off
 of the same tile (runs/top_route.rst, section 25). Run 32 is the RTL
-with the stream slices and tile gates, on global-route parasitics after
-repair (section 26).
+with the stream slices and tile gates: its global route on its own
+parasitics after repair, its detailed route with the ECO stage's figures
+on the extracted route before repair (section 26).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -133,4 +134,5 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 31     72ea829    top           sign-off      -39.5        -213         -33.6       0         0      164,143 die           top_route.rst
 31     72ea829    tile          sign-off      +11.8        0            +10.0       0         0      11,340 die            top_route.rst
 32     1e44e48    top           gl. route     -72.2        -1,194       -18.3       0                164,143 die           top_route.rst
+32     1e44e48    top           det. route    -38.7                     -24.2       0         0      164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
