@@ -26,7 +26,7 @@ rows rewritten its misses stand under pending rows in `signoff/pending`.
 Run 31 was built from the RTL of 72ea829. The RTL has since gained
 register slices on the three streams and a clock gate at each tile's
 clock pin (specification, sections 5.4, 8 and 10), which run 32 has taken
-only through global route so far (runs/top_route.rst, section 26); the
+only through detailed route so far (runs/top_route.rst, section 26); the
 testbench, coverage and mutants pass on it. The table holds
 each target against the run of record.
 
@@ -37,7 +37,7 @@ each target against the run of record.
 | Interaction pass, cycles an edge | 6.1 (goal) | 6.05 at six lanes | `make bench`, 1e44e48 |
 | Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 19 of 20 control (95%) | CI's `signoff --only mutants`, 2ea9316 |
 | Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst, ed02bfe |
-| Top size, own logic | 18,000 cells planned | 46,025 (run 31), 48,927 with the slices and gates | runs/placement.rst, 298aafa |
+| Top size, own logic | 18,000 cells planned | 46,025 after the cut of 298aafa; 48,927 in sign-off's count on run 31; the slices add about 2,050 cells | runs/placement.rst, 298aafa; run 31 |
 | Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | run 31, c7e3749 |
 | Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 25 groups: setup +11.8 ps, hold +10.0 ps, 7.63 mW, IR 0.29% | run 31, c7e3749 |
 | Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL, 24 groups pass (three stale pending rows); open: slack, slew, port skew | run 31, c7e3749 |
