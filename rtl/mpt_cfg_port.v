@@ -22,7 +22,9 @@ module mpt_cfg_port (
 );
 
     wire core_ready_seen;
+    wire both_in_reset;
     wire take;
+    wire adopt;
     wire held_clk;
 
     // Crossings from clk
@@ -42,10 +44,17 @@ module mpt_cfg_port (
     assign take = cfg_rst_n & core_ready_seen & (cfg_req != cfg_ack) & (request_level == cfg_ack);
 
     // The request level survives cfg_rst_n alone, so the clk side never sees
-    // a false toggle. It is cleared only while the core is in reset as well.
+    // a false toggle. While both resets are seen asserted it takes the
+    // master's cfg_req level, which is current, and the transfer lines with
+    // it. core_ready_seen lags the core by the synchronizer, so the clk side
+    // may already run; a master that keeps its level then changes nothing,
+    // and a changed level is a transfer that the master asked for.
+    assign both_in_reset = ~cfg_rst_n & ~core_ready_seen;
+    assign adopt         = both_in_reset & (cfg_req != request_level);
+
     always @(posedge cfg_clk) begin
-        if (!cfg_rst_n && !core_ready_seen)
-            request_level <= 1'b0;
+        if (both_in_reset)
+            request_level <= cfg_req;
         else if (take)
             request_level <= ~request_level;
     end
@@ -53,7 +62,7 @@ module mpt_cfg_port (
     // Held transfer
     mpt_clock_gate u_held_gate (
         .clk       (cfg_clk),
-        .enable    (take),
+        .enable    (take | adopt),
         .scan_en   (scan_en),
         .gated_clk (held_clk)
     );
