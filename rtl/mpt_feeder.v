@@ -341,9 +341,12 @@ module mpt_feeder (
     reg        request_neighbour;
     reg  [2:0] request_slot;
 
+    // At a launch interval of five cycles an edge that keeps the first atom
+    // is due in the cycle of the previous edge's last neighbour read, so
+    // only a due with an own read takes slot 0.
     wire       own_next       = (due & due_tag[13]) | (read_own & (read_step[0] | read_step[1]));
     wire       neighbour_next = read_step[2] | read_step[3] | read_step[4];
-    wire [2:0] slot_next      = {read_step[1] | read_step[4], read_step[0] | read_step[3], due | read_step[2]};
+    wire [2:0] slot_next      = {read_step[1] | read_step[4], read_step[0] | read_step[3], (due & due_tag[13]) | read_step[2]};
     wire [5:0] atom_next      = ~own_next ? neighbour_atom : due ? due_tag[5:0] : own_atom;
 
     always @(posedge clk) begin
