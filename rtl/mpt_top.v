@@ -911,12 +911,13 @@ module mpt_top (
     // lose a weight write. Every term is therefore a clk register, or a
     // decode of one, a stage ahead of the tile input that it covers. Reads
     // and STATUS or RADIAL_TABLE writes reach no tile and open no gate. The
-    // raw rst_n pin opens every gate from the first cycle of a reset.
+    // registered core reset opens every gate at the edge at which the column
+    // reset falls, one edge before the tiles sample it.
     wire weights_access = access & access_write
                         & (access_address[11:7] == 5'b01000) & (access_address[6:5] != 2'b11);
     wire command_access = access & access_write
                         & (access_address == 12'h000) & (access_data[2:0] != 3'd0);
-    wire tiles_open     = ~rst_n | ~core_rst_n | weights_access | command_access
+    wire tiles_open     = ~core_rst_n | weights_access | command_access
                         | command_valid | busy;
 
     // Enable flops and hold counters, one copy per tile and each kept, so
