@@ -257,7 +257,8 @@ The master toggles ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` valid, and holds them until ``cfg_ack`` equals ``cfg_req``.
 The acknowledge comes three ``cfg_clk`` cycles after the block takes the
 request, so a transfer can start every four cycles (40 ns). Read data are
-valid from the toggle of ``cfg_ack`` until the next acknowledge. The
+valid from the toggle of ``cfg_ack`` until the master toggles ``cfg_req``
+again. The
 protocol and register map are in the *Coppermine-MPT interface*, section 3.
 
 7.1 Radial table

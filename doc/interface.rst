@@ -95,8 +95,8 @@ The port uses a two-phase request and acknowledge. The master starts a
 transfer by toggling ``cfg_req``, with ``cfg_write``, ``cfg_addr`` and
 ``cfg_wdata`` valid in the same ``cfg_clk`` cycle. It holds them until
 ``cfg_ack`` has toggled to the level of ``cfg_req``, which ends the transfer.
-For a read, ``cfg_rdata`` is valid from the cycle in which ``cfg_ack``
-toggles until the next transfer's acknowledge. While the core is out of
+For a read, ``cfg_rdata`` is valid from the toggle of ``cfg_ack`` until the
+master toggles ``cfg_req`` again. While the core is out of
 reset, ``cfg_ack`` toggles three ``cfg_clk`` cycles after the cycle that takes
 the request, so a master can start a transfer every four cycles and load a
 channel group's 96 weight words in under 4 us. All registers are
@@ -115,7 +115,10 @@ Address           Name           Access  Function
 0x001             STATUS         R, W1C  pass state and sticky errors (section 3.4)
 0x002             EDGE_COUNT     R       edges stored by the last pass 2 (0 to 1,024)
 0x003             PASS_CYCLES    R       ``clk`` cycles of the last message pass, from its first edge
-                                         read to its last bank update
+                                         read to its last bank update. Counting starts when the feeder
+                                         launches the first edge; in pass 2 that waits until the next
+                                         record, or the end record, has arrived. A pass with no edge
+                                         leaves 0.
 0x200 to 0x3FF    RADIAL_TABLE   W       entry ``idx`` word ``b`` at ``0x200 + 8*idx + b``: bits 15:0
                                          ``value_b``, bits 31:16 ``slope_b``
 0x400 to 0x45F    WEIGHTS        W       channel ``c`` word ``w`` at ``0x400 + 12*c + w``: bits 15:0
@@ -125,8 +128,10 @@ Address           Name           Access  Function
 RADIAL_TABLE words 0 to 6 of an entry are held in staging registers, and
 word 7 writes the whole entry to the radial table. Words may be written in
 any order, but only word 7 commits the entry, with the staging registers as
-they stand. A RADIAL_TABLE write during a message pass is dropped and sets
-TABLE_ERROR, because the feeder owns the table's port then. WEIGHTS writes
+they stand. One set of staging registers serves every entry. A RADIAL_TABLE
+write during a message pass is dropped and sets TABLE_ERROR, because the
+feeder owns the table's port then. A write while a message pass waits for
+WEIGHTS_READY or is held by the sweep is dropped with TABLE_ERROR as well. WEIGHTS writes
 are taken at any time and always go to the inactive set. A read of CONTROL,
 RADIAL_TABLE or WEIGHTS returns zero.
 
@@ -137,18 +142,20 @@ A write to CONTROL with bits 2:0 of 1 to 7 starts the pass of that code
 (*Coppermine-MPT specification*, section 3.1) when the block is idle. A
 command written while a pass runs is ignored and sets CMD_ERROR. Bit 8 sets
 WEIGHTS_READY at any time and does not start a pass, so a write of 0x100
-never sets CMD_ERROR. A message pass waits for WEIGHTS_READY before its
+never sets CMD_ERROR. In one write, bit 8 acts before the pass code, so a
+message pass started by that write takes the flag. A message pass waits for WEIGHTS_READY before its
 first edge, swaps the weight sets and clears the flag.
 
 3.4 STATUS
 ----------
 
 The STATUS bits are listed below. Writing 1 to a sticky bit clears it.
+Writes to bits 0, 1 and 6 are ignored, and bits 31:7 read as 0.
 
 =====  ===============  =========================================================
 Bit    Name             Meaning
 =====  ===============  =========================================================
-0      BUSY             a pass is running or waiting for WEIGHTS_READY
+0      BUSY             a pass is held by the sweep, running or waiting for WEIGHTS_READY
 1      WEIGHTS_READY    the inactive weight set is complete
 2      OVERFLOW         sticky: an edge past the 1,024th was dropped
 3      CMD_ERROR        sticky: a command arrived while a pass ran
@@ -175,7 +182,8 @@ Neighbour tensor read against a write         never both: only passes 1 and 6 wr
                                               other pass runs with them
 Node-update write against its read            an atom's results are written after its own tensor is read
 Edge buffer write against a replay            never both: only pass 2 writes it
-Command during the bank sweep                 held, then started when the sweep ends
+Command during the bank sweep                 held, then started when the sweep ends; a second command while one
+                                              is held is ignored with CMD_ERROR
 ============================================  ====================================================================
 
 5 Tile ports

@@ -341,10 +341,9 @@ Each tile queues its bank updates in a FIFO of three entries (four when the
 embedding interval is three cycles). An edge pushes at most two updates, 4
 and ``I + 3`` cycles after its messages start, so no ``I`` consecutive cycles
 hold more than two pushes, and with the pair's tiles granted alternately at
-most three entries are ever held. At nine lanes the embedding interval is
-three cycles, and a list whose first atom changes on most edges then issues
-updates faster than the column path grants them, so nine lanes need a sorted
-list. Six lanes, the value in use, are not affected.
+most three entries are ever held. Edges reach the tiles at least five
+cycles apart (section 5.2), so at every ``LANES`` the queue keeps up and any
+edge order works.
 
 4.2 Filter weights
 ------------------
@@ -353,8 +352,9 @@ Each tile holds two weight sets of 24 values. The host writes the next
 group's weights into the inactive set through the register port while the
 current group runs, then sets the WEIGHTS_READY flag. A message pass starts
 only when WEIGHTS_READY is set. It swaps the sets in its first cycle and
-clears the flag. A pass started while the flag is clear waits, with BUSY set,
-until the host sets it. Weights written after the flag is set still go to the
+clears the flag. A swap exchanges the two sets, and each keeps its words
+until they are written again. A pass started while the flag is clear waits,
+with BUSY set, until the host sets it. Weights written after the flag is set still go to the
 inactive set, which becomes active at the next swap.
 
 4.3 Node update in the tile
@@ -417,7 +417,9 @@ cycles between one edge's operands and the next, straight into the column
 operand registers, so with the six-cycle interaction interval a run of one
 edge costs no extra cycle. The geometry unit shares each multiplier over five
 cycles, so edges are launched at the pass interval or five cycles apart,
-whichever is longer. The geometry unit's output registers are the feeder's
+whichever is longer. In pass 4 an edge that changes the first atom is
+launched at least six cycles after the previous edge, for its six tensor
+reads. The geometry unit's output registers are the feeder's
 operand registers, and the operands are registered once more in each column
 before the tile pins, so the broadcast net is cut into segments.
 
