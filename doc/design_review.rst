@@ -100,8 +100,9 @@ and gates are in the RTL. Test names are the testbench's runs
        acknowledge, which the other side takes as a new request or an
        unasked acknowledge.
      - Serious
-     - The request level is never cleared by ``cfg_rst_n`` alone, the
-       ``clk`` side takes the request level as handled during ``rst_n``,
+     - The request level keeps its value under ``cfg_rst_n`` alone and
+       takes the master's ``cfg_req`` while both resets are seen asserted,
+       the ``clk`` side takes the request level as handled during ``rst_n``,
        and no transfer is taken until the core is seen out of reset.
      - ``reset_cfg``, ``reset_core``
    * - N3

@@ -240,11 +240,18 @@ Reset alone          Outcome
                      release. A register transfer in flight is acknowledged
                      without its access.
 ``cfg_rst_n``        No transfer is taken, and the block keeps its request
-                     level. The master must keep its own ``cfg_req`` level
-                     through this reset, because a changed level is taken as a
-                     new request. A transfer already handed to the core is
-                     completed and acknowledged, and every pass runs on.
+                     level. A changed ``cfg_req`` level is taken as a new
+                     request after the reset. A transfer already handed to the
+                     core is completed and acknowledged, and every pass runs
+                     on.
 ===================  ==========================================================
+
+The master keeps its ``cfg_req`` level through either reset alone and
+through any overlap of the two, and changes it only to request a transfer.
+The block then performs no transfer that the master did not request. While
+both resets are asserted the block takes the level of ``cfg_req`` as its
+own, and a transfer requested then is acknowledged, with its access
+performed only if the core has already left reset.
 
 After ``rst_n`` alone the host must write the weights again and set
 WEIGHTS_READY before the next message pass.

@@ -536,8 +536,15 @@ Case                            Outcome
                                 first cycle after it, is taken in that first cycle.
 ==============================  ======================================================================
 
-While both resets are asserted, the request level is cleared and the
-``clk`` side takes it as its acknowledge level, so both sides start in step.
+While the ``cfg_clk`` side sees both resets asserted, its request level
+takes the level of ``cfg_req``, and the ``clk`` side takes the request level
+as its acknowledge level, so both sides start in step with the master. The
+master keeps its ``cfg_req`` level through either reset alone and through any
+overlap of the two, and changes it only to request a transfer. At power-up
+it holds ``cfg_req`` at 0. Under this rule the block performs no transfer
+that the master did not request. A transfer requested while both resets are
+asserted is acknowledged, and its access is performed only if the ``clk``
+side has already left reset when it sees the request.
 
 7 Floorplan
 ===========
@@ -610,8 +617,8 @@ so synthesis puts one inverter between the flop and the pin. The flop's next
 value is high while any of the following holds and for eight cycles after,
 which a four-bit hold counter beside it counts:
 
-* the ``rst_n`` pin, the registered core reset or the tile's column reset
-  (column ``t mod 4``) is low;
+* the registered core reset or the tile's column reset (column ``t mod 4``)
+  is low;
 * a write to WEIGHTS is in its access cycle, or ``weight_write[t]`` is high;
 * a write to CONTROL with a pass code is in its access cycle, or
   ``command_valid`` is high;
@@ -623,7 +630,7 @@ L + 9, so L + 9 is the tile's last edge and L + 10 the first that it does not
 see. Each copy of the flop and its counter is kept in synthesis, so that it
 can be placed at its own gate.
 
-Apart from the ``rst_n`` pin and the tile's ``busy``, every term is a ``clk``
+Apart from the tile's ``busy``, every term is a ``clk``
 register of the top or a decode of such registers, and no ``cfg_clk``
 register reaches the enable. For each tile input the earliest term is one
 stage ahead of that input. ``tile_clock_on`` is thus set at the edge that
@@ -637,8 +644,10 @@ writes to STATUS or RADIAL_TABLE and writes to CONTROL without a pass code
 reach no tile and leave the gates closed, so a host that polls STATUS does
 not restart the tiles' trees.
 
-The ``rst_n`` pin sets the enable at the first edge that samples it low, and
-the tile's own reset register takes the low column reset two edges later.
+The registered core reset sets the enable at the edge after the first that
+samples the ``rst_n`` pin low, the edge at which the column reset falls, and
+the tile's own reset register takes the low column reset at the next edge,
+which the gate passes.
 After a release first sampled at edge R, the column reset rises at R + 1 and
 is the last term, so the gate stays open to R + 10, past the edge R + 2 at
 which the tile's own reset register takes the release. Without that edge the
@@ -710,6 +719,15 @@ e562d1d  Tile clock gates            The power-modes check on run 30 measured id
          (section 8)                 full load against the 15% limit, 22.0 of 136.0 mW of cells, of
                                      which 19.0 mW was clock power above the leaf gates, mostly in the
                                      tiles' trees (Top global routing trial, section 20).
+2cb31b3  Register port reset rule    A ``cfg_rst_n`` first sampled within two ``cfg_clk`` cycles of the
+         (section 6)                 release of ``rst_n``, or asserted before an ``rst_n`` inside it,
+                                     made the port perform the last transfer again, unrequested, in a
+                                     directed test at the ports.
+fc5e12a  Feeder read slots           A directed test at ``LANES`` = 9 gave wrong values 0, 3 and 6 of
+         (section 5.2)               the neighbour's tensor in pass 4 on every run of one first atom.
+eebff11  Tile gate open terms        Run 32's global-route report: the ``rst_n`` pin into the tile gates'
+         (section 8)                 enable flops at -72.2 ps, five worst paths, where the registered
+                                     core reset covers the same tile edges.
 =======  ==========================  =================================================================
 
 The edge intake and both tensor units now face their slices, and the tiles
