@@ -408,14 +408,17 @@ module tb_tile_gates;
         check_closing("pass 5");
         settle;
 
-        // Reset asserted and released while the gates are closed
+        // Reset asserted and released while the gates are closed. The core
+        // reset sets each enable one edge after the pin is sampled low, and
+        // the tile's reset register, behind the gate, takes the column reset
+        // at the edge after that.
         @(negedge clk);
         rst_n      = 1'b0;
         reset_edge = edge_number + 1;
         repeat (10) @(negedge clk);
         $display("reset while closed");
         for (t = 0; t < 8; t = t + 1) begin
-            if ((enable_rise[t] != reset_edge) | (reset_fall[t] != reset_edge + 2)) begin
+            if ((enable_rise[t] != reset_edge + 1) | (reset_fall[t] != reset_edge + 2)) begin
                 $display("ERROR tile %0d: enable set at %0d, reset taken at %0d", t, enable_rise[t], reset_fall[t]);
                 errors = errors + 1;
             end
