@@ -55,7 +55,8 @@ regport         back-to-back transfers with changing data, writes during a pass,
 reset_core      ``rst_n`` alone in mid-traffic and mid-transfer, an access in the     R4, N2
                 first cycle after it, then a full small domain
 reset_cfg       ``cfg_rst_n`` alone after an odd number of transfers and in           R4, N2
-                mid-transfer, an access in the first cycle after it
+                mid-transfer, an access in the first cycle after it, then a
+                request held across ``rst_n`` and ``cfg_rst_n`` (section 2.2)
 basis_limits    table entries whose slopes carry both basis values past full scale,  
                 high and low, so that the basis saturation is exercised
 ==============  ====================================================================  =============
@@ -109,6 +110,40 @@ over the idle stretches where there are any. On the RTL of commit 72ea829,
 which has no tile gates, the bench stops at its build on the missing names,
 so the check fails. With the gates, every run passes, and in idle each gate
 is closed in 51.8% of the run's cycles and in all of its idle stretches.
+
+2.2 Request held across both resets
+-----------------------------------
+
+The reset_cfg run ends with steps whose last transfer is a write to CONTROL
+with a pass code, which leaves ``cfg_req`` and ``cfg_ack`` at 1. The master
+then keeps every line through both resets (*Coppermine-MPT specification*,
+section 6). The steps are listed below.
+
+===============  ==============================================================
+Step             Sequence
+===============  ==============================================================
+Spacing, pass 7  Pass 7 runs to its end. ``rst_n`` is asserted alone for 200
+                 cycles and released just after a falling ``cfg_clk`` edge.
+                 ``cfg_rst_n`` is then asserted alone for four ``cfg_clk``
+                 cycles, 0 to 8 ``cfg_clk`` cycles after the release (0 when
+                 the first ``cfg_clk`` edge after the release samples it low).
+Spacing, pass 1  Pass 1 waits for beats. ``rst_n`` is asserted alone for 41
+                 cycles and released just before a rising ``cfg_clk`` edge,
+                 so the port sees the release one cycle later. ``cfg_rst_n``
+                 follows at the same nine spacings.
+Overlap          ``cfg_rst_n`` is asserted, and ``rst_n`` two ``cfg_clk``
+                 cycles later for 200 cycles. ``rst_n`` is released first
+                 after pass 7 and ``cfg_rst_n`` first after pass 1.
+===============  ==============================================================
+
+In every step ``cfg_ack`` must equal ``cfg_req`` at every ``cfg_clk`` sample,
+and the acknowledges must equal the requests. For 328 cycles from the release
+of ``rst_n``, ``s_axis_tready``, ``m_axis_tvalid`` and ``edge_ready`` must
+stay low with ``m_axis_tready`` high, and STATUS must then read 0. On the
+register port before commit 2cb31b3 the spacings 0 and 1 (0 to 2 after the
+late release) and both overlap steps fail, because the clk side performs the
+held write again and takes it once more after ``cfg_rst_n``. The steps take
+16,570 of the run's 31,948 cycles.
 
 3 Coverage
 ==========

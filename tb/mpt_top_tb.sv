@@ -64,6 +64,9 @@ module mpt_top_tb;
     localparam int STALL_CYCLES     = 5_000;
     localparam int TRANSFER_CYCLES  = 64;
     localparam int RESET_CYCLES     = 60;
+    localparam int LONG_RESET       = 200;
+    // Just over the four cfg_clk cycles that a reset must last
+    localparam int SHORT_RESET      = 41;
     localparam int QUIET_CYCLES     = 200;
     localparam int TAIL_CYCLES      = 16;
     localparam int MAX_ERRORS       = 20;
@@ -324,16 +327,20 @@ module mpt_top_tb;
     logic [31:0] rdata_2;
     logic        rdata_held;
     logic [31:0] rdata_value;
+    int          request_toggles;
+    int          acknowledge_toggles;
 
     initial begin
-        cfg_armed   = 1'b0;
-        last_req    = 1'b0;
-        last_ack    = 1'b0;
-        last_write  = 1'b0;
-        rdata_1     = 32'd0;
-        rdata_2     = 32'd0;
-        rdata_held  = 1'b0;
-        rdata_value = 32'd0;
+        cfg_armed           = 1'b0;
+        last_req            = 1'b0;
+        last_ack            = 1'b0;
+        last_write          = 1'b0;
+        rdata_1             = 32'd0;
+        rdata_2             = 32'd0;
+        rdata_held          = 1'b0;
+        rdata_value         = 32'd0;
+        request_toggles     = 0;
+        acknowledge_toggles = 0;
     end
 
     always @(negedge cfg_clk) begin
@@ -360,6 +367,14 @@ module mpt_top_tb;
             end
             if (cfg_req !== cfg_ack) begin
                 rdata_held = 1'b0;
+            end
+
+            // Transfers requested and transfers acknowledged
+            if (cfg_req !== last_req) begin
+                request_toggles = request_toggles + 1;
+            end
+            if (cfg_ack !== last_ack) begin
+                acknowledge_toggles = acknowledge_toggles + 1;
             end
         end
 
@@ -1147,6 +1162,189 @@ module mpt_top_tb;
         run_case("smoke");
     endtask
 
+    // =======================================================================
+    // Request held across both resets
+    // =======================================================================
+
+    // cfg_ack sampled against cfg_req while no transfer is outstanding
+    logic held_watch;
+    int   held_misses;
+    int   held_first_miss;
+    int   held_errors;
+
+    initial begin
+        held_watch      = 1'b0;
+        held_misses     = 0;
+        held_first_miss = 0;
+        held_errors     = 0;
+    end
+
+    always @(negedge cfg_clk) begin
+        #(CFG_PERIOD_NS / 4.0);
+        if (held_watch && cfg_ack !== cfg_req) begin
+            if (held_misses == 0) begin
+                held_first_miss = cfg_cycle;
+            end
+            held_misses = held_misses + 1;
+        end
+    end
+
+    // A CONTROL write as the last transfer, leaving cfg_req and cfg_ack at 1,
+    // and its pass seen at the ports. Pass 7 runs to its end and pass 1 is
+    // left waiting for beats.
+    task automatic write_held_command(input logic [31:0] command, output int requests, output int acknowledges);
+        int stores;
+        int waited;
+        if (cfg_req === 1'b1) begin
+            register_check(REG_STATUS, 32'd0, STATUS_DEFINED);
+        end
+        m_axis_tready = 1'b1;
+        stores = store_transfers;
+        register_write(REG_CONTROL, command);
+
+        if (command == CMD_STORE) begin
+            wait_transfers(2, stores + TENSOR_BEATS);
+            repeat (TAIL_CYCLES) @(negedge clk);
+            if (m_axis_tvalid !== 1'b0) begin
+                fail("m_axis_tvalid high after the last beat of pass 7");
+            end
+        end else begin
+            waited = 0;
+            while (s_axis_tready !== 1'b1 && waited < QUIET_CYCLES) begin
+                @(negedge clk);
+                waited = waited + 1;
+            end
+            if (s_axis_tready !== 1'b1) begin
+                fail($sformatf("s_axis_tready still low %0d cycles after CONTROL 0x%0h", waited, command));
+            end
+        end
+
+        // The port monitor counts an acknowledge a quarter period after the
+        // falling edge that wait_ack returns on, so the counts are taken at
+        // the next rising edge.
+        @(posedge cfg_clk);
+        requests     = request_toggles;
+        acknowledges = acknowledge_toggles;
+        held_misses  = 0;
+        held_errors  = errors;
+        held_watch   = 1'b1;
+    endtask
+
+    // Ports of the streams closed with no pass asked for
+    task automatic expect_closed_ports(input int cycles);
+        int stores;
+        int ready_cycles;
+        int valid_cycles;
+        int edge_cycles;
+        stores       = store_transfers;
+        ready_cycles = 0;
+        valid_cycles = 0;
+        edge_cycles  = 0;
+        repeat (cycles) begin
+            @(negedge clk);
+            if (s_axis_tready !== 1'b0) ready_cycles = ready_cycles + 1;
+            if (m_axis_tvalid !== 1'b0) valid_cycles = valid_cycles + 1;
+            if (edge_ready !== 1'b0) edge_cycles = edge_cycles + 1;
+        end
+        if (ready_cycles != 0 || valid_cycles != 0 || edge_cycles != 0 || store_transfers != stores) begin
+            fail($sformatf("with no pass asked for, s_axis_tready high in %0d cycles, m_axis_tvalid in %0d, edge_ready in %0d, %0d output beats",
+                           ready_cycles, valid_cycles, edge_cycles, store_transfers - stores));
+        end
+    endtask
+
+    // No access beyond the requested ones, then STATUS as after rst_n
+    task automatic check_held_request(input int requests, input int acknowledges);
+        held_watch = 1'b0;
+        if (held_misses != 0) begin
+            fail($sformatf("cfg_ack differed from cfg_req in %0d cfg_clk cycles from cfg_cycle %0d with no transfer outstanding",
+                           held_misses, held_first_miss));
+        end
+        if (acknowledge_toggles - acknowledges != request_toggles - requests) begin
+            fail($sformatf("%0d acknowledges for %0d requests since the last CONTROL write",
+                           acknowledge_toggles - acknowledges, request_toggles - requests));
+        end
+        register_check(REG_STATUS, 32'd0, STATUS_DEFINED);
+
+        // After a miss, rst_n ends whatever pass the extra access started, so
+        // that the next step starts from an idle block
+        if (errors != held_errors) begin
+            @(negedge clk);
+            rst_n = 1'b0;
+            repeat (LONG_RESET) @(negedge clk);
+            rst_n = 1'b1;
+            wait_sweep();
+        end
+    endtask
+
+    // rst_n alone, then cfg_rst_n alone for four cfg_clk cycles. spacing is
+    // the number of cfg_clk edges after the release of rst_n that still
+    // sample cfg_rst_n high. rst_n is released just after a falling cfg_clk
+    // edge, or just before a rising one when late is set, which makes the
+    // port see the core's release one cfg_clk cycle later.
+    task automatic reset_spacing_step(input logic [31:0] command, input int core_cycles, input logic late,
+                                      input int spacing);
+        realtime rise_time;
+        int      requests;
+        int      acknowledges;
+        context_name = $sformatf("cfg_rst_n %0d cfg_clk cycles after rst_n, CONTROL 0x%0h", spacing, command);
+        write_held_command(command, requests, acknowledges);
+
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (core_cycles) @(negedge clk);
+        @(negedge cfg_clk);
+        rise_time = $realtime + CFG_PERIOD_NS / 2.0;
+        @(negedge clk);
+        while (late && $realtime + period_ns < rise_time) begin
+            @(negedge clk);
+        end
+        rst_n = 1'b1;
+        fork
+            begin
+                repeat (spacing) @(negedge cfg_clk);
+                cfg_rst_n = 1'b0;
+                repeat (4) @(negedge cfg_clk);
+                cfg_rst_n = 1'b1;
+            end
+            expect_closed_ports(SWEEP_CYCLES + QUIET_CYCLES);
+        join
+        check_held_request(requests, acknowledges);
+    endtask
+
+    // cfg_rst_n first and rst_n within it, released in either order
+    task automatic reset_overlap_step(input logic [31:0] command, input logic core_first);
+        int    requests;
+        int    acknowledges;
+        string first_release;
+        first_release = core_first ? "rst_n" : "cfg_rst_n";
+        context_name  = $sformatf("rst_n within cfg_rst_n, %s released first, CONTROL 0x%0h", first_release, command);
+        write_held_command(command, requests, acknowledges);
+
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b0;
+        repeat (2) @(negedge cfg_clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (LONG_RESET) @(negedge clk);
+        if (!core_first) begin
+            @(negedge cfg_clk);
+            cfg_rst_n = 1'b1;
+            repeat (4) @(negedge cfg_clk);
+            @(negedge clk);
+        end
+        rst_n = 1'b1;
+        fork
+            begin
+                if (core_first) begin
+                    repeat (4) @(negedge cfg_clk);
+                    cfg_rst_n = 1'b1;
+                end
+            end
+            expect_closed_ports(SWEEP_CYCLES + QUIET_CYCLES);
+        join
+        check_held_request(requests, acknowledges);
+    endtask
+
     // Register port reset alone
     task automatic reset_cfg_test;
         logic [31:0] value;
@@ -1311,6 +1509,17 @@ module mpt_top_tb;
         join
         wait_idle(5_000);
         register_check(REG_STATUS, 32'd0, STATUS_DEFINED);
+
+        // -------------------------------------------------------------------
+        // Request held across rst_n and cfg_rst_n
+        // -------------------------------------------------------------------
+        for (int spacing = 0; spacing <= 8; spacing++) begin
+            reset_spacing_step(CMD_STORE, LONG_RESET, 1'b0, spacing);
+            reset_spacing_step(CMD_LOAD, SHORT_RESET, 1'b1, spacing);
+        end
+        reset_overlap_step(CMD_STORE, 1'b1);
+        reset_overlap_step(CMD_LOAD, 1'b0);
+        m_axis_tready = 1'b0;
 
         // -------------------------------------------------------------------
         // Normal operation afterwards
