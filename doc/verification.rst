@@ -145,6 +145,18 @@ late release) and both overlap steps fail, because the clk side performs the
 held write again and takes it once more after ``cfg_rst_n``. The steps take
 16,570 of the run's 31,948 cycles.
 
+2.3 Other lane counts
+---------------------
+
+``tests/unit/lanes`` copies the RTL to ``build/lanes`` with ``LANES`` set to
+9, builds the testbench on it and runs the ``nine_lanes`` case, and CI runs
+it with the unit tests. From seven to nine lanes the feeder launches
+interaction edges five cycles apart, so an edge that keeps its first atom
+is due in the cycle of the previous edge's last neighbour read, which never
+happens at six lanes. The case's runs of up to 12 edges on one first atom
+fail pass 4 on the feeder before commit fc5e12a and pass on the current RTL
+at eight and nine lanes.
+
 3 Coverage
 ==========
 
