@@ -73,7 +73,10 @@ on the extracted route before repair (section 26). Run 33 is ``make
 signoff`` on a new machine from an empty build folder, with the register
 port, feeder and tile gate changes of eebff11: the tile with sign-off's
 figures on its GDS, the top's global route on its own parasitics after
-repair (section 27).
+repair, its detailed route with the ECO stage's figures on the extracted
+route before repair and the router's count, its ECO with the closing
+ECO's figures on the extracted ECO route and the router's count
+(section 27).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -141,4 +144,6 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 32     1e44e48    top           det. route    -38.7                     -24.2       0         0      164,143 die           top_route.rst
 33     eebff11    tile          sign-off      +11.8        0            +10.0       0         0      11,340 die            top_route.rst
 33     eebff11    top           gl. route     -15.3        -15          -17.2       0                164,143 die           top_route.rst
+33     eebff11    top           det. route    -6.2                      -19.1       0         0      164,143 die           top_route.rst
+33     eebff11    top           ECO route     +17.9                     +1.2        0         0      164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
