@@ -239,8 +239,8 @@ top-eco: top-droute
 	  $(TOP_BUILD)/5_eco.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_route && $(call openroad_stage,top,eco))
 
 top-close: top-eco
-	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh,\
-	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call eco_stage,top,eco_close))
+	$(call run_stage,top,close,$(TOP_INPUTS) $(TOP_BUILD)/eco.stamp $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_close_top.tcl $(FLOW_SCRIPTS)/eco_close.tcl $(FLOW_SCRIPTS)/clock_pins.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/eco_retry.sh,\
+	  $(TOP_BUILD)/5_close.odb,$(call openroad_stage,top,extract) EXTRACT_STAGE=5_eco && $(call eco_stage,top,eco_close_top))
 
 # Threshold swaps on the extracted closing ECO, which change no wire.
 top-swap: top-close
