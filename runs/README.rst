@@ -75,8 +75,9 @@ port, feeder and tile gate changes of eebff11: the tile with sign-off's
 figures on its GDS, the top's global route on its own parasitics after
 repair, its detailed route with the ECO stage's figures on the extracted
 route before repair and the router's count, its ECO with the closing
-ECO's figures on the extracted ECO route and the router's count
-(section 27).
+ECO's figures on the extracted ECO route and the router's count, and its
+close with the swap stage's figures on the extracted closing route after
+swaps, hold at the worst corner (section 27).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -146,4 +147,5 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 33     eebff11    top           gl. route     -15.3        -15          -17.2       0                164,143 die           top_route.rst
 33     eebff11    top           det. route    -6.2                      -19.1       0         0      164,143 die           top_route.rst
 33     eebff11    top           ECO route     +17.9                     +1.2        0         0      164,143 die           top_route.rst
+33     eebff11    top           close, GDS    +17.9                     +5.0        0         0      164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
