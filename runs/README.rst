@@ -77,7 +77,8 @@ repair, its detailed route with the ECO stage's figures on the extracted
 route before repair and the router's count, its ECO with the closing
 ECO's figures on the extracted ECO route and the router's count, and its
 close with the swap stage's figures on the extracted closing route after
-swaps, hold at the worst corner (section 27).
+swaps, hold at the worst corner, and sign-off's figures on its GDS (hold
+at FF) under ``make signoff`` (section 27).
 
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============
 Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)            Record
@@ -148,4 +149,5 @@ Run    RTL        Level         Stage         WNS (ps)     TNS (ps)     Hold (ps
 33     eebff11    top           det. route    -6.2                      -19.1       0         0      164,143 die           top_route.rst
 33     eebff11    top           ECO route     +17.9                     +1.2        0         0      164,143 die           top_route.rst
 33     eebff11    top           close, GDS    +17.9                     +5.0        0         0      164,143 die           top_route.rst
+33     eebff11    top           sign-off      +17.9        0            +6.2        0         0      164,143 die           top_route.rst
 =====  =========  ============  ============  ===========  ===========  ==========  ========  =====  ====================  ============

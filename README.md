@@ -19,38 +19,39 @@ Runs and their records are in [runs/](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The tile is (SIGNOFF PASS). The top of
-record, run 31, was signed off whole and gave SIGNOFF FAIL, because three
-pending rows of the run before it no longer matched anything; with the
-rows rewritten its misses stand under pending rows in `signoff/pending`.
-Run 31 was built from the RTL of 72ea829. The RTL has since gained
-register slices on the three streams and a clock gate at each tile's
-clock pin (specification, sections 5.4, 8 and 10), which run 32 has taken
-only through detailed route so far (runs/top_route.rst, section 26); the
-testbench, coverage and mutants pass on it. The table holds
-each target against the run of record.
+The design is not signed off. The tile is (SIGNOFF PASS). Run 33 is the
+top of record: `make signoff` rebuilt both levels from an empty build
+folder on the RTL of eebff11, which adds the stream slices, the tile
+clock gates, and the register-port and feeder changes listed in the
+specification's section 10 to the frozen RTL. Its whole sign-off gave
+SIGNOFF FAIL with 25 groups passing. Slack, clocks and goals failed only
+because four pending rows of run 31 (setup, hold, port skew and the
+edge-cycle goal) matched nothing any more, and electrical stayed open on
+four slew pins. With those rows removed (`signoff/pending`), slew is the
+top's one open sign-off item. The table holds each target against run 33 unless it names
+another run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Testbench runs | all pass | 12 of 12 at each level, and the tile gate bench on every run | `make bench`, `make unit-test`, 1e44e48 |
-| Coverage, lines and branches | 90% | top 99.32% and 98.37%, tile 98.91% and 96.75% | CI's `signoff --only coverage`, 2ea9316 |
-| Interaction pass, cycles an edge | 6.1 (goal) | 6.05 at six lanes | `make bench`, 1e44e48 |
-| Mutants caught | 85% and 70% | 28 of 30 (93.3%) and 19 of 20 control (95%) | CI's `signoff --only mutants`, 2ea9316 |
+| Testbench runs | all pass | 12 of 12 at each level, the tile gate bench on every run, and `nine_lanes` at nine and eight lanes | `make bench`, `make unit-test`, 34072e7 |
+| Coverage, lines and branches | 90% | top 99.32% and 98.37%, tile 98.91% and 96.75% | `signoff --only coverage`, 34072e7; tile sign-off, run 33 |
+| Interaction pass, cycles an edge | 6.1 (goal) | 6.05 at six lanes | `make bench`, 34072e7 |
+| Mutants caught | 85% and 70% | top 28 of 30 (93.3%) and 19 of 20 control (95%); tile 96.7% and 95% | `signoff --only mutants`, 34072e7; tile sign-off, run 33 |
 | Tile size | 26,000 cells planned | 40,578 at six lanes | runs/lanes.rst, ed02bfe |
-| Top size, own logic | 18,000 cells planned | 46,025 after the cut of 298aafa; 48,927 in sign-off's count on run 31; the slices add about 2,050 cells | runs/placement.rst, 298aafa; run 31 |
-| Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | run 31, c7e3749 |
-| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 25 groups: setup +11.8 ps, hold +10.0 ps, 7.63 mW, IR 0.29% | run 31, c7e3749 |
-| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL, 24 groups pass (three stale pending rows); open: slack, slew, port skew | run 31, c7e3749 |
-| Top setup and hold at SS, TT and FF | 0 ps | setup -39.5 ps (SS), hold -33.6 ps (FF) | run 31, c7e3749 |
-| Slew and capacitance | none over | 10 slew pins over at SS, capacitance passes | run 31, c7e3749 |
-| Port-register skew | 50 ps | 95.2 ps | run 31, c7e3749 |
-| Static IR drop | 2.5% top, 0.5% tile | 2.38% VDD, 2.42% VSS at 190.4 mW; tile 0.29% | run 31, c7e3749 |
-| Flat clock insertion and skew | 595 ps, 100 ps | 446.2-588.2 ps, skew 142.0 ps at SS (FAIL) | run 31, `scripts/flat_timing.sh` |
-| Flat setup and hold | 0 ps | setup -92.9 ps (SS), hold -13.9 ps (FF) (FAIL) | run 31, `scripts/flat_timing.sh` |
-| Idle and quarter-rate power | 15%, 40% of full load | 16.4% (FAIL), 37.4% of 136.09 mW | run 31, `make power-reports` |
-| Scan chains | every chain shifts | 64 tile chains, 73 top chains | run 31, `scripts/scan_shift.sh` |
-| Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 95.9% and 16.4% | run 31, `scripts/check_cells.py` |
-| Tile utilization | 60% +- 5 | 58.5% | run 31, `scripts/check_utilization.py` |
+| Top size, own logic | 18,000 cells planned | 46,025 after the cut of 298aafa; 50,677 in sign-off's count with the slices and tile gates | runs/placement.rst, 298aafa; run 33 |
+| Die area | 165,400 um2 (goal) | 164,143 um2 (554.688 x 295.920 um) | run 33 |
+| Tile sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | PASS, 26 groups: setup +11.8 ps, hold +10.0 ps, 7.09 mW, IR 0.22% | run 33 |
+| Top sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | FAIL, 25 groups pass (four stale pending rows); open: slew, 4 pins | run 33 |
+| Top setup and hold at SS, TT and FF | 0 ps | pass at every corner in both modes: setup +17.9 ps (SS), hold +6.2 ps (FF) | run 33 |
+| Slew and capacitance | none over | 4 slew pins over at SS (worst 386.1 ps against 320 ps), 1 at TT and FF; capacitance passes | run 33 |
+| Port-register skew | 50 ps | 33.8 ps | run 33 |
+| Static IR drop | 2.5% top, 0.5% tile | 2.36% VDD, 2.41% VSS at 187.2 mW; tile 0.22% | run 33 |
+| Flat clock insertion and skew | 595 ps, 100 ps | 451.1-548.5 ps, skew 97.4 ps at SS, 85.6 ps at TT, 82.6 ps at FF | run 33, `scripts/flat_timing.sh` |
+| Flat setup and hold | 0 ps | setup +10.5 ps (SS), hold +1.8 ps in func and 0.0 ps in shift (FF) | run 33, `scripts/flat_timing.sh` |
+| Idle and quarter-rate power | 15%, 40% of full load | not measured on run 33 (the check was still running when the session ended); run 31: 16.4% (FAIL), 37.4% of 136.09 mW | run 31, `make power-reports` |
+| Scan chains | every chain shifts | 64 tile chains, 73 top chains | run 33, `scripts/scan_shift.sh` |
+| Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 94.4% and 14.8% | run 33, `scripts/check_cells.py` |
+| Tile utilization | 60% +- 5 | 58.5% | run 33, `scripts/check_utilization.py` |
 
 The planned sizes (26,000 cells a tile, 18,000 for the top's own logic)
 were corrected at first synthesis (run record *Tile size and lanes*). The
@@ -60,14 +61,12 @@ top's own logic came to about 70,500 cells, mainly the fully pipelined
 geometry unit and the four column paths, and was cut to 46,025 cells by
 commit 298aafa.
 
-Closed on run 31: the tile's sign-off, IR drop at both levels, routing,
-DRC, LVS, the power grid, scan shift, the cell shares and tile
-utilization. Open, each with its figure and cause in `signoff/pending`:
-the top's setup (the stream slices remove its cause), hold and port skew
-(registers behind the closing ECO's clock-pin buffers), slew, the flat
-clock tree, flat timing through the tiles (their views had no wire
-delay), idle power (the tile gates stop the tiles' trees) and the views'
-agreement with flat timing.
+Closed on run 33: the tile's sign-off, the top's setup, hold, port skew,
+IR drop, routing, DRC, LVS and power grid, flat timing and the clock
+tree over both levels, scan shift, the cell shares and tile utilization.
+Open, each with its figure and cause in `signoff/pending`: four slew
+pins at the top, idle power, and the views' agreement with flat timing,
+which has not been measured on run 33.
 
 ## Layout of the repository
 
