@@ -28,8 +28,8 @@ SIGNOFF FAIL with 25 groups passing. Slack, clocks and goals failed only
 because four pending rows of run 31 (setup, hold, port skew and the
 edge-cycle goal) matched nothing any more, and electrical stayed open on
 four slew pins. With those rows removed (`signoff/pending`), slew is the
-top's one open sign-off item. The table holds each target against run 33 unless it names
-another run.
+top's one open sign-off item. The table holds each target against run 33
+unless it names another run.
 
 | Target | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -49,7 +49,7 @@ another run.
 | Flat clock insertion and skew | 595 ps, 100 ps | 451.1-548.5 ps, skew 97.4 ps at SS, 85.6 ps at TT, 82.6 ps at FF | run 33, `scripts/flat_timing.sh` |
 | Flat setup and hold | 0 ps | setup +10.5 ps (SS), hold +1.8 ps in func and 0.0 ps in shift (FF) | run 33, `scripts/flat_timing.sh` |
 | Idle and quarter-rate power | 15%, 40% of full load | not measured on run 33 (the check was still running when the session ended); run 31: 16.4% (FAIL), 37.4% of 136.09 mW | run 31, `make power-reports` |
-| Scan chains | every chain shifts | 64 tile chains, 73 top chains | run 33, `scripts/scan_shift.sh` |
+| Scan chains | every chain shifts | 8 chains in the tile (64 in the eight tiles), 73 top chains | run 33, `scripts/scan_shift.sh` |
 | Gated flops and SLVT share | 90% and 25% | tile 97.1% and 9.2%, top 94.4% and 14.8% | run 33, `scripts/check_cells.py` |
 | Tile utilization | 60% +- 5 | 58.5% | run 33, `scripts/check_utilization.py` |
 
