@@ -250,8 +250,9 @@ The master keeps its ``cfg_req`` level through either reset alone and
 through any overlap of the two, and changes it only to request a transfer.
 The block then performs no transfer that the master did not request. While
 both resets are asserted the block takes the level of ``cfg_req`` as its
-own, and a transfer requested then is acknowledged, with its access
-performed only if the core has already left reset.
+own. The master must have no transfer outstanding while the two resets
+overlap, and a ``cfg_rst_n`` asserted within three ``cfg_clk`` cycles after
+the release of ``rst_n`` counts as overlapping it.
 
 After ``rst_n`` alone the host must write the weights again and set
 WEIGHTS_READY before the next message pass.

@@ -542,9 +542,9 @@ as its acknowledge level, so both sides start in step with the master. The
 master keeps its ``cfg_req`` level through either reset alone and through any
 overlap of the two, and changes it only to request a transfer. At power-up
 it holds ``cfg_req`` at 0. Under this rule the block performs no transfer
-that the master did not request. A transfer requested while both resets are
-asserted is acknowledged, and its access is performed only if the ``clk``
-side has already left reset when it sees the request.
+that the master did not request. A ``cfg_rst_n`` asserted within three
+``cfg_clk`` cycles after the release of ``rst_n`` counts as overlapping it.
+The master must have no transfer outstanding while the two resets overlap.
 
 7 Floorplan
 ===========
